@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile : Nubrel-TAE build, test and sign-off targets
+# ============================================================================
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+.PHONY: all ci bench unit divider coefficients signoff signoff-early clean
+
+all: bench place
+
+# Landing checks
+ci:
+	scripts/ci.sh
+
+# Function
+coefficients:
+	python3 scripts/farrow_coefficients.py
+
+bench:
+	tb/run_bench.sh
+
+divider:
+	tests/divider/run.sh
+
+unit:
+	for test in tests/unit/*run*.sh; do $$test || exit 1; done
+
+# Sign-off of the routed block
+signoff: final
+	signoff run signoff/nubrel_tae.toml
+
+signoff-early: place
+	signoff run signoff/nubrel_tae.toml --early build/flow/results/asap7/nubrel_tae/base/3_3_place_gp.odb --out build/signoff/early
+
+clean:
+	rm -rf build/flow build/signoff build/ci
+
+include flow.mk

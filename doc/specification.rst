@@ -1,0 +1,562 @@
+..
+   ===========================================================================
+   specification.rst : Nubrel-TAE block specification
+   ===========================================================================
+
+=============================================
+Nubrel-TAE time-alignment engine: specification
+=============================================
+
+1 Design
+========
+
+Nubrel-TAE aligns the sample streams of four remote antenna panels in time
+before the digital front end. Each panel's samples are written into its own
+512-entry alignment buffer at the address given by the deframer's timestamp.
+They are read back at a common playout time less the panel's integer
+correction, and pass through one time-shared cubic Farrow engine that applies
+the panel's fractional correction. A capture unit and a correlator measure
+the residual offset of each non-reference panel against the reference panel
+on the aligned output, and a proportional-integral tracker per panel turns
+the measurement into new corrections. The loop is closed, so the tracker
+drives the residual offset to zero.
+
+The block is one flat level, ``nubrel_tae``, in ASAP7. The main clock is
+clk_fs at 1.0625 GHz. The block carries one complex sample per panel per
+clk_div4 cycle, 1.0625 Gsps in all, with no stall.
+
+The table lists the main figures. Each is derived in the section named.
+
+.. table:: Main figures
+
+   ==================================  ===================  =========
+   Figure                              Value                Section
+   ==================================  ===================  =========
+   clk_fs period                       941 ps               2
+   Samples per clk_div4 cycle          4 (one per panel)    4
+   Latency at zero programmed delay    9 clk_div4 cycles    4.6
+   Integer correction range            0 to 510 samples     5.1
+   Fraction resolution                 1/4096 sample        5.1
+   Correlator lags (LAGS)              5, 3 to 7 accepted   5.4
+   Pull-in range                       (LAGS - 1)/2 samples 5.4
+   Longest refresh interval            3,453 cycles         5.7
+   SRAM macros                         10                   6
+   ==================================  ===================  =========
+
+2 Clocks and divider
+====================
+
+2.1 Clocks
+----------
+
+Four clocks are defined. clk_div2 and clk_div4 are made on the block from
+clk_fs and their rising edges coincide with clk_fs rising edges. No register
+or macro uses a falling edge.
+
+.. table:: Clocks
+
+   ========  ==========================  ========  ===================================================
+   Clock     Source                      Period    Contents
+   ========  ==========================  ========  ===================================================
+   clk_fs    port ``clk_fs``             941 ps    divider, Farrow engine, panel histories, egress staging
+   clk_div2  divider gate 2              1882 ps   alignment macros
+   clk_div4  divider gate 4              3764 ps   ingress, configuration, buffer control, capture,
+                                                   correlator, tracker, egress port registers
+   scan_clk  port ``scan_clk``           10 ns     every register, shift mode only
+   ========  ==========================  ========  ===================================================
+
+2.2 Clock root
+--------------
+
+A clock mux selects ``scan_clk`` when ``scan_mode`` is 1 and ``clk_fs``
+otherwise. Its output is the clock root. Three integrated clock gates of one
+kind are driven by the root. The first is always enabled and gives the clk_fs
+that every clk_fs register uses. The second and third give clk_div2 and
+clk_div4. Each gate's test enable is ``scan_en``, so in shift mode every
+register shifts on scan_clk through its functional tree.
+
+A 2-bit counter ``count`` on the root advances by one every cycle, except
+while it holds (section 2.3). The gate enables are decoded from counts that
+are never held.
+
+.. table:: Gate enables
+
+   ==========  ======================  ===================================
+   Gate        Enabled while count is  Rising edge at the root edge that
+   ==========  ======================  ===================================
+   clk_fs      always                  every edge
+   clk_div2    0 or 2                  takes the count from 0 to 1, or 2 to 3
+   clk_div4    0                       takes the count from 0 to 1
+   ==========  ======================  ===================================
+
+The clk_fs cycles of one clk_div4 cycle are called slots 0 to 3. Slot s is
+the clk_fs cycle in which ``count`` equals s + 1 modulo 4, so slot 0 follows
+the clk_div4 edge. clk_div2 rises at the start of slots 0 and 2. The first
+clk_div2 cycle of a clk_div4 cycle (slots 0 and 1) is the write slot of the
+alignment buffers, and the second (slots 2 and 3) is the read slot.
+
+2.3 Phase from div_sync
+-----------------------
+
+``div_sync`` is a pulse of one clk_fs cycle that the top sends to every block.
+It is registered on the root clock. Let E be the root edge at which it is
+sampled high. The counter agrees with the pulse when ``count`` equals 0 after
+edge E, and clk_div4 then rises at edge E + 1. The phase contract at the
+boundary is therefore this: clk_div4 rises on the clk_fs edge that follows the
+edge sampling div_sync by one edge, and every fourth edge after it. The
+neighbour divider model in the testbench follows the same contract.
+
+A pulse that agrees changes nothing. A pulse that finds ``count`` = d, with d
+from 1 to 3, is never applied by jumping the count, because a jump would make
+a divided period shorter than the one that is signed off. The counter instead
+holds at count 3 for d extra cycles. Since count 3 enables no gate, every
+clk_div2 and clk_div4 period during a correction is nominal or longer. After
+the holds, clk_div4 rises on edge E + 1 + 4k, as for an agreeing pulse.
+
+A disagreeing pulse also sets the sticky status bit ``PHASE_SLIP`` and raises
+the resynchronisation reset of the data path (section 3.2).
+
+The divider has no reset. It runs from power-up and through reset, and the
+top sends div_sync before it releases ``rst_n``.
+
+3 Reset and modes
+=================
+
+3.1 External reset
+------------------
+
+``rst_n`` is active low and asynchronous. It is synchronised by two registers
+on clk_div4, and every reset inside the block is synchronous. The clk_div2
+and clk_fs copies of the synchronised reset load only at the clk_fs edge that
+coincides with a clk_div4 edge, so every domain enters and leaves reset on
+the same root edge. There is no reset of one clock domain alone. A clock
+domain cannot be reset by itself through any port or register, and the block
+has no such mode.
+
+While the block is in reset, ingress words are ignored, no buffer is written,
+and ``egr_valid``, ``egr_iq``, ``egr_status`` and ``egr_status_valid`` are 0.
+``rst_n`` clears every register except the divider, including the
+configuration registers and the sticky status bits.
+
+3.2 Resynchronisation reset
+---------------------------
+
+A divider phase change raises the resynchronisation reset for 16 clk_div4
+cycles. It resets the data path: ingress, buffer control and written-age
+counts, panel histories, Farrow pipeline, egress, capture, correlator and
+tracker rounds. Each panel's correction restarts from its stored seed. It
+keeps the configuration registers, the seeds, the sticky status bits and the
+reply queue. Ingress words, commands included, are ignored while it is
+active, because the ingress logic is in reset.
+
+3.3 Modes
+---------
+
+Two modes are signed off.
+
+.. table:: Modes
+
+   ======  ======================  ===========================  ====================
+   Mode    Constraints             Case analysis                Clocks
+   ======  ======================  ===========================  ====================
+   func    constraints/func.sdc    scan_mode = 0, scan_en = 0   clk_fs, clk_div2, clk_div4
+   shift   constraints/shift.sdc   scan_mode = 1, scan_en = 1   scan_clk
+   ======  ======================  ===========================  ====================
+
+4 Data path
+===========
+
+4.1 Ingress
+-----------
+
+The ingress port registers capture every port on every clk_div4 edge. Lane p
+occupies ``ing_iq[32p+31:32p]``, with I in the upper and Q in the lower 16
+bits, both two's complement. A lane with ``ing_ctrl[p]`` set carries a
+configuration command (interface section 4), and its sample slot is written
+to the buffer as invalid. A lane with ``ing_ctrl[p]`` clear carries a sample
+whose valid bit is ``ing_valid[p]``.
+
+The timestamp ``ing_time`` belongs to all four lanes of the cycle. The
+playout time T of a cycle equals that cycle's timestamp. A start-of-symbol
+bit is attached to every sample of a cycle whose timestamp satisfies
+``(ing_time[7:0] & SOS_MASK) == 0``.
+
+4.2 Alignment buffers
+---------------------
+
+Each panel has one 512-entry buffer made of two 256x34 macros, interleaved
+by address bit 0. The even macro holds even timestamps and the odd macro odd
+ones, at word address ``ts[8:1]``. A word holds ``{sos, valid, iq[31:0]}``.
+
+In the write slot of cycle i the sample captured at the start of cycle i is
+written at address ``ts[8:0]`` into the macro that bit 0 selects. A word is
+written every cycle, valid or not, and the other macro is idle. In the read
+slot both macros are read, which returns the two consecutive samples at
+addresses a - 1 and a, where a = T - c modulo 512 and c is the panel's integer
+correction for this read. With c = 0 the read returns the sample written in
+the same cycle.
+
+Each buffer counts the consecutive writes since reset, since a
+resynchronisation reset, or since the last timestamp discontinuity (a
+timestamp other than the previous one plus 1), saturating at 512. The write
+of the current cycle is counted. A read of address x, at distance
+d = (T - x) modulo 512 behind the write, returns invalid unless d is less than
+the count. Words never written since reset, and words from before a reset or
+a timestamp jump, therefore never leave as valid.
+
+4.3 Read control and correction steps
+-------------------------------------
+
+The read control of each panel holds the applied correction (c, mu) and a
+target. Each read moves c at most one step toward the target's integer part.
+
+* When c equals the target's integer part, mu takes the target's fraction.
+* Otherwise c moves one step toward it, and mu takes the target's fraction
+  on the step that reaches it.
+
+The history shift of the read follows from the step. One new sample enters
+when c is unchanged, none when c grows by one, and two when c falls by one.
+The window therefore never repeats or skips a sample, and the integer and
+fractional parts of a correction change together on one sample.
+
+A seed write (interface section 5) is the exception. It sets c and mu and the
+target at once, from the read of the next cycle, and flushes the history.
+
+4.4 Panel histories
+-------------------
+
+Each panel has a history of six samples, age 0 (newest) to 5. Each entry
+holds IQ, a valid bit and the start-of-symbol bit. After a flush by reset,
+resynchronisation or a seed write, every entry is invalid with IQ zero, and
+a fill count restarts at 0. The fill count counts the samples that entered
+since the flush and saturates at 6. The first read after a flush enters one
+sample.
+
+A sample that enters invalid, because its stored valid bit was 0 or because
+its address was too old, enters with the IQ of the sample entered just before
+it and valid 0. With two entering samples the older enters first. An invalid
+slot thus disturbs the filter as little as possible.
+
+The window of read i is the history after read i. Its output carries the
+valid bit of the age-2 entry, and only when the fill count is 6. Its sos bit
+is that of the age-2 entry.
+
+4.5 Farrow engine
+-----------------
+
+The engine interpolates between the age-2 and age-3 samples. The point lies
+at age 2 + mu, where mu = m / 4096 and m is the 12-bit fraction. It follows
+the Lagrange-based Farrow design of the reference dissertation
+*Implementação em FPGA de compensadores de desvios para Conversor Analógico
+Digital Intercalado*, chapter 3, section 3.2: the six tap weights of the
+Lagrange interpolator through ages 0 to 5 are fitted, in the L2 sense over
+mu in [0, 1), by cubics in mu. The fitted coefficient h(m, k) of power m and
+age k forms subfilter m.
+
+The coefficients are quantised as in the same dissertation, chapter 4,
+subsection 4.2.1. A common word length is found first, as the shortest for
+which the approximation error stays within its bound. The highest-order
+subfilter then loses one bit at a time while the error stays within the
+bound, then the next lower, and so on. The bound, the word lengths and the
+error figures are given in section 4.5.1. The coefficients are generated by
+``scripts/farrow_coefficients.py`` into ``rtl/farrow_coefficients_pkg.sv``.
+
+The arithmetic is exact integer arithmetic with the rounding steps below.
+I and Q are computed alike and independently.
+
+1. Subfilter m: v(m) = sum over k of C(m, k) x(k), exact, where
+   C(m, k) = round(h(m, k) 2^F(m)) and x(k) is the 16-bit sample at age k.
+2. Alignment: u(m) = (v(m) + 2^(F(m) - G - 1)) >>> (F(m) - G), with G guard
+   bits.
+3. Horner: a3 = u(3); a2 = u(2) + ((a3 m) >>> 12); a1 = u(1) + ((a2 m) >>> 12);
+   a0 = u(0) + ((a1 m) >>> 12). Each product is exact and each shift
+   is arithmetic (it rounds toward minus infinity).
+4. Output: y = (a0 + 2^(G - 1)) >>> G, saturated to -32768 and 32767.
+
+The widths of v, u and a are set so that no intermediate value overflows for
+any 16-bit inputs and any m. Only the output saturates. The magnitude of the
+fitted weights at mu = 0.5 adds to about 1.39, so six full-scale samples of
+alternating sign can exceed 16 bits, and the saturation is then visible.
+
+The engine serves panel p once per clk_div4 cycle. It has 12 clk_fs pipeline
+stages from the window register to the result register.
+
+4.5.1 Coefficients and word lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Lagrange weight is a quintic in mu, and its L2 fit is the exact
+projection onto the cubics over [0, 1). The approximation error of a set of
+coefficients is the largest magnitude of the difference between its
+frequency response and that of the 6-tap Lagrange interpolator. It is taken
+over all 4096 values of mu and over 129 frequencies from 0 to 0.4 pi, the
+band edge used in chapter 5, section 5.1 of the reference dissertation.
+
+The dissertation sets its bound from the unquantised structure's error
+against the ideal delay. For six taps that error is dominated by the
+Lagrange interpolator itself, which is -36.5 dB from the ideal delay at
+0.4 pi, and a bound set there would pass 10-bit coefficients on a 16-bit
+data path. The error is therefore measured against the Lagrange
+interpolator, which is the filter that the fit approximates. The unquantised
+fit lies -60.7 dB from it. The bound is this figure plus 1 dB, that is
+-59.7 dB, so quantisation raises the worst in-band error of the structure by
+at most 12%.
+
+The search gives the results below. A common word length of 14 bits is the
+shortest within the bound (13 bits gives -59.5 dB). Subfilter 3 then keeps
+12 bits (11 bits gives -54.9 dB), subfilter 2 keeps 13 (12 bits gives
+-55.6 dB), and subfilter 1 keeps 14 (13 bits gives -59.70 dB, just over).
+Subfilter 0 is not trimmed, as in the dissertation. The quantised structure
+lies -60.5 dB from the Lagrange interpolator and -36.3 dB from the ideal
+delay.
+
+The fraction length F(m) is the largest for which every coefficient of
+subfilter m fits in its word length, sign included. The coefficients
+C(m, k) are listed in the table.
+
+.. table:: Quantised coefficients
+
+   =====  ======  ====  ======  ======  ======  ======  ======  ======
+   Power  Length  F(m)  Age 0   Age 1   Age 2   Age 3   Age 4   Age 5
+   =====  ======  ====  ======  ======  ======  ======  ======  ======
+   0      14      13    -3      9       8184    -2      6       -2
+   1      14      12    233     -2141   -1276   4104    -1077   157
+   2      13      11    -154    1601    -2812   1398    8       -41
+   3      12      11    38      -531    1403    -1403   531     -38
+   =====  ======  ====  ======  ======  ======  ======  ======  ======
+
+Subfilter 0 adds to 2^13 and subfilters 1 to 3 add to 0, so the DC gain is
+exactly 1 for every mu.
+
+The engine uses G = 5 guard bits. The four roundings of step 2 and the three
+shifts of step 3 together move a0 by less than 5 units of 2^-G, which is
+0.16 LSB. With the final rounding every output is within 0.66 LSB of the
+exact response of the quantised coefficients. The widths in the next table
+hold the worst case over all 16-bit inputs and all m, each counted with its
+sign bit, and each value of u and a carries G fractional bits.
+
+.. table:: Internal widths in bits
+
+   =====  ======  ======  ======
+   Power  v(m)    u(m)    a(m)
+   =====  ======  ======  ======
+   0      30      22      25
+   1      30      23      24
+   2      29      23      24
+   3      28      22      22
+   =====  ======  ======  ======
+
+The fit does not pass the input through at mu = 0. The taps there are
+C(0, k)/2^13, which differ from a unit impulse at age 2 by
+(-3, 9, -8, -2, 6, -2)/8192. Six full-scale samples with the signs of these
+differences give an output error of 120 LSB. The unquantised fit gives
+117 LSB. When a correction crosses an integer, mu approaching 1 on one
+sample is followed by mu = 0 on the next with the history held, and the
+response steps by at most 192 LSB at full scale (173 LSB unquantised).
+Neither figure is a fault of the arithmetic, so outputs are compared with
+the bit-exact model rather than with the input.
+
+The full-scale case shows the saturation. At mu = 0.5 (m = 2048) the samples
+32767, -32768, 32767, 32767, -32768 and 32767 at ages 0 to 5 give an
+unsaturated value of 45,519, and the output is 32767. The same samples with
+the opposite signs give -45,519 and an output of -32768.
+
+4.6 Egress and latency
+----------------------
+
+The egress stage collects the engine's four results of one pass into staging
+registers on clk_fs and loads them together into the clk_div4 port
+registers. ``egr_valid[p]`` is the window's valid bit, and ``egr_iq`` lane p
+is the result when valid and zero otherwise.
+
+The output of the window of read i leaves on the egress ports in cycle
+i + 6. Latency is counted from the clk_div4 edge at which the deframer
+launches a word onto the ingress ports to the edge at which the block
+launches the corresponding output onto the egress ports. It is 9 clk_div4
+cycles at zero programmed delay (c = 0, mu = 0), and 9 + c cycles in general.
+The ingress register captures the word one edge after its launch, so the
+egress register loads the output 8 + c edges after that capture. The table
+gives the budget against the limit of 12.
+
+.. table:: Latency budget in clk_div4 cycles
+
+   ============================================  ======
+   Step                                          Cycles
+   ============================================  ======
+   ingress port register                         1
+   write slot, then read slot of the same word   1
+   read data into the panel history              1
+   look-ahead to the window centre (age 2)       2
+   Farrow pipeline (12 clk_fs stages)            3
+   egress staging and port register              1
+   total                                         9
+   ============================================  ======
+
+The clk_fs schedule within a cycle is fixed. The read data of cycle i is
+captured on clk_fs at the end of slot 0 of cycle i + 1, the four histories
+shift at the end of slot 1, and the engine takes panel p into its window
+register at the end of slot 2 + p (panels 2 and 3 in slots 0 and 1 of cycle
+i + 2).
+
+5 Corrections and tracking
+==========================
+
+5.1 Correction format
+---------------------
+
+A correction D is an unsigned 21-bit value with 12 fractional bits. The
+integer part c is ``D[20:12]`` and the fraction m is ``D[11:0]``. D is held
+between 0 and DMAX = 0x1FEFFF (c at most 510). The output of panel p in
+egress cycle n is then approximately x_p(T - 2 - D), where T is the playout
+time of the read of cycle n - 6.
+
+The limit of 510 follows from the buffer. The older sample of a read lies
+c + 1 behind the write, and it must be less than 512 behind.
+
+A panel later than the reference needs a smaller correction than the
+reference panel. The reference panel's seed must therefore leave room below
+it for the largest lead of any other panel. With a reference seed of 0 a
+later panel saturates at 0 and sets its saturation flag.
+
+5.2 Round schedule
+------------------
+
+Tracking runs in rounds while ``CTRL.TRACK_EN`` is 1. Each round measures one
+non-reference panel, the test panel t. The first round after reset, after a
+resynchronisation reset or after TRACK_EN rises takes the lowest-numbered
+non-reference panel. Each later round takes the next non-reference panel in
+increasing order, wrapping. The reference panel r and the test panel are
+latched when the round is armed.
+
+Cycles are counted at the egress ports. A round armed in cycle A starts its
+window in the first cycle n_s at or after A whose reference lane output
+carries the sos bit. Window sample j (0 to 511) is the egress output of
+cycle n_s + j of lanes r and t. A sample whose egr_valid is 0 is stored as
+zero, which keeps it out of the sums.
+
+The round's update is applied to the read of cycle n_s + 890, so its first
+output leaves in cycle n_s + 896. The next round is armed in cycle
+n_s + 896. A round that has started completes even if TRACK_EN falls.
+
+5.3 Capture
+-----------
+
+The capture unit stores the two windows in the two 256x64 macros, two
+samples per word (the even sample in the lower half), at word address j/2.
+One macro holds the reference window and the other the test window.
+
+5.4 Correlation
+---------------
+
+The correlator works on the upper 8 bits of I and Q, as signed values. LAGS
+is odd, from 3 to 7, and L = (LAGS - 1)/2. For each lag l from -L to L:
+
+  R(l) = sum over n from L to 511 - L of ref(n) conj(test(n + l))
+
+with the real part sum(ri ti + rq tq) and the imaginary part
+sum(rq ti - ri tq). Both fit in 25 signed bits. The power of each lag is
+
+  P(l) = (Re R(l) >>> 9)^2 + (Im R(l) >>> 9)^2
+
+an unsigned 32-bit value. A peak at lag l > 0 means that the test panel is
+late by about l samples against the reference.
+
+5.5 Discriminator
+-----------------
+
+The peak lag k is the lag of the largest P. On ties the lag of smaller |l|
+wins, and between l and -l the negative lag wins.
+
+If k is not 0 the error is coarse: e = 4096 k. If k is 0 the error is fine,
+from the parabolic fit through the three central lags:
+
+  num = P(1) - P(-1),  den = 2 (2 P(0) - P(1) - P(-1))
+
+  e = sign(num) floor(4096 |num| / den), or 0 when den is 0
+
+Because P(0) is the largest of the three, |e| is at most 2048.
+
+5.6 Proportional-integral update
+--------------------------------
+
+Each panel p keeps an integrator ACC(p) and its applied target D(p), both in
+the correction format. The loop gains are right shifts, KI and KP, from the
+``GAINS`` register. clamp() holds a value between 0 and DMAX, and sets the
+panel's sticky saturation flag when it acts.
+
+* Coarse error: ACC = clamp(ACC - e) and D = ACC.
+* Fine error: ACC = clamp(ACC - (e >>> KI)) and D = clamp(ACC - (e >>> KP)),
+  with the new ACC.
+
+The shifts are arithmetic. The reference panel is never tracked and keeps
+its seed. A seed write sets ACC and D of its panel. If a seed write and an
+update of the same panel fall in the same cycle, the seed is applied and the
+update is dropped.
+
+With KI = 1 and no proportional term (KP = 15 is close to none) the fine loop
+halves the residual offset in every round of its panel.
+
+5.7 Refresh interval
+--------------------
+
+Rounds follow one another every 896 cycles plus the wait for an sos bit,
+which is at most 255 cycles because SOS_MASK has 8 bits. Each non-reference
+panel is measured in every third round, so its correction refreshes at least
+every 3 x (896 + 255) = 3,453 cycles, against the limit of 3,500.
+
+5.8 Report words
+----------------
+
+With ``CTRL.REPORT_EN`` set, each update pushes a report word into the reply
+queue in the cycle in which it is applied to the read. The format is in the
+interface specification, section 4.
+
+6 Memories
+==========
+
+Ten macros from the ASAP7 platform are used, each behind a wrapper.
+
+.. table:: Memories
+
+   =================  ================  =====  ============  ========  ====================
+   Use                Macro             Count  Size (um)     Clock     Word
+   =================  ================  =====  ============  ========  ====================
+   alignment buffer   fakeram7_256x34   8      8.93 x 42.0   clk_div2  {sos, valid, iq}
+   capture window     fakeram_256x64    2      16.72 x 42.0  clk_div4  two samples
+   =================  ================  =====  ============  ========  ====================
+
+The macros have typical Liberty only, so sign-off derates them by 10%. Read
+data then arrives 240 ps after the clock, and the inputs need 55 ps of hold.
+For IR analysis each alignment macro draws 3 mW and each capture macro 2 mW.
+
+7 Unit partition
+================
+
+The RTL has one module per file. The table lists the units.
+
+.. table:: Units
+
+   ================  ===========  ======================================================
+   Module            Clock        Function
+   ================  ===========  ======================================================
+   nubrel_tae        all          top, port names of the interface specification
+   clock_root        root         clock mux, divider counter, div_sync register, gates
+   reset_sync        clk_div4     rst_n synchroniser, domain copies, resync reset
+   ingress           clk_div4     port registers, command split, sos mark
+   config_regs       clk_div4     command decode, registers, reply queue, egr_status
+   align_buffer      clk_div4     one panel: macros, slots, read control, age count
+   farrow_engine     clk_fs       read capture, four histories, Farrow pipeline
+   egress            clk_fs/div4  lane staging, egress port registers
+   capture           clk_div4     window control, two capture macros
+   correlator        clk_div4     LAGS complex correlators, powers, discriminator
+   tracker           clk_div4     round schedule, PI update, targets, reports
+   sram_256x34       clk_div2     wrapper of fakeram7_256x34
+   sram_256x64       clk_div4     wrapper of fakeram_256x64
+   clock_gate        any          wrapper of ICGx1_ASAP7_75t_R
+   clock_mux         root         scan clock mux from kit cells
+   sync_cell         clk_div4     two-register synchroniser
+   ================  ===========  ======================================================
+
+Register banks with an enable are clock-gated through ``clock_gate`` with
+``scan_en`` on the test enable. Every register has a synchronous reset or
+none. The scan ports stand in the RTL, with ``scan_out`` tied low, and the
+flow inserts and stitches the chains.
