@@ -30,8 +30,8 @@ passes. The status column names the run that last decided it.
           modulo 512 and the loop never locks                 anti-windup and a sticky SAT flag
    DR-5   An integer step repeats or skips a        serious   Interleaved macros return two samples, the  bench run steps                      open
           history sample                                      history shifts 0, 1 or 2
-   DR-6   The cubic fit is not the identity at      moderate  Claim withdrawn, egress checked against     every bench run, specification 4.5.1 open
-          mu = 0                                              the bit-exact model
+   DR-6   The cubic fit is not the identity at      moderate  Claim withdrawn, egress checked against     every bench run and specification      open
+          mu = 0                                              the bit-exact model                         section 4.5.1
    DR-7   A command or gap disturbs six outputs     moderate  Invalid slots repeat the previous sample,   bench run commands_gaps              open
           still marked valid                                  valid follows the window centre
    DR-8   The macro row and engine cannot share     serious   Engine in the full-height centre, macros    first placement run, floorplan       open

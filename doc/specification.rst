@@ -3,9 +3,9 @@
    specification.rst : Nubrel-TAE block specification
    ===========================================================================
 
-=============================================
+===============================================
 Nubrel-TAE time-alignment engine: specification
-=============================================
+===============================================
 
 1 Design
 ========
@@ -29,19 +29,19 @@ The table lists the main figures. Each is derived in the section named.
 
 .. table:: Main figures
 
-   ==================================  ===================  =========
-   Figure                              Value                Section
-   ==================================  ===================  =========
-   clk_fs period                       941 ps               2
-   Samples per clk_div4 cycle          4 (one per panel)    4
-   Latency at zero programmed delay    9 clk_div4 cycles    4.6
-   Integer correction range            0 to 510 samples     5.1
-   Fraction resolution                 1/4096 sample        5.1
-   Correlator lags (LAGS)              5, 3 to 7 accepted   5.4
-   Pull-in range                       (LAGS - 1)/2 samples 5.4
-   Longest refresh interval            3,453 cycles         5.7
-   SRAM macros                         10                   6
-   ==================================  ===================  =========
+   ==================================  ======================  =========
+   Figure                              Value                   Section
+   ==================================  ======================  =========
+   clk_fs period                       941 ps                  2
+   Samples per clk_div4 cycle          4 (one per panel)       4
+   Latency at zero programmed delay    9 clk_div4 cycles       4.6
+   Integer correction range            0 to 510 samples        5.1
+   Fraction resolution                 1/4096 sample           5.1
+   Correlator lags (LAGS)              5, 3 to 7 accepted      5.4
+   Pull-in range                       (LAGS - 1)/2 samples    5.4
+   Longest refresh interval            3,453 cycles            5.7
+   SRAM macros                         10                      6
+   ==================================  ======================  =========
 
 2 Clocks and divider
 ====================
@@ -463,17 +463,19 @@ late by about l samples against the reference.
 5.5 Discriminator
 -----------------
 
-The peak lag k is the lag of the largest P. On ties the lag of smaller |l|
+The peak lag k is the lag of the largest P. On ties the lag of smaller magnitude
 wins, and between l and -l the negative lag wins.
 
 If k is not 0 the error is coarse: e = 4096 k. If k is 0 the error is fine,
 from the parabolic fit through the three central lags:
 
-  num = P(1) - P(-1),  den = 2 (2 P(0) - P(1) - P(-1))
+::
 
-  e = sign(num) floor(4096 |num| / den), or 0 when den is 0
+  num = P(1) - P(-1)
+  den = 2 (2 P(0) - P(1) - P(-1))
+  e   = sign(num) floor(4096 abs(num) / den), or 0 when den is 0
 
-Because P(0) is the largest of the three, |e| is at most 2048.
+Because P(0) is the largest of the three, the magnitude of e is at most 2048.
 
 5.6 Proportional-integral update
 --------------------------------
