@@ -87,7 +87,6 @@ module nubrel_tae #(
     logic [3:0]      gain_kp;
     logic [7:0]      sos_mask;
     logic [3:0]      seed_write;
-    logic [20:0]     seed_value;
     logic [4*21-1:0] seed_table;
     logic [4*21-1:0] applied_correction;
 
@@ -133,7 +132,6 @@ module nubrel_tae #(
         .gain_kp            (gain_kp),
         .sos_mask           (sos_mask),
         .seed_write         (seed_write),
-        .seed_value         (seed_value),
         .seed_table         (seed_table),
         .egr_status         (egr_status),
         .egr_status_valid   (egr_status_valid)
@@ -166,7 +164,7 @@ module nubrel_tae #(
             .time_break    (time_break),
             .write_enable  (write_enable),
             .seed_write    (seed_write[panel]),
-            .seed_value    (seed_value),
+            .seed_value    (seed_table[21*panel +: 21]),
             .seed_stored   (seed_table[21*panel +: 21]),
             .target_load   (target_load[panel]),
             .target_value  (target_value),
@@ -287,7 +285,6 @@ module nubrel_tae #(
         .gain_ki          (gain_ki),
         .gain_kp          (gain_kp),
         .seed_write       (seed_write),
-        .seed_value       (seed_value),
         .seed_table       (seed_table),
         .capture_arm      (capture_arm),
         .capture_ref      (capture_ref),
