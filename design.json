@@ -53,7 +53,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=div_sync",
+      "+test=reset",
+      "+test=time_jump",
+      "+test=pull_in",
+      "+test=steps",
+      "+test=commands_gaps",
+      "+test=registers",
+      "+test=saturation",
+      "+test=seed_collision"
     ]
   },
   "spec": "doc/specification.rst",
