@@ -1,0 +1,1292 @@
+// ============================================================================
+// nubrel_tae_tb.sv : self-checking top-level testbench of nubrel_tae
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module nubrel_tae_tb;
+
+    import nubrel_model_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic         clk_fs;
+    logic         div_sync;
+    logic         rst_n;
+    logic [127:0] ing_iq;
+    logic [3:0]   ing_valid;
+    logic [3:0]   ing_ctrl;
+    logic [31:0]  ing_time;
+    logic [127:0] egr_iq;
+    logic [3:0]   egr_valid;
+    logic [31:0]  egr_status;
+    logic         egr_status_valid;
+    logic         scan_clk;
+    logic         scan_mode;
+    logic         scan_en;
+    logic [7:0]   scan_in;
+    logic [7:0]   scan_out;
+
+    nubrel_tae dut (
+        .clk_fs           (clk_fs),
+        .div_sync         (div_sync),
+        .rst_n            (rst_n),
+        .ing_iq           (ing_iq),
+        .ing_valid        (ing_valid),
+        .ing_ctrl         (ing_ctrl),
+        .ing_time         (ing_time),
+        .egr_iq           (egr_iq),
+        .egr_valid        (egr_valid),
+        .egr_status       (egr_status),
+        .egr_status_valid (egr_status_valid),
+        .scan_clk         (scan_clk),
+        .scan_mode        (scan_mode),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------------
+
+    localparam int LAGS = 5;
+
+    string  test_name;
+    real    period_ns;
+    real    high_ns;
+    real    low_ns;
+    bit     verbose;
+    longint watchdog_cycles;
+
+    nubrel_model model;
+
+    int     errors;
+    int     mismatches;
+    int     checks_failed;
+
+    initial begin
+        test_name = "workload";
+        period_ns = 0.941;
+        verbose = 1'b0;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        if ($test$plusargs("verbose")) begin
+            verbose = 1'b1;
+        end
+        high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        low_ns = period_ns - high_ns;
+        errors = 0;
+        mismatches = 0;
+        checks_failed = 0;
+        model = new(LAGS);
+        model.verbose = verbose;
+    end
+
+    // ------------------------------------------------------------------------
+    // Clocks and static inputs
+    // ------------------------------------------------------------------------
+
+    initial begin
+        clk_fs = 1'b0;
+        #1;
+        forever begin
+            #(low_ns) clk_fs = 1'b1;
+            #(high_ns) clk_fs = 1'b0;
+        end
+    end
+
+    initial begin
+        scan_clk = 1'b0;
+        forever begin
+            #5 scan_clk = ~scan_clk;
+        end
+    end
+
+    initial begin
+        scan_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Neighbour divider and the block's divider
+    // ------------------------------------------------------------------------
+
+    // The neighbour reloads its count on div_sync, as the phase contract
+    // describes. The second counter follows the block's divider, which holds
+    // at count 3 instead of jumping, and tells which clk_fs edges are the
+    // block's clk_div4 edges.
+    int     neighbour_count   = 0;
+    int     block_count       = 0;
+    int     block_hold        = 0;
+    bit     block_known       = 1'b0;
+    bit     slip_pending      = 1'b0;
+    bit     neighbour_edge    = 1'b0;
+    bit     block_edge        = 1'b0;
+    longint edge_index        = 0;
+    longint slip_edge_index   = -1;
+    int     slips_seen        = 0;
+    int     pulses_in_phase   = 0;
+
+    always @(posedge clk_fs) begin
+        bit            pulse;
+        bit            slip;
+        ingress_word_t word;
+
+        pulse = div_sync;
+        neighbour_edge = (neighbour_count == 0);
+        block_edge = block_known && (block_count == 0);
+        slip = block_edge && slip_pending;
+        if (neighbour_edge) begin
+            edge_index++;
+        end
+
+        neighbour_count = pulse ? 0 : (neighbour_count + 1) % 4;
+
+        if (block_count == 3 && block_hold > 0) begin
+            block_hold--;
+        end else begin
+            block_count = (block_count + 1) % 4;
+        end
+        if (pulse) begin
+            if (!block_known) begin
+                block_count = 3;
+                block_hold = 3;
+                block_known = 1'b1;
+            end else if (block_count != 0) begin
+                block_hold = block_count;
+                slip_pending = 1'b1;
+            end else begin
+                pulses_in_phase++;
+            end
+        end
+
+        if (block_edge) begin
+            if (slip) begin
+                slip_pending = 1'b0;
+                slip_edge_index = edge_index;
+                slips_seen++;
+            end
+            word.iq = ing_iq;
+            word.valid = ing_valid;
+            word.ctrl = ing_ctrl;
+            word.timestamp = ing_time;
+            model.step(word, rst_n, slip);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output checker
+    // ------------------------------------------------------------------------
+
+    logic [127:0] last_egr_iq;
+    logic [3:0]   last_egr_valid;
+    logic [31:0]  last_egr_status;
+    logic         last_egr_status_valid;
+    bit           port_watch = 1'b0;
+
+    // Figures
+    bit           measure_samples = 1'b0;
+    longint       measured_cycles = 0;
+    longint       measured_samples = 0;
+    bit           latency_armed [4];
+    longint       latency_launch [4];
+    longint       latency_seen [4];
+    bit           measure_refresh = 1'b0;
+    longint       last_report_cycle [4];
+    longint       longest_refresh = 0;
+    int           refresh_intervals [4];
+    int           reports_seen [4];
+    logic [31:0]  reports_log [$];
+    logic [31:0]  replies_log [$];
+
+    initial begin
+        for (int p = 0; p < 4; p++) begin
+            latency_armed[p] = 1'b0;
+            latency_launch[p] = 0;
+            latency_seen[p] = -1;
+            last_report_cycle[p] = -1;
+            refresh_intervals[p] = 0;
+            reports_seen[p] = 0;
+        end
+        last_egr_iq = '0;
+        last_egr_valid = '0;
+        last_egr_status = '0;
+        last_egr_status_valid = 1'b0;
+    end
+
+    function void mismatch(string text);
+        mismatches++;
+        if (mismatches <= 20) begin
+            $display("MISMATCH cycle %0d (edge %0d, %0t): %s", model.cycle, edge_index, $time, text);
+        end
+    endfunction
+
+    function void check(bit condition, string text);
+        if (!condition) begin
+            checks_failed++;
+            $display("CHECK FAILED at cycle %0d: %s", model.cycle, text);
+        end
+    endfunction
+
+    always @(negedge clk_fs) begin
+        sample_t expected;
+        int      panel;
+
+        if (block_edge) begin
+            if (model.check_egress) begin
+                for (int p = 0; p < 4; p++) begin
+                    expected = model.egress[p];
+                    if (egr_valid[p] !== expected.valid || egr_iq[32*p +: 32] !== expected.iq) begin
+                        mismatch($sformatf("lane %0d expected valid %0b iq %08h, got valid %0b iq %08h",
+                                           p, expected.valid, expected.iq, egr_valid[p], egr_iq[32*p +: 32]));
+                    end
+                end
+            end
+            if (model.check_status) begin
+                if (egr_status_valid !== model.egr_status_valid || egr_status !== model.egr_status) begin
+                    mismatch($sformatf("egr_status expected %0b %08h, got %0b %08h",
+                                       model.egr_status_valid, model.egr_status, egr_status_valid, egr_status));
+                end
+            end
+
+            if (egr_status_valid === 1'b1) begin
+                if (egr_status[31]) begin
+                    panel = int'(egr_status[30:29]);
+                    reports_log.push_back(egr_status);
+                    reports_seen[panel]++;
+                    if (measure_refresh && last_report_cycle[panel] >= 0) begin
+                        refresh_intervals[panel]++;
+                        if (model.cycle - last_report_cycle[panel] > longest_refresh) begin
+                            longest_refresh = model.cycle - last_report_cycle[panel];
+                        end
+                    end
+                    last_report_cycle[panel] = model.cycle;
+                end else begin
+                    replies_log.push_back(egr_status);
+                end
+            end
+
+            if (measure_samples) begin
+                measured_cycles++;
+                for (int p = 0; p < 4; p++) begin
+                    measured_samples += longint'(egr_valid[p] === 1'b1);
+                end
+            end
+            for (int p = 0; p < 4; p++) begin
+                if (latency_armed[p] && egr_valid[p] === 1'b1) begin
+                    latency_seen[p] = edge_index - latency_launch[p];
+                    latency_armed[p] = 1'b0;
+                end
+            end
+        end
+
+        // Egress ports may change only on the block's clk_div4 edges, which
+        // must also be the neighbour's.
+        if (port_watch) begin
+            if (!block_edge && (egr_iq !== last_egr_iq || egr_valid !== last_egr_valid
+                                || egr_status !== last_egr_status
+                                || egr_status_valid !== last_egr_status_valid)) begin
+                mismatch("egress changed away from a clk_div4 edge");
+            end
+            if (block_edge && !neighbour_edge) begin
+                mismatch("block clk_div4 edge is not a neighbour clk_div4 edge");
+            end
+        end
+        last_egr_iq = egr_iq;
+        last_egr_valid = egr_valid;
+        last_egr_status = egr_status;
+        last_egr_status_valid = egr_status_valid;
+    end
+
+    // ------------------------------------------------------------------------
+    // Panel signals
+    // ------------------------------------------------------------------------
+
+    localparam int  TONES = 8;
+    localparam real TWO_PI = 6.283185307179586;
+
+    typedef enum int {
+        SIGNAL_TONES,
+        SIGNAL_FULL_SCALE
+    } signal_kind_t;
+
+    signal_kind_t signal_kind = SIGNAL_TONES;
+    real    tone_frequency [TONES] = '{0.0213, -0.0577, 0.0931, -0.1307, 0.1709, -0.2143, 0.2591, -0.0349};
+    real    tone_phase [TONES]     = '{0.3, 1.9, 4.1, 2.2, 5.5, 0.9, 3.3, 2.8};
+    real    tone_amplitude = 2600.0;
+    bit     silent [4] = '{0, 0, 0, 0};
+
+    // True delay of each panel in samples. It moves by its slope per sample
+    // from delay_start on, and turns back delay_turn samples later.
+    real    delay_base  [4] = '{0.0, 0.0, 0.0, 0.0};
+    real    delay_slope [4] = '{0.0, 0.0, 0.0, 0.0};
+    longint delay_start = 0;
+    longint delay_turn [4] = '{0, 0, 0, 0};
+
+    function automatic real panel_delay(int p, longint timestamp);
+        longint elapsed;
+        longint turn;
+        elapsed = timestamp - delay_start;
+        if (elapsed < 0) begin
+            elapsed = 0;
+        end
+        turn = delay_turn[p];
+        if (turn > 0 && elapsed > turn) begin
+            return delay_base[p] + delay_slope[p] * real'(turn) - delay_slope[p] * real'(elapsed - turn);
+        end
+        return delay_base[p] + delay_slope[p] * real'(elapsed);
+    endfunction
+
+    function automatic logic [15:0] to_rail(real value);
+        real rounded;
+        rounded = $floor(value + 0.5);
+        if (rounded > 32767.0) begin
+            rounded = 32767.0;
+        end
+        if (rounded < -32768.0) begin
+            rounded = -32768.0;
+        end
+        return 16'($rtoi(rounded));
+    endfunction
+
+    // Signs of the window that drives the Farrow sum furthest at mu = 0.5
+    int full_scale_signs [6] = '{1, -1, 1, 1, -1, 1};
+
+    function automatic logic [31:0] panel_sample(int p, longint timestamp);
+        real t;
+        real i_sum;
+        real q_sum;
+        real phase;
+        int  sign;
+
+        if (signal_kind == SIGNAL_FULL_SCALE) begin
+            if (p == 3) begin
+                return {($urandom_range(0, 1) == 1) ? 16'h7FFF : 16'h8000,
+                        ($urandom_range(0, 1) == 1) ? 16'h7FFF : 16'h8000};
+            end
+            sign = full_scale_signs[int'((timestamp + longint'(p)) % 64'd6)];
+            return (sign > 0) ? {16'h7FFF, 16'h8000} : {16'h8000, 16'h7FFF};
+        end
+
+        if (silent[p]) begin
+            return '0;
+        end
+
+        t = real'(timestamp) - panel_delay(p, timestamp);
+        i_sum = 0.0;
+        q_sum = 0.0;
+        for (int k = 0; k < TONES; k++) begin
+            phase = TWO_PI * tone_frequency[k] * t + tone_phase[k];
+            i_sum += tone_amplitude * $cos(phase);
+            q_sum += tone_amplitude * $sin(phase);
+        end
+        return {to_rail(i_sum), to_rail(q_sum)};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Ingress driver
+    // ------------------------------------------------------------------------
+
+    logic [31:0] timestamp = 32'h0001_0000;
+    longint      launch_edge = 0;
+    longint      capture_cycle = 0;
+    bit          rst_level = 1'b0;
+    bit          command_pending [4] = '{0, 0, 0, 0};
+    logic [31:0] command_word [4];
+    bit          gap [4] = '{0, 0, 0, 0};
+    int          quiet_launches = 0;
+    bit          all_invalid = 1'b0;
+    int          gap_per_mille = 0;
+    logic [31:0] next_jump = 32'd1;
+
+    initial begin
+        rst_n = 1'b0;
+        div_sync = 1'b0;
+        ing_iq = '0;
+        ing_valid = '0;
+        ing_ctrl = '0;
+        ing_time = '0;
+    end
+
+    // Inputs change on the falling clk_fs edge after a neighbour clk_div4
+    // edge, half a clk_fs period after it, so no capture edge can race them.
+    task automatic wait_launch();
+        do begin
+            @(negedge clk_fs);
+        end while (!neighbour_edge);
+    endtask
+
+    task automatic launch();
+        logic [127:0] iq;
+        logic [3:0]   valid;
+        logic [3:0]   ctrl;
+        bit           invalid_now;
+
+        wait_launch();
+        invalid_now = all_invalid || (quiet_launches > 0);
+        for (int p = 0; p < 4; p++) begin
+            if (command_pending[p]) begin
+                iq[32*p +: 32] = command_word[p];
+                ctrl[p] = 1'b1;
+                valid[p] = 1'($urandom_range(0, 1));
+            end else begin
+                iq[32*p +: 32] = panel_sample(p, longint'(timestamp));
+                ctrl[p] = 1'b0;
+                valid[p] = !(invalid_now || gap[p] || (gap_per_mille > 0 && $urandom_range(0, 999) < gap_per_mille));
+            end
+            command_pending[p] = 1'b0;
+            gap[p] = 1'b0;
+        end
+        ing_iq = iq;
+        ing_valid = valid;
+        ing_ctrl = ctrl;
+        ing_time = timestamp;
+        rst_n = rst_level;
+        launch_edge = edge_index;
+        capture_cycle = model.cycle + 1;
+        for (int p = 0; p < 4; p++) begin
+            if (valid[p] && !ctrl[p] && latency_armed[p] && latency_launch[p] < 0) begin
+                latency_launch[p] = launch_edge;
+            end
+        end
+        timestamp = timestamp + next_jump;
+        next_jump = 32'd1;
+        if (quiet_launches > 0) begin
+            quiet_launches--;
+        end
+    endtask
+
+    task automatic run(int count);
+        repeat (count) begin
+            launch();
+        end
+    endtask
+
+    // The next launch is captured in the given cycle
+    task automatic run_until_cycle(longint target);
+        while (capture_cycle + 1 < target) begin
+            launch();
+        end
+    endtask
+
+    function automatic logic [31:0] write_command(logic [6:0] address, logic [23:0] data);
+        return {1'b0, address, data};
+    endfunction
+
+    function automatic logic [31:0] read_command(logic [6:0] address);
+        return {1'b1, address, 24'(($urandom_range(0, 255)) << 8)};
+    endfunction
+
+    function automatic void put(int lane, logic [31:0] word);
+        command_pending[lane] = 1'b1;
+        command_word[lane] = word;
+    endfunction
+
+    task automatic write_register(logic [6:0] address, logic [23:0] data, int lane = 0);
+        put(lane, write_command(address, data));
+        launch();
+    endtask
+
+    task automatic read_register(logic [6:0] address, int lane = 0);
+        put(lane, read_command(address));
+        launch();
+    endtask
+
+    // Reads every listed register, one a cycle on rotating lanes
+    task automatic read_map();
+        logic [6:0] addresses [17] = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h08, 7'h09, 7'h0A, 7'h0B,
+                                       7'h0C, 7'h0D, 7'h0E, 7'h0F, 7'h10, 7'h14, 7'h15, 7'h16};
+        foreach (addresses[k]) begin
+            read_register(addresses[k], k % 4);
+        end
+        read_register(7'h17, 1);
+    endtask
+
+    function automatic logic [23:0] correction_value(real samples);
+        return 24'($rtoi($floor(samples * 4096.0 + 0.5)));
+    endfunction
+
+    function automatic logic [6:0] seed_address(int p);
+        return ADDR_SEED + 7'(p);
+    endfunction
+
+    function automatic logic [6:0] corr_address(int p);
+        return ADDR_CORR + 7'(p);
+    endfunction
+
+    function automatic logic [6:0] updates_address(int p);
+        return ADDR_UPDATES + 7'(p);
+    endfunction
+
+    // Runs until every queued reply has left on egr_status
+    task automatic drain();
+        do begin
+            launch();
+        end while (model.queue.size() > 0 || model.status_register_valid || model.egr_status_valid);
+        run(2);
+    endtask
+
+    function automatic logic [31:0] last_reply(logic [6:0] address);
+        for (int k = replies_log.size() - 1; k >= 0; k--) begin
+            if (replies_log[k][30:24] == address) begin
+                return replies_log[k];
+            end
+        end
+        return 32'hFFFF_FFFF;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Power-up, reset and div_sync
+    // ------------------------------------------------------------------------
+
+    bit pulse_request = 1'b0;
+    int pulse_offset = 0;
+    bit pulse_high = 1'b0;
+
+    // div_sync is raised for one clk_fs cycle before the edge whose count,
+    // after a normal advance, equals the requested offset.
+    always @(negedge clk_fs) begin
+        if (pulse_high) begin
+            div_sync <= 1'b0;
+            pulse_high <= 1'b0;
+        end else if (pulse_request && ((neighbour_count + 1) % 4) == pulse_offset) begin
+            div_sync <= 1'b1;
+            pulse_high <= 1'b1;
+            pulse_request <= 1'b0;
+        end
+    end
+
+    // Used before traffic starts only, since it launches nothing
+    task automatic send_pulse(int offset);
+        pulse_offset = offset;
+        pulse_request = 1'b1;
+        wait (pulse_high == 1'b1);
+        wait (pulse_high == 1'b0);
+    endtask
+
+    function automatic void request_pulse(int offset);
+        pulse_offset = offset;
+        pulse_request = 1'b1;
+    endfunction
+
+    // Writes CTRL so that the first round arms at least three cycles away
+    // from an sos bit on the reference lane, since the arming cycle is not
+    // fixed to the cycle. The output of cycle n carries the sos bit of the
+    // word captured in cycle n - 8 - c.
+    task automatic enable_tracking(logic [23:0] ctrl, int lane, int reference_int, logic [7:0] mask);
+        logic [7:0] phase;
+        do begin
+            phase = 8'(timestamp - 32'd7 - 32'(reference_int)) & mask;
+            if (phase <= 8'd4 || phase >= mask - 8'd4) begin
+                launch();
+            end
+        end while (phase <= 8'd4 || phase >= mask - 8'd4);
+        write_register(ADDR_CTRL, ctrl, lane);
+    endtask
+
+    task automatic run_until_rounds(int rounds);
+        while (model.rounds_started < rounds) begin
+            launch();
+        end
+    endtask
+
+    task automatic power_up(logic [31:0] first_time);
+        timestamp = first_time;
+        rst_level = 1'b0;
+        repeat (16) @(negedge clk_fs);
+        send_pulse(2);
+        repeat (8) @(negedge clk_fs);
+        port_watch = 1'b1;
+        run(24);
+        release_reset();
+    endtask
+
+    // Raises rst_n with the next word. The third word after it is the first
+    // that the block accepts, and it is the next one launched on return.
+    task automatic release_reset();
+        rst_level = 1'b1;
+        launch();
+        run(2);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------------
+
+    task automatic test_workload();
+        real    true_delay [4] = '{5.60, 2.35, 3.90, 0.20};
+
+        // Reference panel 0 at zero programmed delay, the others earlier
+        // than it by their corrections.
+        for (int p = 0; p < 4; p++) begin
+            delay_base[p] = true_delay[p];
+        end
+        delay_slope[3] = 0.12 / 10000.0;
+        power_up(32'h0002_0000 - 32'd141);
+        delay_start = longint'(timestamp);
+
+        put(0, write_command(ADDR_SOS_MASK, 24'hFF));
+        put(1, write_command(ADDR_GAINS, 24'h21));
+        put(2, write_command(seed_address(1), correction_value(3.0)));
+        all_invalid = 1'b1;
+        launch();
+        put(0, write_command(seed_address(2), correction_value(2.0)));
+        put(1, write_command(ADDR_REF_PANEL, 24'h0));
+        launch();
+        write_register(seed_address(3), correction_value(5.0), 3);
+        run(8);
+        put(2, write_command(ADDR_CTRL, 24'h3));
+        launch();
+        all_invalid = 1'b0;
+
+        // Latency from the first valid word of each lane
+        for (int p = 0; p < 4; p++) begin
+            latency_armed[p] = 1'b1;
+            latency_launch[p] = -1;
+        end
+        run(60);
+        measure_samples = 1'b1;
+        measure_refresh = 1'b1;
+        run(9200);
+        measure_samples = 1'b0;
+        measure_refresh = 1'b0;
+
+        read_register(corr_address(1), 0);
+        read_register(corr_address(2), 1);
+        read_register(corr_address(3), 2);
+        read_register(ADDR_STATUS, 3);
+        read_register(updates_address(1), 0);
+        read_register(updates_address(2), 1);
+        read_register(updates_address(3), 2);
+        drain();
+
+        check(latency_seen[0] == 9, $sformatf("latency of lane 0 is %0d", latency_seen[0]));
+        check(latency_seen[1] == 12 && latency_seen[2] == 11 && latency_seen[3] == 14,
+              $sformatf("latency of lanes 1 to 3 is %0d %0d %0d, expected 9 plus the seed",
+                        latency_seen[1], latency_seen[2], latency_seen[3]));
+        for (int p = 1; p < 4; p++) begin
+            check(refresh_intervals[p] >= 2, $sformatf("panel %0d refreshed %0d times in the window", p, refresh_intervals[p]));
+        end
+        check(model.ambiguities == 0, model.ambiguity_text);
+        for (int p = 1; p < 4; p++) begin
+            check(((model.correction(p) - longint'((true_delay[0] - panel_delay(p, longint'(timestamp))) * 4096.0)) ** 2) < 64'd1000000,
+                  $sformatf("panel %0d correction %0d is not near its true offset", p, model.correction(p)));
+        end
+
+        $display("FIGURE samples_per_cycle %0.3f", real'(measured_samples) / real'(measured_cycles));
+        $display("FIGURE latency_cycles %0d", latency_seen[0]);
+        $display("FIGURE refresh_cycles %0d", longest_refresh);
+    endtask
+
+    task automatic test_div_sync();
+        int     offsets [10] = '{0, 0, 0, 1, 1, 2, 2, 3, 3, 3};
+        int     swap;
+        int     pick;
+        int     last_slip;
+        longint slip_edge;
+        longint first_accepted_edge;
+        int     expected_slips;
+        int     reports_before;
+
+        delay_base = '{4.55, 1.7, 2.2, 3.1};
+        power_up(32'h0003_1234);
+
+        // Non-default configuration, a saturated seed and an overflow
+        put(0, write_command(ADDR_SOS_MASK, 24'h3F));
+        put(1, write_command(ADDR_GAINS, 24'h52));
+        put(2, write_command(ADDR_REF_PANEL, 24'h2));
+        put(3, write_command(ADDR_CTRL, 24'h3));
+        launch();
+        write_register(seed_address(0), correction_value(1.25), 0);
+        write_register(seed_address(1), 24'h1FFFFF, 1);
+        write_register(seed_address(2), correction_value(4.0), 2);
+        write_register(seed_address(3), correction_value(0.75), 3);
+        write_register(seed_address(1), correction_value(3.5), 2);
+        for (int k = 0; k < 6; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                put(lane, read_command(7'(k * 4 + lane)));
+            end
+            launch();
+        end
+
+        // Every buffer word is written before the first pulse, so words read
+        // too old after a resynchronisation carry known sos bits.
+        run(600);
+
+        // Shuffle the offsets, keeping an out-of-phase pulse last
+        for (int k = 8; k > 0; k--) begin
+            pick = $urandom_range(0, k);
+            swap = offsets[k];
+            offsets[k] = offsets[pick];
+            offsets[pick] = swap;
+        end
+        last_slip = 9;
+        expected_slips = 0;
+        for (int k = 0; k < 10; k++) begin
+            if (offsets[k] != 0) begin
+                last_slip = k;
+            end
+        end
+
+        for (int k = 0; k < 10; k++) begin
+            run($urandom_range(60, 140));
+            if (k % 3 == 1) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    put(lane, read_command(seed_address(lane)));
+                end
+                launch();
+                run(3);
+            end
+            if (offsets[k] == 0) begin
+                request_pulse(0);
+                run(40);
+            end else begin
+                expected_slips++;
+                quiet_launches = 1000;
+                request_pulse(offsets[k]);
+                while (slips_seen < expected_slips) begin
+                    launch();
+                end
+                slip_edge = slip_edge_index;
+                first_accepted_edge = slip_edge + 17;
+                if (k == last_slip) begin
+                    reports_before = reports_log.size();
+
+                    // First accepted word after the resynchronisation reset
+                    while (edge_index < first_accepted_edge - 2) begin
+                        launch();
+                    end
+                    quiet_launches = 0;
+                    put(0, read_command(ADDR_GAINS));
+                    put(2, write_command(ADDR_SOS_MASK, 24'h1F));
+                    launch();
+                end else begin
+                    while (edge_index < slip_edge + 24) begin
+                        launch();
+                    end
+                    quiet_launches = 0;
+                end
+                run(20);
+                read_map();
+                if (k == 4) begin
+                    write_register(ADDR_STATUS, 24'h02, 3);
+                end
+            end
+        end
+        run(40);
+        read_map();
+
+        // The first round after the last resynchronisation measures panel 0
+        while (reports_log.size() == reports_before && model.cycle < 4000) begin
+            launch();
+        end
+        drain();
+
+        check(slips_seen == expected_slips && pulses_in_phase == 3, "pulse count");
+        check(reports_log.size() > reports_before && reports_log[reports_before][30:29] == 2'd0,
+              "first round after the last resynchronisation");
+        check(last_reply(ADDR_STATUS)[5:0] == 6'b001011, $sformatf("STATUS after the pulses %06b", last_reply(ADDR_STATUS)[5:0]));
+        check(last_reply(ADDR_GAINS)[23:0] == 24'h52 && last_reply(ADDR_REF_PANEL)[23:0] == 24'h2
+              && last_reply(seed_address(2))[23:0] == correction_value(4.0),
+              "configuration kept through the pulses");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_reset();
+        delay_base = '{0.0, 1.2, 2.6, 0.5};
+        power_up(32'h0004_2000);
+
+        put(0, write_command(seed_address(2), correction_value(50.0)));
+        put(2, write_command(ADDR_GAINS, 24'h33));
+        put(3, write_command(ADDR_SOS_MASK, 24'h0F));
+        launch();
+        put(1, write_command(ADDR_CTRL, 24'h2));
+        put(2, write_command(seed_address(1), correction_value(3.5)));
+        launch();
+        run(600);
+        for (int k = 0; k < 3; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                put(lane, read_command(7'(8 + lane)));
+            end
+            launch();
+        end
+        run(3);
+
+        // rst_n in mid-traffic with replies still queued
+        rst_level = 1'b0;
+        run(10);
+        rst_level = 1'b1;
+        launch();
+        run(2);
+
+        // First accepted word: a seed, a read of it, and two samples
+        put(0, write_command(seed_address(2), correction_value(200.0)));
+        put(1, read_command(seed_address(2)));
+        launch();
+        read_register(corr_address(2), 3);
+        read_map();
+        run(240);
+        read_map();
+        drain();
+
+        check(last_reply(seed_address(2))[23:0] == correction_value(200.0), "seed written in the first accepted cycle");
+        check(last_reply(ADDR_GAINS)[23:0] == 24'hF1, "GAINS back at its reset value");
+        check(last_reply(ADDR_CTRL)[23:0] == 24'h0, "CTRL back at its reset value");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_time_jump();
+        delay_base = '{0.3, 1.1, 0.6, 2.0};
+        power_up(32'h0000_1300);
+        put(0, write_command(seed_address(1), correction_value(3.25)));
+        put(3, write_command(ADDR_SOS_MASK, 24'h07));
+        launch();
+        write_register(seed_address(2), correction_value(7.5), 1);
+        write_register(seed_address(3), correction_value(12.0), 2);
+        run(700);
+
+        measure_samples = 1'b1;
+        next_jump = 32'd101;
+        run(60);
+        next_jump = 32'd513;
+        run(60);
+        next_jump = -32'd37;
+        run(60);
+        next_jump = 32'd0;
+        run(40);
+        gap = '{1, 0, 1, 0};
+        next_jump = 32'd512;
+        launch();
+        run(40);
+        timestamp = 32'hFFFF_FFF8;
+        run(40);
+        measure_samples = 1'b0;
+        read_map();
+        drain();
+
+        check(measured_samples < 4 * measured_cycles - 100, "the timestamp steps left too few outputs invalid");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_pull_in();
+        longint round_start;
+        real    jump [4] = '{0.0, -2.2, -2.3, 2.4};
+
+        // Panel 1 late by 1.4, panel 2 late by 2.1, panel 3 early by 0.7,
+        // against a reference seed of 10
+        delay_base = '{1.0, 2.4, 3.1, 0.3};
+        power_up(32'h0005_0000 - 32'd57);
+
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(1, write_command(seed_address(0), correction_value(10.0)));
+        put(2, write_command(ADDR_GAINS, 24'h11));
+        launch();
+        for (int p = 1; p < 4; p++) begin
+            write_register(seed_address(p), correction_value(10.0), p);
+        end
+        run(20);
+        enable_tracking(24'h3, 1, 10, 8'h7F);
+
+        // Three coarse rounds, then a fine round of each panel
+        run_until_rounds(4);
+        run_until_cycle(model.start_cycle + 900);
+        check((model.correction(1) - longint'(8.6 * 4096.0)) ** 2 < longint'(0.25 * 4096.0) ** 2,
+              $sformatf("panel 1 did not lock: correction %0d", model.correction(1)));
+        check(model.coarse_updates == 3, $sformatf("%0d coarse updates with room below the reference", model.coarse_updates));
+        check(model.shift_two_count[2] >= 2, "panel 2 did not step down by two");
+
+        // Jumps of about two samples give coarse steps of two, whose first
+        // step must keep the old fraction. Panels 1 and 2 then step up
+        // through 8 to 10.
+        run_until_rounds(6);
+        run_until_cycle(model.start_cycle + 891);
+        for (int p = 1; p < 4; p++) begin
+            delay_base[p] += jump[p];
+        end
+        run_until_rounds(9);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 600);
+        write_register(ADDR_CTRL, 24'h2, 2);
+        run_until_cycle(round_start + 900);
+        check(model.coarse_updates == 6, $sformatf("%0d coarse updates after the jumps", model.coarse_updates));
+        for (int p = 1; p < 4; p++) begin
+            check(model.held_fraction_steps[p] >= 1, $sformatf("panel %0d made no step that keeps its fraction", p));
+        end
+        read_register(corr_address(1), 0);
+        read_register(corr_address(2), 3);
+        read_register(ADDR_STATUS, 1);
+        drain();
+
+        // Zero seeds leave no room, so panel 1 saturates at 0
+        for (int p = 0; p < 4; p++) begin
+            delay_base[p] -= jump[p];
+            write_register(seed_address(p), 24'h0, 3 - p);
+        end
+        run(30);
+        enable_tracking(24'h3, 0, 0, 8'h7F);
+        run_until_rounds(10);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 900);
+        read_register(ADDR_STATUS, 2);
+        read_register(corr_address(1), 1);
+        drain();
+
+        check(model.saturated_updates >= 1, "no saturated update with zero seeds");
+        check(last_reply(ADDR_STATUS)[3] == 1'b1, "SAT(1) not set with zero seeds");
+        check(model.correction(1) == 0, "panel 1 not held at zero");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_steps();
+        // Panel 1 drifts later, panel 2 earlier then back, panel 3 starts
+        // a sample off its seed.
+        delay_base = '{1.0, 3.30, 1.60, -0.50};
+        delay_slope = '{0.0, -1.0 / 8000.0, 1.0 / 8000.0, 0.0};
+        delay_turn = '{0, 0, 5400, 0};
+        power_up(32'h0006_0000 - 32'd77);
+        delay_start = longint'(timestamp);
+
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(1, write_command(seed_address(0), correction_value(8.0)));
+        launch();
+        put(1, write_command(ADDR_GAINS, 24'hF0));
+        put(2, write_command(seed_address(1), correction_value(6.30)));
+        launch();
+        write_register(seed_address(2), correction_value(6.80), 3);
+        write_register(seed_address(3), correction_value(10.2), 0);
+        run(20);
+        enable_tracking(24'h3, 2, 8, 8'h7F);
+        run_until_rounds(10);
+        run(40);
+        read_map();
+        drain();
+
+        for (int p = 1; p < 4; p++) begin
+            $display("panel %0d: %0d reads with no new sample, %0d with two", p,
+                     model.shift_zero_count[p], model.shift_two_count[p]);
+        end
+        check(model.shift_zero_count[1] + model.shift_zero_count[2] + model.shift_zero_count[3] >= 2,
+              "too few upward integer steps");
+        check(model.shift_two_count[1] + model.shift_two_count[2] + model.shift_two_count[3] >= 2,
+              "too few downward integer steps");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_commands_gaps();
+        logic [6:0] address;
+        int         lane_choice;
+
+        delay_base = '{2.1, 1.5, 0.8, 1.9};
+        power_up(32'h0007_0000 - 32'd29);
+
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(1, write_command(ADDR_REF_PANEL, 24'h1));
+        put(2, write_command(seed_address(1), correction_value(4.0)));
+        launch();
+        write_register(seed_address(0), correction_value(3.4), 3);
+        write_register(seed_address(2), correction_value(4.7), 0);
+        write_register(seed_address(3), correction_value(3.6), 1);
+        run(20);
+        enable_tracking(24'h3, 3, 4, 8'h7F);
+
+        gap_per_mille = 25;
+        repeat (3100) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if ($urandom_range(0, 999) < 15) begin
+                    lane_choice = $urandom_range(0, 5);
+                    case (lane_choice)
+                        0: put(lane, write_command(ADDR_SOS_MASK, 24'h7F));
+                        1: put(lane, write_command(ADDR_GAINS, 24'hF1));
+                        2: put(lane, write_command(ADDR_CTRL, 24'h3));
+                        3: put(lane, write_command(7'h05, 24'($urandom())));
+                        default: begin
+                            address = 7'($urandom_range(0, 23));
+                            put(lane, read_command(address));
+                        end
+                    endcase
+                end
+            end
+            launch();
+        end
+        gap_per_mille = 0;
+        read_map();
+        drain();
+
+        check(model.rounds_started >= 3, "fewer than three rounds");
+        check(model.fine_updates + model.coarse_updates >= 2, "fewer than two updates");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    task automatic test_registers();
+        longint round_start;
+        logic [23:0] pattern;
+        int          panel;
+
+        delay_base = '{0.0, 0.2, 0.1, 0.3};
+        silent[0] = 1'b1;
+        power_up(32'h0008_0000 - 32'd19);
+
+        // Whole map at reset, one read a cycle
+        for (int address = 0; address < 128; address++) begin
+            read_register(7'(address), address % 4);
+        end
+        drain();
+        check(last_reply(ADDR_ID) == 32'h007A_E115, $sformatf("ID reads %08h", last_reply(ADDR_ID)));
+        check(last_reply(ADDR_GAINS) == 32'h0300_00F1, "GAINS reset value");
+
+        // Each register written and read back from every lane, with
+        // alternating bit patterns
+        for (int lane = 0; lane < 4; lane++) begin
+            pattern = (lane % 2 == 0) ? 24'hAAAAAA : 24'h555555;
+            write_register(ADDR_CTRL, pattern & 24'hFFFFFE, lane);
+            write_register(ADDR_REF_PANEL, pattern, lane);
+            write_register(ADDR_GAINS, pattern, lane);
+            write_register(ADDR_SOS_MASK, pattern, lane);
+            for (int k = 0; k < 4; k++) begin
+                panel = (lane % 2 == 0) ? 3 - k : k;
+                write_register(seed_address(panel), (k % 2 == 0 ? pattern : ~pattern) & 24'h1FFFFF, lane);
+            end
+            read_map();
+        end
+
+        // Every bit written, read-only and unlisted registers too
+        put(0, write_command(ADDR_CTRL, 24'hFFFFFE));
+        put(1, write_command(ADDR_REF_PANEL, 24'hFFFFFF));
+        put(2, write_command(ADDR_GAINS, 24'hFFFFFF));
+        put(3, write_command(ADDR_SOS_MASK, 24'hFFFFFF));
+        launch();
+        put(0, write_command(ADDR_ID, 24'hFFFFFF));
+        put(1, write_command(corr_address(1), 24'hFFFFFF));
+        put(2, write_command(updates_address(2), 24'hFFFFFF));
+        put(3, write_command(7'h7F, 24'hFFFFFF));
+        launch();
+        put(0, write_command(seed_address(3), 24'h1FFFFF));
+        launch();
+        read_map();
+        read_register(7'h7F, 2);
+        drain();
+        check(last_reply(ADDR_CTRL)[23:0] == 24'h2, "CTRL keeps only bits 1:0");
+        check(last_reply(ADDR_REF_PANEL)[23:0] == 24'h3, "REF_PANEL keeps only bits 1:0");
+        check(last_reply(seed_address(3))[23:0] == 24'h1FEFFF, "seed above DMAX is clamped");
+        check(last_reply(ADDR_STATUS)[5] == 1'b1, "clamped seed sets SAT(3)");
+
+        // Four writes of one register in one cycle
+        put(0, write_command(ADDR_GAINS, 24'h11));
+        put(1, write_command(ADDR_GAINS, 24'h22));
+        put(2, write_command(ADDR_GAINS, 24'h33));
+        put(3, write_command(ADDR_GAINS, 24'h44));
+        launch();
+        read_register(ADDR_GAINS, 1);
+
+        // Read and write of one register in one cycle, both orders
+        put(0, write_command(ADDR_SOS_MASK, 24'h3C));
+        put(1, read_command(ADDR_SOS_MASK));
+        put(2, read_command(ADDR_GAINS));
+        put(3, write_command(ADDR_GAINS, 24'h55));
+        launch();
+        read_register(ADDR_GAINS, 0);
+        drain();
+        check(last_reply(ADDR_GAINS)[23:0] == 24'h55, "GAINS after the collisions");
+        check(last_reply(ADDR_SOS_MASK)[23:0] == 24'h3C, "read sees the lower lane's write");
+
+        // W1C of every bit, then the queue overflows
+        write_register(ADDR_STATUS, 24'hFFFFFF, 2);
+        read_register(ADDR_STATUS, 0);
+        drain();
+        check(last_reply(ADDR_STATUS)[5:0] == 6'd0, "STATUS cleared by W1C");
+        for (int k = 0; k < 6; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                put(lane, read_command(seed_address(lane)));
+            end
+            launch();
+        end
+        run(20);
+
+        // W1C of REPLY_OVERFLOW in the cycle of a new overflow, and a read
+        // of STATUS after the W1C in the same cycle
+        for (int k = 0; k < 5; k++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                put(lane, read_command(ADDR_CTRL));
+            end
+            launch();
+        end
+        put(0, write_command(ADDR_STATUS, 24'h01));
+        put(1, read_command(ADDR_STATUS));
+        put(2, read_command(ADDR_ID));
+        put(3, read_command(ADDR_ID));
+        launch();
+        drain();
+        read_register(ADDR_STATUS, 3);
+        drain();
+        check(last_reply(ADDR_STATUS)[0] == 1'b1, "REPLY_OVERFLOW stays set against its own W1C");
+
+        // SAT W1C in the cycle of a clamped seed
+        put(0, write_command(seed_address(3), 24'h1FFFFF));
+        put(1, write_command(ADDR_STATUS, 24'h3F));
+        launch();
+        read_register(ADDR_STATUS, 2);
+        drain();
+        check(last_reply(ADDR_STATUS)[5:0] == 6'b100000, "SAT(3) stays set against its own W1C");
+
+        // One round with a report that meets four replies. The reference
+        // panel is silent, so every lag has zero power.
+        write_register(seed_address(0), 24'h0, 2);
+        write_register(seed_address(1), correction_value(0.25), 3);
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(1, write_command(ADDR_REF_PANEL, 24'h0));
+        put(2, write_command(ADDR_GAINS, 24'h31));
+        launch();
+        run(30);
+        enable_tracking(24'h3, 1, 0, 8'h7F);
+        run_until_rounds(1);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 890);
+        for (int lane = 0; lane < 4; lane++) begin
+            put(lane, read_command(updates_address(lane)));
+        end
+        launch();
+
+        // The next round's update meets a seed write of its own panel
+        run_until_rounds(2);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 300);
+        write_register(ADDR_REF_PANEL, 24'h3, 0);
+        run_until_cycle(round_start + 889);
+        write_register(seed_address(2), correction_value(1.75), 2);
+
+        // The third round measures the silent panel against panel 3
+        run_until_rounds(3);
+        check(model.round_test == 0 && model.round_ref == 3, "round after the REF_PANEL write");
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 900);
+        read_map();
+        drain();
+
+
+
+        check(reports_seen[1] == 1 && reports_seen[2] == 0 && reports_seen[0] == 1,
+              $sformatf("reports of panels 0 to 2: %0d %0d %0d", reports_seen[0], reports_seen[1], reports_seen[2]));
+        check(model.dropped_updates == 1, "the update that met a seed was not dropped");
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    // Interface section 6 applies the commands of one cycle in lane order,
+    // so seed writes to several panels in one cycle must all take effect.
+    // Each panel in turn takes the first or the last lane with one bit
+    // pattern, and the other lanes carry its complement.
+    task automatic test_seed_collision();
+        logic [23:0] value [4];
+        logic [23:0] pattern;
+        int          lane;
+        int          panel;
+
+        delay_base = '{0.0, 0.4, 0.9, 1.3};
+        power_up(32'h000A_0000);
+        run(520);
+
+        for (int step = 0; step < 16; step++) begin
+            pattern = (step % 2 == 0) ? 24'h0AAAAA : 24'h155555;
+            for (int k = 0; k < 4; k++) begin
+                panel = (step / 4 + k) % 4;
+                lane = ((step / 2) % 2 == 0) ? k : 3 - k;
+                value[panel] = (k == 0) ? pattern : (pattern ^ 24'h1FFFFF);
+                put(lane, write_command(seed_address(panel), value[panel]));
+            end
+            launch();
+            run(2);
+            for (int p = 0; p < 4; p++) begin
+                read_register(corr_address(p), p);
+                read_register(seed_address(p), 3 - p);
+            end
+            drain();
+            for (int p = 0; p < 4; p++) begin
+                check(last_reply(corr_address(p))[23:0] == value[p] && last_reply(seed_address(p))[23:0] == value[p],
+                      $sformatf("seed of panel %0d from a shared cycle, step %0d", p, step));
+            end
+        end
+
+        // Two writes of one seed in one cycle, with another panel between
+        put(1, write_command(seed_address(1), correction_value(2.25)));
+        put(2, write_command(seed_address(3), correction_value(0.5)));
+        put(3, write_command(seed_address(1), correction_value(8.0)));
+        launch();
+        run(40);
+        read_register(corr_address(1), 0);
+        read_register(corr_address(3), 1);
+        drain();
+        check(last_reply(corr_address(1))[23:0] == correction_value(8.0)
+              && last_reply(corr_address(3))[23:0] == correction_value(0.5),
+              "highest lane's seed kept");
+    endtask
+
+    task automatic test_saturation();
+        signal_kind = SIGNAL_FULL_SCALE;
+        power_up(32'h0009_0000);
+        write_register(seed_address(0), correction_value(2.5), 0);
+        write_register(seed_address(1), correction_value(0.5), 1);
+        write_register(seed_address(2), correction_value(3.5), 2);
+        write_register(seed_address(3), correction_value(1.25), 3);
+        run(300);
+        write_register(seed_address(3), correction_value(4.5), 1);
+        run(300);
+        read_map();
+        drain();
+        $display("full-scale outputs: %0d positive, %0d negative", model.positive_clips, model.negative_clips);
+        check(model.positive_clips > 0 && model.negative_clips > 0, "no saturated Farrow output");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+
+    initial begin
+        #2;
+        case (test_name)
+            "workload": watchdog_cycles = 10500;
+            "steps":    watchdog_cycles = 10500;
+            "pull_in":  watchdog_cycles = 11500;
+            default:    watchdog_cycles = 4500;
+        endcase
+        #(real'(watchdog_cycles) * 4.0 * period_ns);
+        $display("watchdog: %s did not finish within %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    initial begin
+        int seed;
+        seed = 20260101;
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        #2;
+        case (test_name)
+            "workload":      test_workload();
+            "div_sync":      test_div_sync();
+            "reset":         test_reset();
+            "time_jump":     test_time_jump();
+            "pull_in":       test_pull_in();
+            "steps":         test_steps();
+            "commands_gaps": test_commands_gaps();
+            "registers":     test_registers();
+            "saturation":    test_saturation();
+            "seed_collision": test_seed_collision();
+            default: begin
+                $display("unknown test %s", test_name);
+                errors++;
+            end
+        endcase
+
+        $display("%s: %0d cycles, %0d mismatches, %0d failed checks", test_name, model.cycle, mismatches, checks_failed);
+        if (errors == 0 && mismatches == 0 && checks_failed == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
