@@ -143,7 +143,9 @@ cycle in which it is applied.
 
 A push that finds the queue full is dropped and sets
 ``STATUS.REPLY_OVERFLOW``. A word that leaves the queue frees its place from
-the next cycle on.
+the next cycle on, so the pushes of cycle i see the queue as it stood at the
+start of cycle i. A STATUS read sees the writes of lower lanes in the same
+cycle, but not the events of that cycle, which show from the next cycle.
 
 5 Registers
 ===========
@@ -167,7 +169,8 @@ not listed read 0 and ignore writes.
    0x14+p   UPDATES(p)    RO    0x000000     15:0 tracker updates of panel p, wrapping
    =======  ============  ====  ===========  ====================================================
 
-A seed write stores the smaller of the written value and DMAX (0x1FEFFF).
+A seed write takes bits 20:0 of the write data, ignores bits 23:21, and
+stores the smaller of that value and DMAX (0x1FEFFF).
 It sets the panel's correction, target and integrator, and flushes the
 panel's history (specification, section 4.3). The read of the next cycle
 uses the new correction, so outputs from the window of that read onwards
@@ -217,9 +220,11 @@ resource.
 7 Reset
 =======
 
-``rst_n`` resets every register of the block except the divider. While it is
-asserted, and until the block leaves reset, no port accepts a transfer:
-ingress words are ignored, and every egress output is 0. The block leaves
+``rst_n`` resets every register of the block except the divider. The reset
+reaches the ports through the synchroniser, within four clk_div4 cycles of
+the edge that first samples ``rst_n`` low. From then until the block leaves
+reset no port accepts a transfer: ingress words are ignored, and every egress
+output is 0. The block leaves
 reset in every clock domain on one clk_fs edge, which is a clk_div4 edge. The
 first ingress word accepted after reset is the one captured at the third
 clk_div4 edge after the edge that first samples ``rst_n`` high. A command and

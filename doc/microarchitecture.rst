@@ -84,8 +84,9 @@ updates its registers at E(i+1). Its outputs are registers.
    gain_kp         4      GAINS.KP
    sos_mask        8      SOS_MASK
    seed_write      4      one-cycle pulse in cycle i + 1 for a seed written in cycle i
-   seed_value      21     the clamped seed, valid with seed_write
-   seed_table      4x21   stored seeds
+   seed_table      4x21   stored seeds, loaded at the edge that starts the seed_write
+                          pulse, so each panel takes its own seed even when several
+                          are written in one cycle
    ==============  =====  ==============================================================
 
 Inputs of config_regs: ``applied_correction`` (CORR registers),
@@ -122,8 +123,10 @@ i + 1.
 
 ``target_load[p]`` with ``target_value`` is a one-cycle pulse in cycle r from
 the tracker. The read of cycle r steps toward that target. ``seed_write[p]``
-in cycle r sets c, mu and the target for the read of cycle r and flushes;
-it wins over a target_load of the same cycle.
+in cycle r sets c, mu and the target to panel p's entry of ``seed_table`` for
+the read of cycle r and flushes. It wins over a target_load of the same
+cycle. A data-path reset also restores c, mu and the target from
+``seed_table``.
 
 5 Engine to egress
 ==================
@@ -177,6 +180,6 @@ of cycle n on ``egr_iq``, ``egr_valid`` and ``lane_sos`` during cycle n.
    ================  ====================  ==============================================
 
 The correlator must deliver error_valid before cycle n_s + 880. The tracker
-computes the update on error_valid and holds it until cycle n_s + 890, when
-it pulses target_load, update_event, saturation_event (if a clamp acted) and
+holds the error and computes the update in cycle n_s + 890, with the gains
+and integrator of that cycle, when it pulses target_load, update_event, saturation_event (if a clamp acted) and
 report_push (if REPORT_EN), and arms the next round in cycle n_s + 896.

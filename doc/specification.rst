@@ -142,11 +142,15 @@ configuration registers and the sticky status bits.
 ---------------------------
 
 A divider phase change raises the resynchronisation reset for 16 clk_div4
-cycles. It resets the data path: ingress, buffer control and written-age
+cycles. Let cycle s be the cycle that starts at the clk_div4 edge after the
+divider's holds. The data path is in reset in cycles s to s + 15, the ingress
+words captured at the starts of cycles s to s + 16 are ignored, and the word
+captured at the start of cycle s + 17 is the first accepted. PHASE_SLIP is
+set at the end of cycle s. The reset clears the data path: ingress, buffer control and written-age
 counts, panel histories, Farrow pipeline, egress, capture, correlator and
 tracker rounds. Each panel's correction restarts from its stored seed. It
 keeps the configuration registers, the seeds, the sticky status bits and the
-reply queue. Ingress words, commands included, are ignored while it is
+reply queue. Until the first read after it, CORR(p) reads the stored seed. Ingress words, commands included, are ignored while it is
 active, because the ingress logic is in reset.
 
 3.3 Modes
@@ -179,7 +183,8 @@ whose valid bit is ``ing_valid[p]``.
 The timestamp ``ing_time`` belongs to all four lanes of the cycle. The
 playout time T of a cycle equals that cycle's timestamp. A start-of-symbol
 bit is attached to every sample of a cycle whose timestamp satisfies
-``(ing_time[7:0] & SOS_MASK) == 0``.
+``(ing_time[7:0] & SOS_MASK) == 0``. A SOS_MASK write in cycle i applies to
+the words captured from the start of cycle i + 1.
 
 4.2 Alignment buffers
 ---------------------
@@ -230,11 +235,11 @@ holds IQ, a valid bit and the start-of-symbol bit. After a flush by reset,
 resynchronisation or a seed write, every entry is invalid with IQ zero, and
 a fill count restarts at 0. The fill count counts the samples that entered
 since the flush and saturates at 6. The first read after a flush enters one
-sample.
+sample, the newer one (address a).
 
 A sample that enters invalid, because its stored valid bit was 0 or because
 its address was too old, enters with the IQ of the sample entered just before
-it and valid 0. With two entering samples the older enters first. An invalid
+it, valid 0 and its own stored sos bit. With two entering samples the older enters first. An invalid
 slot thus disturbs the filter as little as possible.
 
 The window of read i is the history after read i. Its output carries the
@@ -358,7 +363,7 @@ the bit-exact model rather than with the input.
 The full-scale case shows the saturation. At mu = 0.5 (m = 2048) the samples
 32767, -32768, 32767, 32767, -32768 and 32767 at ages 0 to 5 give an
 unsaturated value of 45,519, and the output is 32767. The same samples with
-the opposite signs give -45,519 and an output of -32768.
+the opposite signs give -45,520 and an output of -32768.
 
 4.6 Egress and latency
 ----------------------
@@ -423,7 +428,8 @@ later panel saturates at 0 and sets its saturation flag.
 Tracking runs in rounds while ``CTRL.TRACK_EN`` is 1. Each round measures one
 non-reference panel, the test panel t. The first round after reset, after a
 resynchronisation reset or after TRACK_EN rises takes the lowest-numbered
-non-reference panel. Each later round takes the next non-reference panel in
+non-reference panel. It is armed in the first cycle in which TRACK_EN reads 1
+with the data path out of reset. Each later round takes the next non-reference panel in
 increasing order, wrapping. The reference panel r and the test panel are
 latched when the round is armed.
 
@@ -435,7 +441,8 @@ zero, which keeps it out of the sums.
 
 The round's update is applied to the read of cycle n_s + 890, so its first
 output leaves in cycle n_s + 896. The next round is armed in cycle
-n_s + 896. A round that has started completes even if TRACK_EN falls.
+n_s + 896. A round starts when it is armed. It then waits for its window and
+completes even if TRACK_EN falls meanwhile.
 
 5.3 Capture
 -----------
@@ -489,10 +496,13 @@ panel's sticky saturation flag when it acts.
 * Fine error: ACC = clamp(ACC - (e >>> KI)) and D = clamp(ACC - (e >>> KP)),
   with the new ACC.
 
-The shifts are arithmetic. The reference panel is never tracked and keeps
-its seed. A seed write sets ACC and D of its panel. If a seed write and an
-update of the same panel fall in the same cycle, the seed is applied and the
-update is dropped.
+The shifts are arithmetic. The update is computed in the cycle in which it
+is applied (n_s + 890), from the gains and the integrator of that cycle. The
+reference panel is never tracked and keeps its seed. A seed write sets ACC
+and D of its panel. If a seed write and an update of the same panel fall in
+the same cycle, the seed is applied and the update is dropped: no target is
+loaded, and the update gives no report word, no UPDATES count and no SAT
+bit.
 
 With KI = 1 and no proportional term (KP = 15 is close to none) the fine loop
 halves the residual offset in every round of its panel.
