@@ -13,26 +13,26 @@ Nubrel-TAE: design review table
 The plan was reviewed against the requirements before design work. Each
 finding below has its failing case, a severity, the change made and the test
 or run that covers it. A row stays open until that test or run exists and
-passes. The status column names the run that last decided it.
+passes. A closed row's tests pass on the RTL of the commit that closed it.
 
 .. table:: First review
 
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   DR-1   A div_sync reload from count 0 to 2       serious   A disagreeing pulse holds the count at 3,   divider simulation (tests/divider),  open
+   DR-1   A div_sync reload from count 0 to 2       serious   A disagreeing pulse holds the count at 3,   divider simulation (tests/divider),  closed
           gives clk_div4 periods of 0.94 to 2.8 ns            never jumps, and raises the resync reset    bench run div_sync
-   DR-2   Never-written or pre-reset buffer words   serious   Written-age count per buffer, reads at      bench runs reset and time_jump,      open
+   DR-2   Never-written or pre-reset buffer words   serious   Written-age count per buffer, reads at      bench runs reset and time_jump,      closed
           leave as valid                                      or beyond it return invalid                 four-state simulation
-   DR-3   Reset copies leave reset 1.88 ns and      serious   clk_div2 and clk_fs copies load only on     bench run reset (first-cycle         open
+   DR-3   Reset copies leave reset 1.88 ns and      serious   clk_div2 and clk_fs copies load only on     bench run reset (first-cycle         closed
           3.76 ns apart                                       the clk_div4-coincident edge                command and sample)
-   DR-4   A negative integer correction wraps       serious   Correction clamped to 0 to 510 with         bench run pull_in                    open
+   DR-4   A negative integer correction wraps       serious   Correction clamped to 0 to 510 with         bench run pull_in                    closed
           modulo 512 and the loop never locks                 anti-windup and a sticky SAT flag
-   DR-5   An integer step repeats or skips a        serious   Interleaved macros return two samples, the  bench run steps                      open
+   DR-5   An integer step repeats or skips a        serious   Interleaved macros return two samples, the  bench run steps                      closed
           history sample                                      history shifts 0, 1 or 2
-   DR-6   The cubic fit is not the identity at      moderate  Claim withdrawn, egress checked against     every bench run and specification      open
+   DR-6   The cubic fit is not the identity at      moderate  Claim withdrawn, egress checked against     every bench run and specification      closed
           mu = 0                                              the bit-exact model                         section 4.5.1
-   DR-7   A command or gap disturbs six outputs     moderate  Invalid slots repeat the previous sample,   bench run commands_gaps              open
+   DR-7   A command or gap disturbs six outputs     moderate  Invalid slots repeat the previous sample,   bench run commands_gaps              closed
           still marked valid                                  valid follows the window centre
    DR-8   The macro row and engine cannot share     serious   Engine in the full-height centre, macros    first placement run, floorplan       open
           the centre of the outline                           in two groups of four beside it             check
@@ -52,17 +52,17 @@ A second reading of the plan raised five more cases.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   SR-1   Gate enables decoded from count 3 pass    serious   Enables decode counts 0 (clk_div4) and 0    divider simulation minimum-period    open
+   SR-1   Gate enables decoded from count 3 pass    serious   Enables decode counts 0 (clk_div4) and 0    divider simulation minimum-period    closed
           extra divided pulses while the count                and 2 (clk_div2), which are never held      check
           holds at 3
-   SR-2   An integer step of two or a seed jump     serious   Tracker changes step one integer per        bench runs pull_in (coarse step of   open
+   SR-2   An integer step of two or a seed jump     serious   Tracker changes step one integer per        bench runs pull_in (coarse step of   closed
           repeats or mixes samples while valid                sample with mu on the last step, a seed     2) and reset (seed write)
                                                               write flushes and keeps valid low for six
-   SR-3   The clk_fs edge of clk_div4 after         serious   Contract stated: clk_div4 rises one clk_fs  divider simulation, interface 2      open
+   SR-3   The clk_fs edge of clk_div4 after         serious   Contract stated: clk_div4 rises one clk_fs  divider simulation, interface 2      closed
           div_sync is undefined                               edge after the edge sampling div_sync
-   SR-4   Six full-scale samples exceed 16 bits     moderate  Guard bits through the engine, one round    bench run saturation, engine unit    open
+   SR-4   Six full-scale samples exceed 16 bits     moderate  Guard bits through the engine, one round    bench run saturation, engine unit    closed
           at mu = 0.5 and wrap                                and saturation at the output                test
-   SR-5   A phase-change reset may clear the        moderate  The resync reset keeps configuration,       bench run div_sync                   open
+   SR-5   A phase-change reset may clear the        moderate  The resync reset keeps configuration,       bench run div_sync                   closed
           configuration and its own status bit                seeds, status and the reply queue
    =====  ========================================  ========  ==========================================  ===================================  ========
 

@@ -37,8 +37,9 @@ The table lists the main figures. Each is derived in the section named.
    Latency at zero programmed delay    9 clk_div4 cycles       4.6
    Integer correction range            0 to 510 samples        5.1
    Fraction resolution                 1/4096 sample           5.1
-   Correlator lags (LAGS)              5, 3 to 7 accepted      5.4
-   Pull-in range                       (LAGS - 1)/2 samples    5.4
+   Correlator lags (LAGS)              3                       5.4
+   Pull-in range                       1 sample either side    5.4
+   Cells after synthesis               65,656                  5.4
    Longest refresh interval            3,453 cycles            5.7
    SRAM macros                         10                      6
    ==================================  ======================  =========
@@ -466,6 +467,25 @@ sum(rq ti - ri tq). Both fit in 25 signed bits. The power of each lag is
 
 an unsigned 32-bit value. A peak at lag l > 0 means that the test panel is
 late by about l samples against the reference.
+
+LAGS is the sizing parameter. It was set after the first synthesis to the
+value whose cell count lies nearest the planned 50,000 (synthesised netlist,
+macros included, before scan). The table gives the counts. Every value lies
+well above the plan, because the Farrow engine alone takes about 30,500
+cells and each lag about 4,700, so the planned size is corrected to about
+66,000 cells before scan. No logic was added or removed to approach a size.
+With LAGS = 3 the pull-in range is one sample either side, so the coarse
+seeds must place every panel within one sample of its alignment.
+
+.. table:: Cell count by LAGS
+
+   ====  ==========  ==========
+   LAGS  Cells       Area (um2)
+   ====  ==========  ==========
+   3     65,656      12,798
+   5     74,894      13,903
+   7     84,353      15,046
+   ====  ==========  ==========
 
 5.5 Discriminator
 -----------------

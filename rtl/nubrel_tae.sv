@@ -3,7 +3,7 @@
 // ============================================================================
 
 module nubrel_tae #(
-    parameter int LAGS = 5
+    parameter int LAGS = 3
 ) (
     input  logic         clk_fs,
     input  logic         div_sync,
