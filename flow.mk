@@ -1,0 +1,106 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement targets
+# ============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/nubrel_tae/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/nubrel_tae/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_CORES   := 4
+
+# Replaces the platform's list, which has no way to add to it. DFFHQx4 has
+# no scan twin, so synthesis must map every register to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(if $(LAGS),LAGS=$(LAGS))
+
+FLOW_OPENROAD = openroad -no_init -no_splash -exit
+PYTHON_EXE   ?= python3
+
+comma := ,
+
+.PHONY: synth floorplan global-place place place-report check-floorplan flow-clean FORCE
+
+synth:        $(FLOW_STAMPS)/synth.done
+floorplan:    $(FLOW_STAMPS)/floorplan.done
+global-place: $(FLOW_STAMPS)/global_place.done
+place:        $(FLOW_STAMPS)/place.done
+
+# ----------------------------------------------------------------------------
+# Input fingerprints
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never for a date.
+# Each fingerprint holds the previous stage's, so a change flows downstream.
+# Each stage reads its own section of config.mk.
+FLOW_CONFIG           = $(FLOW_ROOT)/flow/config.mk
+FLOW_SYNTH_INPUTS     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/flow/synth.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/func.sdc \
+	$(addprefix $(FLOW_ROOT)/flow/,flow_timing.tcl geometry.tcl pins.tcl \
+	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
+FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+define flow_fingerprint
+	@mkdir -p $(FLOW_STAMPS)
+	@{ cat $(2); sed -n '$(3)' $(FLOW_CONFIG); echo "$(4)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(FLOW_STAMPS)/synth.sum: FORCE
+	$(call flow_fingerprint,$@,$(FLOW_SYNTH_INPUTS),1$(comma)/^# Floorplan$$/p,$(FLOW_DONT_USE) $(LAGS) \
+		$(shell grep -m1 -- -period $(FLOW_ROOT)/constraints/func.sdc))
+
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_FLOORPLAN_INPUTS),/^# Floorplan$$/$(comma)/^# Placement$$/p)
+
+$(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/floorplan.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_PLACE_INPUTS),/^# Placement$$/$(comma)$$p)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+	rm -f $(FLOW_RESULTS)/clock_period.txt
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# The floorplan reads the committed SDC afresh, so a constraint change does
+# not repeat synthesis
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/synth.done
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(FLOW_ORFS) do-floorplan
+	cp $< $@
+
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/floorplan.done
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.done
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Results at placement
+# ----------------------------------------------------------------------------
+
+place-report: place
+	mkdir -p $(FLOW_WORK)/place_report
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl \
+		RUN_LOG_NAME_STEM=place_report FLOW_REPORT_DIR=$(FLOW_WORK)/place_report
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/render_place.py $(FLOW_WORK)/place_report
+
+check-floorplan: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
+		$(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,80 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for nubrel_tae
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME            = nubrel_tae
+export DESIGN_NICKNAME        = nubrel_tae
+export PLATFORM               = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES          = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE               = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND     = slang
+
+ifneq ($(LAGS),)
+export VERILOG_TOP_PARAMS     = LAGS $(LAGS)
+endif
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT           = LVT RVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+
+MACRO_NAMES                   = fakeram7_256x34 fakeram_256x64
+export ADDITIONAL_LEFS        = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS        = $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The stock adder map and ABC inside synth give slow multipliers at this size
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# Maps each unit on its own, so that ABC keeps the clk_fs logic fast
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 4:1, with cells and macros filling 54% of the core at the start
+export DIE_AREA               = 0 0 313.20 78.30
+export CORE_AREA              = 1.08 1.08 312.12 77.22
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/flow_timing.tcl
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The stock metrics add about four minutes a run, and place-report gives
+# what is judged at placement
+export SKIP_REPORT_METRICS    = 1

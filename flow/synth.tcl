@@ -1,0 +1,65 @@
+# ============================================================================
+# synth.tcl : synthesis mapped unit by unit, written flat
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# ABC relaxes every path of a module to the longest one in it. Mapped as one
+# module, the Farrow adders were relaxed to the depth of the clk_div4 logic
+# and became 33-stage ripple carries that miss clk_fs by 105 ps. Each unit
+# under the top is therefore mapped on its own and flattened afterwards.
+set units [tee -q -s result.string select -list-mod $::env(DESIGN_NAME)/c:* %M]
+setattr -mod -set keep_hierarchy 1 {*}$units
+
+# ----------------------------------------------------------------------------
+# Coarse and fine synthesis
+# ----------------------------------------------------------------------------
+
+set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -run :fine {*}$::env(SYNTH_ARGS) -extra-map $kogge_stone
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) -extra-map $kogge_stone
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Registers and logic
+# ----------------------------------------------------------------------------
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# SLVT is left to timing repair, which spends it only where slack is short,
+# to keep it under 28% of the cells
+abc {*}$abc_args -dont_use *_ASAP7_75t_SL
+
+setattr -mod -unset keep_hierarchy
+flatten
+splitnets
+opt_clean -purge
+
+hilomap -singleton \
+    -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+    -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
