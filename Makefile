@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit divider coefficients signoff signoff-early clean
+.PHONY: all ci bench unit divider xcheck coefficients signoff signoff-early clean
 
 all: bench place
 
@@ -23,11 +23,14 @@ bench:
 divider:
 	tests/divider/run.sh
 
-unit:
-	for test in tests/unit/*run*.sh; do $$test || exit 1; done
+xcheck: synth
+	tests/xcheck/run.sh
 
-# Sign-off of the routed block
-signoff: final
+unit:
+	for test in tests/unit/*.sh; do $$test || exit 1; done
+
+# Sign-off: the flow ends at placement, so the layout checks stand open
+signoff: place
 	signoff run signoff/nubrel_tae.toml
 
 signoff-early: place

@@ -37,11 +37,13 @@ mkdir -p build/ci
 step lock_design_bench signoff_verdict build/ci/function --only lock,design,bench,mutants
 step coefficients      python3 scripts/farrow_coefficients.py --check
 step divider           tests/divider/run.sh
+step unit              make unit
 
 # Flow through global placement
 step flow_place        make place
 step early             signoff_verdict build/ci/early --early build/flow/results/asap7/nubrel_tae/base/3_3_place_gp.odb
 step floorplan_check   make check-floorplan
+step xcheck            tests/xcheck/run.sh
 
 echo
 for name in "${failures[@]}"; do
