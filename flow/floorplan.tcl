@@ -41,11 +41,11 @@ foreach inst [$block getInsts] {
         utl::error FLW 903 "two macros map to $key"
     }
 
-    # place_macro moves the pins onto the nearest M4 track, so the request
-    # sits half a track low to keep the macro inside the core
+    # place_macro moves the pins up onto the next M4 track, so the request
+    # sits one track low to keep the macro inside the core
     lassign [dict get $columns $key] x orientation
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    place_macro -macro_name $name -location [list $x [expr {$core_uy - $height - 0.024}]] \
+    place_macro -macro_name $name -location [list $x [expr {$core_uy - $height - 0.048}]] \
         -orientation $orientation
     dict set placed $key $inst
 }

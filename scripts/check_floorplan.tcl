@@ -162,8 +162,8 @@ dict for {key orientation} $expected {
     verdict [expr {$actual eq $orientation
         && [$inst getPlacementStatus] in {FIRM FIXED LOCKED}}] \
         macro_$key [format "%s %s at x %.2f to %.2f" $actual [$inst getPlacementStatus] $lx $ux]
-    verdict [expr {abs($uy - $core_uy) < 0.6}] flush_north_$key \
-        [format "top at %.2f, core top at %.2f" $uy $core_uy]
+    verdict [expr {$uy <= $core_uy + 0.001 && $uy > $core_uy - 0.6}] flush_north_$key \
+        [format "top at %.3f, core top at %.3f" $uy $core_uy]
 }
 
 # Alignment groups within their bands, the capture pair at the east end

@@ -20,6 +20,26 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Port environment: the limits give no driver or load
+[[timing.port]]
+name     = "*"
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+# Shift mode: every port against scan_clk, with the scan budget
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional mode: the chain ends are static and bounded within 100 ps
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # Macros
 [[macro]]
 name = "fakeram7_256x34"
