@@ -55,9 +55,9 @@ the same outline. The table gives its figures from the placement report.
 
 The core holds 64,113 cells in 8,910 um2 with the ten macros at 51.4%
 utilisation, and no cell is SLVT. The placed layout and the density map are
-``placement_layout.png`` and ``placement_density.png``. The engine fills the
-full-height centre, the alignment macros stand in two groups of four at the
-north edge, and the capture macros close the east group.
+drawn for run 7 (section 3). The engine fills the full-height centre, the
+alignment macros stand in two groups of four at the north edge, and the
+capture macros close the east group.
 
 The tightest group is clk_div4 to clk_div2 (+20.8 ps). Its worst path starts
 at the tracker's round registers, computes the proportional-integral update
@@ -67,7 +67,33 @@ a single-period transfer of 1.882 ns, and it will lose its margin once the
 clock trees add skew, so the update is the first candidate for one more
 register stage.
 
-3 Not checked
+3 Run 7: the derived outline
+============================
+
+The outline was then derived from the LAGS = 3 synthesis so that cells and
+macros fill 54.0% of the core at 4:1 (doc/integration.rst, section on the
+floorplan): die 313.20 x 78.30 um. Run 7 placed 63,649 cells at 56.1%
+utilisation, with clk_fs at +151.5 ps. The group clk_div4 to clk_div2 now
+misses by 19.4 ps on four endpoints (TNS -40.1 ps), which is within the
+bar of 5% of its period (94 ps) that placement was held to, but leaves no
+margin for the clock trees:
+
+::
+
+   u_config_regs.gains[2]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)      78.2    78.2
+   ...                                         (about 40 cell levels)
+   g_buffer[*].u_align_buffer.slot_odd_address[6]/D              1.82 ns
+
+The path is the one of run 6: the PI update of specification 5.6, computed
+in the cycle in which it is applied, feeding the read-address arithmetic of
+the alignment buffer within one clk_div2 period. The cure is in the RTL and
+the specification, not in the floorplan: compute the update one cycle
+earlier into a register (the tracker already holds the error from about
+n_s + 800), with the seed-wins rule widened to a seed written in that
+earlier cycle. It is the first open item of the next pass. The pictures in
+this folder are those of run 7.
+
+4 Not checked
 =============
 
 Clock trees, hold at FF, routing, extraction and every sign-off check that

@@ -12,7 +12,7 @@ own Tcl hooks, with ten SRAM macros.
 
 ![Placed layout, run 6](runs/placement_layout.png)
 
-The picture is the placed block of run 6 (runs/runs.rst): the Farrow engine
+The picture is the placed block of run 7 (runs/runs.rst): the Farrow engine
 in the full-height centre, the eight alignment macros in two groups of four
 at the north edge, and the two capture macros at the east end.
 
@@ -32,13 +32,14 @@ on the commit that this README was last written with (see the last section).
 | Testbench on RTL | every run passes | 10 of 10 | `signoff --only bench` | met |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | met, 2 survivors open |
-| clk_fs setup at SS with OCV | slack not negative | +161 ps, ideal clocks | run 6, placement | open (no tree, not routed) |
+| clk_fs setup at SS with OCV | slack not negative | +151.5 ps, ideal clocks | run 7, placement | open (no tree, not routed) |
+| clk_div4 to clk_div2 setup at SS | slack not negative | -19.4 ps, ideal clocks | run 7, placement | open (RTL change planned) |
 | Hold at FF | slack not negative | not analysed | | open |
 | Insertion delay | 350 ps clk_fs, 420 ps divided | not built | | open |
 | Skew within and between clocks | 80 ps | not built | | open |
-| SLVT share | at most 28% of cells | 0% | run 6, placement | met at placement |
+| SLVT share | at most 28% of cells | 0% | run 7, placement | met at placement |
 | Static IR drop | 3% per rail | not analysed | | open |
-| Starting utilisation | 54% | 51.4% in the trial 300 x 75 um outline | run 6 | open (outline not fixed) |
+| Starting utilisation | 54% | 54.0% (die 313.20 x 78.30 um, 4:1) | run 1 areas, run 7 placed at 56.1% | met |
 | Planned size | about 50,000 cells | 65,656 after synthesis | run 1 | corrected in the specification |
 | DRC, LVS, antennas | clean | not run | | open |
 
