@@ -62,7 +62,8 @@
       "+test=commands_gaps",
       "+test=registers",
       "+test=saturation",
-      "+test=seed_collision"
+      "+test=seed_collision",
+      "+test=rounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -429,8 +429,9 @@ later panel saturates at 0 and sets its saturation flag.
 Tracking runs in rounds while ``CTRL.TRACK_EN`` is 1. Each round measures one
 non-reference panel, the test panel t. The first round after reset, after a
 resynchronisation reset or after TRACK_EN rises takes the lowest-numbered
-non-reference panel. It is armed in the first cycle in which TRACK_EN reads 1
-with the data path out of reset. Each later round takes the next non-reference panel in
+non-reference panel. It takes the reference panel of the first cycle in
+which TRACK_EN reads 1 with the data path out of reset, and it is armed in
+the cycle after that one. Each later round takes the next non-reference panel in
 increasing order, wrapping. The reference panel r and the test panel are
 latched when the round is armed.
 

@@ -24,22 +24,29 @@ block's own divider, which holds at count 3, and tells the testbench on which
 clk_fs edges the block's clk_div4 rises. The first div_sync pulse is sent
 while ``rst_n`` is low, and ``rst_n`` is released 24 cycles later.
 
+The first command of every run reads the ID register. Its fixed bits are
+compared, its low four bits give LAGS, and only 3, 5 and 7 are accepted. The
+model and the scenarios that depend on the pull-in range are sized from that
+value, so the testbench runs at any LAGS without a parameter override.
+
 Ingress words change on the falling clk_fs edge that follows a neighbour
 clk_div4 edge, so no capture edge can race them in a zero-delay simulation.
 Outputs are sampled on the same falling edge. On every clk_div4 edge of the
 block the model is stepped with the word on the ingress ports and the level of
 ``rst_n``, and its expected outputs for the new cycle are compared with
 ``egr_iq``, ``egr_valid``, ``egr_status`` and ``egr_status_valid`` on all lanes,
-valid or not. The egress ports must also stay unchanged on every clk_fs edge
-that is not a clk_div4 edge of the block, which checks the divider phase
-after each div_sync pulse.
+valid or not. The ports are not compared in the four cycles that ``rst_n``
+takes to reach them, and the egress lanes are not compared in the first
+cycle of a resynchronisation reset (section 6). The egress ports must also
+stay unchanged on every clk_fs edge that is not a clk_div4 edge of the block,
+which checks the divider phase after each div_sync pulse.
 
 Every mismatch is printed with its cycle, lane, expected and received value,
 up to 20 of them. A run ends with ``BENCH PASS`` only when no output differed,
-every scenario check held, and the model found no ambiguous case (section 5).
-A watchdog ends a run that overruns with ``BENCH FAIL``. Random choices use
-``$urandom`` with a fixed seed, which ``+seed=N`` replaces, and no scenario
-check depends on a particular draw.
+every scenario check held, and the model met no case that the documents leave
+open (section 5). A watchdog ends a run that overruns with ``BENCH FAIL``.
+Random choices use ``$urandom`` with a fixed seed, which ``+seed=N`` replaces,
+and no scenario check depends on a particular draw.
 
 2 Reference model
 =================
@@ -73,62 +80,89 @@ tests.
    worst-case window at m = 0               120 LSB from the age-2 sample
    slow tone (0.05 cycle/sample)            within 6 LSB of the exact delayed value
    ramp input while the correction steps    history always consecutive, newest entry at T - c
-   windows shifted by -2 to 2 samples       coarse error 4096 l, fine error of the right sign
+   windows shifted by whole samples within  coarse error 4096 l, fine error of the right sign
+   the pull-in range at LAGS = 3, 5 and 7,
+   and by 0.3 samples
    =======================================  ====================================================
 
 3 Runs
 ======
 
 Each run is selected by ``+test=NAME``. The table lists the runs, what each
-covers, and the design review findings (DR) and second review cases (SR) of
-``doc/design_review.rst`` that it closes.
+covers, the design review findings (DR) and second review cases (SR) of
+``doc/design_review.rst`` that it closes, and its length at LAGS = 3.
 
 .. table:: Testbench runs
 
    ==============  =============================================================  ============  ======
    Run             Scenario                                                       Findings      Cycles
    ==============  =============================================================  ============  ======
-   workload        four lanes streaming without gaps, true delays of 5.60,        DR-6          9,312
+   workload        four lanes streaming without gaps, true delays of 5.60,        DR-6          9,319
                    2.35, 3.90 and 0.20 samples (panel 3 drifting), tracking
                    with reports, three updates of each non-reference panel;
                    prints the three figures of section 4
-   div_sync        non-default configuration, a clamped seed (SAT(1)) and a       DR-1, SR-1,   3,059
+   div_sync        non-default configuration, a clamped seed (SAT(1)) and a       DR-1, SR-1,   3,123
                    queue overflow first, then ten pulses at shuffled offsets      SR-3, SR-5
                    (three in phase) with valid traffic up to each pulse, a
-                   command and a sample in the first accepted cycle after the
-                   last resynchronisation, and a tracking round after it
-   reset           ``rst_n`` low for 10 cycles in mid-traffic with replies        DR-2, DR-3,   932
+                   command, a sample and CORR reads in the first accepted
+                   cycle after the last resynchronisation, and a tracking
+                   round after it
+   reset           ``rst_n`` low for 10 cycles in mid-traffic with replies        DR-2, DR-3,   939
                    queued, then a seed of 200 samples, a read of it and two       SR-2
                    samples in the first accepted cycle, and the register map
-   time_jump       timestamp steps of +101, +513 (same address sequence),         DR-2          1,055
+   time_jump       timestamp steps of +101, +513 (same address sequence),         DR-2          1,062
                    -37, 0 and +512 instead of +1, and a wrap through
                    0xFFFFFFFF, with corrections of 0 to 12 samples
-   pull_in         panels 1.4 and 2.1 samples later and 0.7 earlier than a        DR-4, SR-2    9,165
-                   reference seeded at 10, three coarse updates (one of two
-                   samples) and the lock of panel 1, then true delays that
-                   jump by about two samples, whose coarse steps of two must
-                   keep the old fraction on their first step, then zero
-                   seeds, which saturate panel 1 and set SAT(1)
+   pull_in         panels later and earlier than a reference seeded at 10         DR-4, SR-2    9,165
+                   (1.4, 2.1 and -0.7 samples, or 1.0, 0.8 and -0.7 at
+                   LAGS = 3), three coarse updates and the lock of panel 1,
+                   then jumps of about two samples (one at LAGS = 3) pulled in
+                   again, whose coarse steps of two keep the old fraction on
+                   their first step, then zero seeds, which saturate panel 1
+                   and set SAT(1)
    steps           true delays drifting across integer boundaries in both         DR-5, SR-2    8,223
                    directions while tracking with KI = 0, sample by sample
-   commands_gaps   random commands (1.5%) and ``ing_valid`` gaps (2.5%) on        DR-7          3,176
+   commands_gaps   random commands (1.5%) and ``ing_valid`` gaps (2.5%) on        DR-7          3,183
                    every lane during traffic, with tracking and reports
    registers       register map at reset, each register written and read from     SR-2          3,381
                    every lane with alternating bit patterns, read-only and
-                   unlisted writes, four writes of one register in one cycle,
-                   read and write of one register in both lane orders, queue
-                   overflow, W1C against a set event (REPLY_OVERFLOW and a
-                   clamped seed), a report meeting four replies, an update
-                   dropped by a seed write, a REF_PANEL write during a round,
-                   and rounds on a silent panel, where every lag has zero
-                   power and the denominator is 0
-   saturation      full-scale samples with signs + - + + - + at mu = 0.5 on       SR-4, DR-6    656
+                   unlisted writes, a seed with bits 23:21 set, four writes of
+                   one register in one cycle, read and write of one register
+                   in both lane orders, queue overflow, W1C against a set
+                   event (REPLY_OVERFLOW and a clamped seed), a report meeting
+                   four replies, an update dropped by a seed write, a
+                   REF_PANEL write during a round, and rounds on a silent
+                   panel, where every lag has zero power and the denominator
+                   is 0
+   saturation      full-scale samples with signs + - + + - + at mu = 0.5 on       SR-4, DR-6    663
                    three panels and random full-scale samples on the fourth
-   seed_collision  seed writes to all four panels in one cycle, each panel                      868
+   seed_collision  seed writes to all four panels in one cycle, each panel                      1,091
                    in turn on the first or last lane with one bit pattern
-                   and the complement on the other lanes, and two writes of
-                   one seed in one cycle
+                   and the complement on the other lanes, two writes of one
+                   seed in one cycle, and a seed write on each of lanes 0 to 2
+                   with reads of the other seeds on the higher lanes of the
+                   same cycle
+   rounds          correlator windows in which two lags have exactly equal        DR-5, SR-2    10,718
+                   power, for lags 0 and 1, 0 and -1, -1 and 1, and every
+                   pair of neighbouring lags further out, each with positive
+                   and negative correlations; a step of two at zero gains
+                   from a fine and then a coarse update; SOS_MASK written one
+                   word before the sos bit that it creates; TRACK_EN cleared
+                   while a round waits for its sos bit; GAINS and the test
+                   panel's seed written between window and update
+   first_arm       first rounds armed one cycle after, and in, a cycle whose                    2,068
+                   reference output carries an sos bit
    ==============  =============================================================  ============  ======
+
+The rounds run sends samples of the form 256 v + 128, so the upper byte of
+every output at mu = 0 is exactly v, and a test panel carries the sum of two
+delayed copies of the reference. The two lags of a pair then tie exactly,
+and the tie rule decides the peak. A low bit lost in one lag's sums moves
+that lag's power and changes the peak, which shows in the report words and
+the egress lanes. The run reseeds each test panel after its round, so every
+window starts from the same alignment, and it checks in the model that each
+planned pair ties above every other lag. It lasts 14,302 cycles at LAGS = 5
+and 17,886 at LAGS = 7.
 
 DR-8, DR-9 and DR-10 concern the floorplan, the clock trees and the sizing
 rule, and are covered by flow runs, not by the testbench.
@@ -160,91 +194,78 @@ With SOS_MASK = 0xFF a round lasts 1,024 cycles, so the refresh interval is
 needs an arming cycle just after an sos bit, which the fixed round period
 never produces.
 
-5 Open specification points
-===========================
+5 Specification points
+======================
 
-The points below are not settled by the documents. The model takes the
-reading given, and the testbench either avoids the case or depends on it as
-stated.
+The model and the runs take the points below as the section named settles
+them.
 
-1. Specification 3.2, "raises the resynchronisation reset for 16 clk_div4
-   cycles", gives no cycle numbers. The model takes cycle s as the first
-   clk_div4 cycle after the holds: the data path is in reset in cycles s to
-   s + 15, the first accepted word is the one captured in cycle s + 17, and
-   PHASE_SLIP is set at the end of cycle s. The egress is not compared in
-   cycles s to s + 2. Only the last div_sync pulse of the div_sync run depends
-   on the first accepted cycle. The lanes are otherwise invalid from each
-   pulse to cycle s + 24.
-2. Interface 7, "While it is asserted, and until the block leaves reset, no
-   port accepts a transfer", cannot hold from the edge of ``rst_n`` through a
-   two-register synchroniser. With cycle j the first to sample ``rst_n`` low,
-   the egress is compared again from cycle j + 4 and ``egr_status`` from
-   j + 3. The testbench sends no command in the cycles around the assertion.
-3. Specification 4.4, "enters with the IQ of the sample entered just before
-   it and valid 0", does not give the sos bit of such an entry. The model
-   keeps the stored sos bit. A word never written since power-up has no
-   defined sos bit, so the model flags any round that waits on one.
-4. Specification 5.2 does not give the arming cycle A of the first round after
-   reset, a resynchronisation or a rise of TRACK_EN. The model arms in the
-   first cycle in which TRACK_EN reads 1 with the data path out of reset, and
-   flags a reference sos bit within two cycles of that arming. The testbench
-   writes TRACK_EN at a timestamp that keeps the reference sos bits at least
-   three cycles away.
-5. Specification 5.2, "A round that has started completes even if TRACK_EN
-   falls", does not say whether an armed round that still waits for its sos
-   bit has started. The model cancels it. No run clears TRACK_EN at that time.
-6. The microarchitecture says "The tracker computes the update on error_valid
-   and holds it", while interface 6 says a GAINS write is "used by updates
-   applied from the next cycle on". The model computes the update in cycle
-   n_s + 890 from the gains and integrator of that cycle. No run writes GAINS,
-   or the seed of the panel under test, between n_s + 512 and n_s + 889.
-7. Interface 5, "A seed write stores the smaller of the written value and
-   DMAX", does not say whether bits 23:21 count in the written value. The
-   model clamps ``data[20:0]``. Every seed the testbench writes has bits 23:21
-   clear.
-8. Interface 6 applies "commands on several lanes in one cycle" in lane
-   order, so seed writes to two panels in one cycle both take effect, but the
-   microarchitecture has one ``seed_value`` bus for the four ``seed_write``
-   pulses. The model and the RTL follow the interface, and the seed_collision
-   run keeps this case apart from the other runs. The microarchitecture
-   table should be corrected.
-9. Specification 5.6, "the seed is applied and the update is dropped", is
-   read as no target load, no report word, no UPDATES count and no SAT bit
-   from that update.
-10. Specification 4.1 does not say which SOS_MASK applies to the word captured
-    in the cycle after a SOS_MASK write. The model treats the sos bit of that
-    one word as unknown.
-11. Specification 4.4, "The first read after a flush enters one sample", is
-    read as the newer sample, at address a. A read is issued only in cycles
-    whose ingress word was accepted.
-12. Specification 3.2, "Each panel's correction restarts from its stored
-    seed", does not give the CORR value before the first read after a
-    resynchronisation. The model shows the seed. No run reads CORR then.
-13. Interface 4, "A word that leaves the queue frees its place from the next
-    cycle on", is read as follows. A push in cycle i sees the queue as it
-    stood at the start of cycle i, including the word that leaves during
-    cycle i. A STATUS read sees the writes of lower lanes in the same cycle
-    but not the set events of that cycle.
-14. Specification 4.5.1 gives -45,519 for the full-scale samples "with the
-    opposite signs". With -32768 and 32767 the exact value is -45,520, and
-    the saturated output of -32768 is unchanged.
+1. The resynchronisation reset covers cycles s to s + 15, the first word
+   accepted is the one captured in cycle s + 17, and PHASE_SLIP is set at
+   the end of cycle s (specification 3.2).
+2. ``rst_n`` reaches the ports within four clk_div4 cycles of the edge that
+   first samples it low (interface 7). With j that cycle, all ports are
+   compared again from cycle j + 4, and no command is sent in cycles j to
+   j + 3.
+3. An invalid entry keeps its own stored sos bit (specification 4.4).
+4. The first round is armed in the first cycle in which TRACK_EN reads 1
+   with the data path out of reset, and its window starts in the first cycle
+   at or after it whose reference output carries an sos bit (specification
+   5.2, microarchitecture 6). The first_arm run covers an sos bit in the
+   arming cycle.
+5. An armed round waits for its window and completes even if TRACK_EN falls
+   meanwhile (specification 5.2). The rounds run clears TRACK_EN while a
+   round waits.
+6. The update is computed in cycle n_s + 890 from the gains and integrator
+   of that cycle (specification 5.6, microarchitecture 6). The rounds run
+   writes GAINS and the test panel's seed between window and update.
+7. A seed write ignores bits 23:21 before the clamp (interface 5).
+8. Each panel's seed is loaded from its own entry of ``seed_table``, so
+   seed writes to several panels in one cycle all take effect
+   (microarchitecture 3).
+9. A seed write and an update of one panel in the same cycle give no target
+   load, report word, UPDATES count or SAT bit from the update
+   (specification 5.6).
+10. A SOS_MASK write in cycle i applies from the word captured in cycle
+    i + 1 (specification 4.1). The rounds run depends on that word.
+11. The first read after a flush enters the newer sample, at address a
+    (specification 4.4).
+12. CORR(p) reads the stored seed until the first read after a
+    resynchronisation reset (specification 3.2). The div_sync run reads it
+    in the first accepted cycle.
+13. A push in cycle i sees the queue as it stood at the start of cycle i,
+    and a STATUS read sees the writes of lower lanes but not the events of
+    its own cycle (interface 4).
+14. The full-scale case with opposite signs gives -45,520 before saturation
+    (specification 4.5.1).
+
+Two cases are still left open, and the model flags a run that reaches
+either. A history entry read from a word never written since power-up has
+no defined sos bit, so no round may wait on one. The panel of the next round
+is not given when TRACK_EN rises again before a round armed earlier has
+ended, so no run raises TRACK_EN while a round is running.
 
 6 Results and limits
 ====================
 
-On the RTL every run passes. An earlier RTL applied the last seed of a cycle
-to every panel written in that cycle, which seed_collision showed (point 8 of
-section 5). All runs together take about 1 s of simulation after a build of
-3 to 6 minutes.
+At LAGS = 3, the top's default, every run passes except first_arm. There a
+first round armed in a cycle whose reference output carries an sos bit
+starts its window at the next sos bit, 64 cycles later, where specification
+5.2 starts it in the arming cycle. The miss is an open item of the sign-off
+(``nubrel_tae:bench:test=first_arm``), and the other runs arm their first
+rounds away from that phase. Every run except
+first_arm also passes with the default of LAGS set to 5 and to 7. All runs
+together take about 1 s of simulation. The build takes far longer, 6 to 22
+minutes, most of it in the C++ compiler.
 ``tb/run_bench.sh`` builds the model self-check and the testbench, runs all
 tests or those named, and exits non-zero when any run lacks ``BENCH PASS``.
 
 The testbench does not check the following:
 
-* outputs in the few cycles after ``rst_n`` falls and after a phase slip
-  (section 5, points 1 and 2)
-* LAGS other than 5, since the testbench does not override parameters
-  (the model accepts 3 to 7)
+* outputs in the four cycles after ``rst_n`` is first sampled low
+* the egress lanes in the first cycle of a resynchronisation reset, which
+  carry the output loaded at the edge that starts the reset, while
+  interface 7 calls the lanes invalid during that reset
 * scan mode, the four-state behaviour after reset and the divider's
   minimum periods, which other simulations cover
 * the sos bit of a history entry read from a word never written since

@@ -144,12 +144,15 @@ module nubrel_model_check;
         return {16'($rtoi($floor(i_sum + 0.5))), 16'($rtoi($floor(q_sum + 0.5)))};
     endfunction
 
-    task automatic check_correlator();
+    task automatic check_correlator(int lags);
         nubrel_model model;
-        real         late [7] = '{-2.0, -1.0, 0.0, 1.0, 2.0, 0.3, -0.3};
+        real         late [9] = '{-3.0, -2.0, -1.0, 0.0, 1.0, 2.0, 3.0, 0.3, -0.3};
 
-        model = new(5);
+        model = new(lags);
         foreach (late[k]) begin
+            if (late[k] * late[k] > real'((lags - 1) * (lags - 1)) / 4.0) begin
+                continue;
+            end
             for (int n = 0; n < WINDOW_LENGTH; n++) begin
                 model.window_ref[n] = tone_sum(real'(n));
                 model.window_test[n] = tone_sum(real'(n) - late[k]);
@@ -157,7 +160,7 @@ module nubrel_model_check;
             model.correlate();
             if (late[k] == $floor(late[k]) && late[k] != 0.0) begin
                 expect_true(model.error_coarse && model.error_value == longint'(4096.0 * late[k]),
-                            $sformatf("test late by %0.1f gives e = %0d", late[k], model.error_value));
+                            $sformatf("LAGS %0d, test late by %0.1f gives e = %0d", lags, late[k], model.error_value));
             end else if (late[k] == 0.0) begin
                 expect_true(!model.error_coarse && model.error_value * model.error_value < 40000,
                             $sformatf("aligned windows give e = %0d", model.error_value));
@@ -175,7 +178,9 @@ module nubrel_model_check;
     initial begin
         check_farrow();
         check_steps();
-        check_correlator();
+        check_correlator(3);
+        check_correlator(5);
+        check_correlator(7);
         if (failures == 0) begin
             $display("MODEL CHECK PASS");
         end else begin

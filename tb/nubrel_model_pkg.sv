@@ -49,8 +49,7 @@ package nubrel_model_pkg;
     } ingress_word_t;
 
     // One sample as stored in a buffer, a history or an egress lane. A sos
-    // bit is unknown when it comes from a word that was never written, or
-    // from a cycle in which SOS_MASK had just changed.
+    // bit is unknown when it comes from a word never written since power-up.
     typedef struct {
         logic [31:0] iq;
         bit          valid;
@@ -82,33 +81,38 @@ package nubrel_model_pkg;
     // Farrow arithmetic, one rail
     // ------------------------------------------------------------------------
 
-    // Result before the output saturation
-    function automatic longint farrow_rail_raw(input longint x [HISTORY_DEPTH], input int m);
+    // Aligned subfilter output u(order)
+    function automatic longint farrow_term(input longint x [HISTORY_DEPTH], input int order);
         longint v;
-        longint u [4];
-        longint a;
         int     shift;
 
-        for (int order = 0; order < 4; order++) begin
-            v = 0;
-            for (int age = 0; age < HISTORY_DEPTH; age++) begin
-                v += longint'(COEF[order][age]) * x[age];
-            end
-            shift = COEF_FRAC[order] - GUARD_BITS;
-            u[order] = (v + (longint'(1) <<< (shift - 1))) >>> shift;
+        v = 0;
+        for (int age = 0; age < HISTORY_DEPTH; age++) begin
+            v += longint'(COEF[order][age]) * x[age];
         end
+        shift = COEF_FRAC[order] - GUARD_BITS;
+        return (v + (longint'(1) <<< (shift - 1))) >>> shift;
+    endfunction
 
-        a = u[3];
-        a = u[2] + ((a * longint'(m)) >>> MU_BITS);
-        a = u[1] + ((a * longint'(m)) >>> MU_BITS);
-        a = u[0] + ((a * longint'(m)) >>> MU_BITS);
+    // Result before the output saturation. A delta adds to the product sum
+    // of Horner step `step` (a2, a1 or a0) before its floor, which lets the
+    // testbench find windows whose output a carry there would change.
+    function automatic longint farrow_rail_raw(input longint x [HISTORY_DEPTH], input int m,
+                                               input int step = -1, input longint delta = 0);
+        longint a;
+
+        a = farrow_term(x, 3);
+        a = farrow_term(x, 2) + ((a * longint'(m) + ((step == 2) ? delta : 0)) >>> MU_BITS);
+        a = farrow_term(x, 1) + ((a * longint'(m) + ((step == 1) ? delta : 0)) >>> MU_BITS);
+        a = farrow_term(x, 0) + ((a * longint'(m) + ((step == 0) ? delta : 0)) >>> MU_BITS);
 
         return (a + (longint'(1) <<< (GUARD_BITS - 1))) >>> GUARD_BITS;
     endfunction
 
-    function automatic logic [15:0] farrow_rail(input longint x [HISTORY_DEPTH], input int m);
+    function automatic logic [15:0] farrow_rail(input longint x [HISTORY_DEPTH], input int m,
+                                                input int step = -1, input longint delta = 0);
         longint y;
-        y = farrow_rail_raw(x, m);
+        y = farrow_rail_raw(x, m, step, delta);
         if (y > 32767) begin
             y = 32767;
         end
@@ -162,7 +166,6 @@ package nubrel_model_pkg;
         // Configuration and status
         registers_t  regs;
         registers_t  working;
-        logic [7:0]  sos_mask_last;
         bit          seed_pulse      [PANELS];
         logic [20:0] seed_pulse_value [PANELS];
         bit          seed_next       [PANELS];
@@ -195,7 +198,6 @@ package nubrel_model_pkg;
         sample_t     ring       [8][PANELS];
         longint      ring_cycle [8];
         sample_t     egress     [PANELS];
-        sample_t     egress_last [2][PANELS];
 
         // Tracker
         round_state_t round_state;
@@ -203,7 +205,7 @@ package nubrel_model_pkg;
         int          round_test;
         int          last_test;
         bit          first_round;
-        bit          arm_exact;
+        bit          track_enable_last;
         longint      arm_cycle;
         longint      start_cycle;
         int          window_index;
@@ -239,7 +241,9 @@ package nubrel_model_pkg;
         longint      last_error [PANELS];
         bit          verbose;
 
-        function new(int lags_value = 5);
+        // With lags_value 0 the ID reply carries LAGS = 0 until the
+        // testbench sets lags from the design's own reply.
+        function new(int lags_value = 0);
             lags = lags_value;
             cycle = -1;
             sync_first_last = 1'b0;
@@ -248,7 +252,6 @@ package nubrel_model_pkg;
             resync_left = 0;
             mask_egress_until = 3;
             mask_status_until = 3;
-            sos_mask_last = '0;
             last_time = '0;
             last_time_valid = 1'b0;
             verbose = 1'b0;
@@ -284,9 +287,8 @@ package nubrel_model_pkg;
             egr_status_valid = 1'b0;
             for (int p = 0; p < PANELS; p++) begin
                 egress[p] = empty_sample();
-                egress_last[0][p] = empty_sample();
-                egress_last[1][p] = empty_sample();
             end
+            track_enable_last = 1'b0;
         endfunction
 
         // --------------------------------------------------------------------
@@ -371,18 +373,21 @@ package nubrel_model_pkg;
         function void step(ingress_word_t word, bit rst_n_sample, bit slip);
             cycle++;
 
-            // Resets of this cycle
+            // Resets of this cycle. rst_n may take four cycles to reach the
+            // ports, so they are not compared in that time. The egress of
+            // the first cycle of a resynchronisation was loaded at the edge
+            // that starts the reset and is not compared either.
             rst_cfg = !sync_first_last;
             if (sync_first_last && !rst_n_sample) begin
                 mask_egress_until = cycle + 3;
-                mask_status_until = cycle + 2;
+                mask_status_until = cycle + 3;
             end
             sync_first_last = rst_n_sample;
             slip_event = slip;
             if (slip) begin
                 resync_left = RESYNC_CYCLES;
-                if (mask_egress_until < cycle + 2) begin
-                    mask_egress_until = cycle + 2;
+                if (mask_egress_until < cycle) begin
+                    mask_egress_until = cycle;
                 end
             end
             rst_div4 = rst_cfg_last || (resync_left > 0);
@@ -444,8 +449,6 @@ package nubrel_model_pkg;
             int     slot;
             longint source;
 
-            egress_last[1] = egress_last[0];
-            egress_last[0] = egress;
             source = cycle - EGRESS_DELAY;
             slot = int'(source & 7);
             for (int p = 0; p < PANELS; p++) begin
@@ -578,7 +581,6 @@ package nubrel_model_pkg;
                 reset_data_path();
             end
 
-            sos_mask_last = regs.sos_mask;
             rst_cfg_last = rst_cfg;
             rst_div4_last = rst_div4;
         endfunction
@@ -591,7 +593,6 @@ package nubrel_model_pkg;
             logic [31:0] timestamp;
             bit          time_break;
             bit          sos;
-            bit          sos_known;
             logic [8:0]  address;
             int          shift;
             int          target_int;
@@ -602,14 +603,13 @@ package nubrel_model_pkg;
             last_time = timestamp;
             last_time_valid = 1'b1;
             sos = ((timestamp[7:0] & regs.sos_mask) == 8'd0);
-            sos_known = (regs.sos_mask == sos_mask_last);
 
             // Write slot
             for (int p = 0; p < PANELS; p++) begin
                 buffer[p][timestamp[8:0]].iq = word.iq[32*p +: 32];
                 buffer[p][timestamp[8:0]].valid = word.valid[p] && !word.ctrl[p];
                 buffer[p][timestamp[8:0]].sos = sos;
-                buffer[p][timestamp[8:0]].sos_known = sos_known;
+                buffer[p][timestamp[8:0]].sos_known = 1'b1;
                 buffer[p][timestamp[8:0]].written = 1'b1;
                 if (time_break) begin
                     write_count[p] = 1;
@@ -741,41 +741,37 @@ package nubrel_model_pkg;
             return 0;
         endfunction
 
-        function void arm(bit exact);
+        function void arm();
             round_ref = int'(regs.ref_panel);
             round_test = next_test_panel(round_ref);
             first_round = 1'b0;
             last_test = round_test;
-            arm_exact = exact;
             arm_cycle = cycle;
             round_state = ROUND_WAIT;
             if (verbose) begin
-                $display("MODEL cycle %0d arm ref %0d test %0d%s", cycle, round_ref, round_test, exact ? "" : " first");
-            end
-            if (!exact) begin
-                // The arming cycle is not fixed to the cycle, so no sos may
-                // lie close to it.
-                for (int back = 0; back < 2; back++) begin
-                    if (egress_last[back][round_ref].sos || !egress_last[back][round_ref].sos_known) begin
-                        note_ambiguity($sformatf("reference sos %0d cycles before a first arm", back + 1));
-                    end
-                end
+                $display("MODEL cycle %0d arm ref %0d test %0d", cycle, round_ref, round_test);
             end
         endfunction
 
+        // A round runs to its update once armed, whatever TRACK_EN does.
         function void run_tracker();
             sample_t reference_lane;
 
+            // The panel of the next round is not specified when TRACK_EN
+            // rises again before a round armed earlier has ended.
+            if (regs.track_enable && !track_enable_last && round_state != ROUND_IDLE) begin
+                note_ambiguity("TRACK_EN rose while an earlier round was still running");
+            end
+            track_enable_last = regs.track_enable;
             if (!regs.track_enable) begin
-                if (round_state == ROUND_WAIT) begin
-                    note_ambiguity("TRACK_EN cleared while a round waits for its window");
-                    round_state = ROUND_IDLE;
-                end
                 first_round = 1'b1;
             end
 
+            // The first round's capture is armed one cycle after TRACK_EN
+            // is read
             if (round_state == ROUND_IDLE && regs.track_enable) begin
-                arm(1'b0);
+                arm();
+                arm_cycle = cycle + 1;
             end
 
             if (round_state == ROUND_HOLD) begin
@@ -784,7 +780,7 @@ package nubrel_model_pkg;
                 end
                 if (cycle == start_cycle + ARM_DELAY) begin
                     if (regs.track_enable) begin
-                        arm(1'b1);
+                        arm();
                     end else begin
                         round_state = ROUND_IDLE;
                     end
@@ -800,10 +796,7 @@ package nubrel_model_pkg;
                 if (!reference_lane.sos_known) begin
                     note_ambiguity($sformatf("unknown sos on reference lane %0d while waiting", round_ref));
                 end
-                if (!arm_exact && cycle <= arm_cycle + 2 && reference_lane.sos) begin
-                    note_ambiguity("reference sos within two cycles after a first arm");
-                end
-                if (reference_lane.sos) begin
+                if (reference_lane.sos && cycle >= arm_cycle) begin
                     start_cycle = cycle;
                     window_index = 0;
                     rounds_started++;

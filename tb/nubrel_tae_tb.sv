@@ -7,6 +7,7 @@
 module nubrel_tae_tb;
 
     import nubrel_model_pkg::*;
+    import farrow_coefficients_pkg::*;
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -52,8 +53,6 @@ module nubrel_tae_tb;
     // Run settings
     // ------------------------------------------------------------------------
 
-    localparam int LAGS = 5;
-
     string  test_name;
     real    period_ns;
     real    high_ns;
@@ -66,6 +65,10 @@ module nubrel_tae_tb;
     int     errors;
     int     mismatches;
     int     checks_failed;
+
+    // LAGS as the ID register reports it
+    int     lags = 0;
+    bit     lags_known = 1'b0;
 
     initial begin
         test_name = "workload";
@@ -81,7 +84,7 @@ module nubrel_tae_tb;
         errors = 0;
         mismatches = 0;
         checks_failed = 0;
-        model = new(LAGS);
+        model = new();
         model.verbose = verbose;
     end
 
@@ -232,6 +235,21 @@ module nubrel_tae_tb;
         end
     endfunction
 
+    // The first ID reply of a run gives LAGS to the model. Its fixed bits
+    // are still compared, and only 3, 5 and 7 are accepted.
+    function void learn_lags();
+        if (egr_status_valid === 1'b1 && egr_status[31:4] === model.egr_status[31:4]
+            && (egr_status[3:0] === 4'd3 || egr_status[3:0] === 4'd5 || egr_status[3:0] === 4'd7)) begin
+            lags = int'(egr_status[3:0]);
+            $display("ID reports LAGS = %0d", lags);
+        end else begin
+            mismatch($sformatf("ID reply %08h does not give LAGS of 3, 5 or 7", egr_status));
+            lags = 5;
+        end
+        model.lags = lags;
+        lags_known = 1'b1;
+    endfunction
+
     always @(negedge clk_fs) begin
         sample_t expected;
         int      panel;
@@ -246,7 +264,10 @@ module nubrel_tae_tb;
                     end
                 end
             end
-            if (model.check_status) begin
+            if (model.check_status && !lags_known && model.egr_status_valid
+                && model.egr_status[30:24] == ADDR_ID) begin
+                learn_lags();
+            end else if (model.check_status) begin
                 if (egr_status_valid !== model.egr_status_valid || egr_status !== model.egr_status) begin
                     mismatch($sformatf("egr_status expected %0b %08h, got %0b %08h",
                                        model.egr_status_valid, model.egr_status, egr_status_valid, egr_status));
@@ -311,7 +332,9 @@ module nubrel_tae_tb;
 
     typedef enum int {
         SIGNAL_TONES,
-        SIGNAL_FULL_SCALE
+        SIGNAL_FULL_SCALE,
+        SIGNAL_ECHO,
+        SIGNAL_PROBE
     } signal_kind_t;
 
     signal_kind_t signal_kind = SIGNAL_TONES;
@@ -356,12 +379,130 @@ module nubrel_tae_tb;
     // Signs of the window that drives the Farrow sum furthest at mu = 0.5
     int full_scale_signs [6] = '{1, -1, 1, 1, -1, 1};
 
+    // Echo signals give exact correlator ties. The reference carries u(t)
+    // on I and Q, and a test panel the sum of u over its taps, scaled by
+    // one weight on I and another on Q. A rail value v is sent as
+    // 256 v + 128, so at mu = 0 the upper byte of the output is exactly v,
+    // because the fit error stays below 128 LSB. u is 0 within 8 samples of
+    // every multiple of 128, so a window that starts on an sos bit has no
+    // edge terms, and two taps give two lags of exactly equal power.
+    int echo_taps      [4][2];
+    int echo_tap_count [4] = '{1, 1, 1, 1};
+    int echo_align     [4] = '{0, 0, 0, 0};
+    int echo_weight_i  [4] = '{1, 1, 1, 1};
+    int echo_weight_q  [4] = '{1, 1, 1, 1};
+
+    function automatic int echo_base(longint timestamp);
+        logic [31:0] hash;
+        if (timestamp % 128 < 8 || timestamp % 128 >= 120) begin
+            return 0;
+        end
+        hash = 32'(timestamp) * 32'h9E37_79B1;
+        hash = hash ^ (hash >> 15);
+        hash = hash * 32'h85EB_CA6B;
+        hash = hash ^ (hash >> 13);
+        return int'(hash % 32'd49) - 24;
+    endfunction
+
+    // Probe windows for the carries of Horner step a1. The oldest sample
+    // is set so that a2 m lies 4095, 4094, 0 or 1 above a multiple of 4096,
+    // where a carry of one or two, or a borrow of one or two, into the floor
+    // of that step moves a1 by one. Only windows where that changes the
+    // output are kept. Each panel has its own odd m, so the partial
+    // products differ between panels.
+    localparam int PROBE_WINDOWS = 8;
+
+    int          probe_m [4] = '{4095, 2731, 1365, 3583};
+    logic [15:0] probe_stream [4][2][6 * PROBE_WINDOWS];
+    longint      probe_start = 0;
+    int          probe_found [4][2];
+
+    function automatic longint horner_a2(longint x [HISTORY_DEPTH], int m);
+        return farrow_term(x, 2) + ((farrow_term(x, 3) * longint'(m)) >>> MU_BITS);
+    endfunction
+
+    function automatic void find_probe_windows(int p, int rail);
+        longint x [HISTORY_DEPTH];
+        longint residue [4] = '{4095, 4094, 0, 1};
+        longint delta [4] = '{1, 2, -1, -2};
+        int     count [4] = '{0, 0, 0, 0};
+        longint inverse;
+        longint base;
+        longint target;
+        longint estimate;
+        real    slope;
+        int     kind;
+        int     tries;
+
+        inverse = 1;
+        while ((inverse * longint'(probe_m[p])) % 4096 != 1) begin
+            inverse += 2;
+        end
+        probe_found[p][rail] = 0;
+        tries = 0;
+        while (probe_found[p][rail] < PROBE_WINDOWS && tries < 20000) begin
+            tries++;
+            kind = 0;
+            for (int k = 1; k < 4; k++) begin
+                if (count[k] < count[kind]) begin
+                    kind = k;
+                end
+            end
+
+            // a2 falls by about one per unit of the oldest sample
+            for (int age = 0; age < HISTORY_DEPTH - 1; age++) begin
+                x[age] = longint'($urandom_range(0, 16000)) - 8000;
+            end
+            x[5] = 1000;
+            slope = real'(horner_a2(x, probe_m[p]));
+            x[5] = 0;
+            base = horner_a2(x, probe_m[p]);
+            slope = (slope - real'(base)) / 1000.0;
+            target = base + (((residue[kind] * inverse) % 4096 - base) % 4096 + 4096) % 4096;
+            if (target - base > 2048) begin
+                target -= 4096;
+            end
+            estimate = longint'($rtoi(real'(target - base) / slope));
+            for (longint oldest = estimate - 4; oldest <= estimate + 4; oldest++) begin
+                x[5] = oldest;
+                if (horner_a2(x, probe_m[p]) == target) begin
+                    break;
+                end
+            end
+            if (horner_a2(x, probe_m[p]) == target
+                && farrow_rail(x, probe_m[p], 1, delta[kind]) != farrow_rail(x, probe_m[p])
+                && farrow_rail_raw(x, probe_m[p]) < 32000 && farrow_rail_raw(x, probe_m[p]) > -32000) begin
+                for (int age = 0; age < HISTORY_DEPTH; age++) begin
+                    probe_stream[p][rail][6 * probe_found[p][rail] + 5 - age] = 16'(x[age]);
+                end
+                probe_found[p][rail]++;
+                count[kind]++;
+            end
+        end
+    endfunction
+
     function automatic logic [31:0] panel_sample(int p, longint timestamp);
         real t;
         real i_sum;
         real q_sum;
         real phase;
         int  sign;
+        int  sum;
+
+        if (signal_kind == SIGNAL_PROBE) begin
+            if (timestamp < probe_start || timestamp >= probe_start + 6 * PROBE_WINDOWS) begin
+                return 32'h0080_0080;
+            end
+            return {probe_stream[p][0][timestamp - probe_start], probe_stream[p][1][timestamp - probe_start]};
+        end
+
+        if (signal_kind == SIGNAL_ECHO) begin
+            sum = 0;
+            for (int k = 0; k < echo_tap_count[p]; k++) begin
+                sum += echo_base(timestamp + longint'(echo_align[p] - echo_taps[p][k]));
+            end
+            return {16'(echo_weight_i[p] * sum * 256 + 128), 16'(echo_weight_q[p] * sum * 256 + 128)};
+        end
 
         if (signal_kind == SIGNAL_FULL_SCALE) begin
             if (p == 3) begin
@@ -573,18 +714,15 @@ module nubrel_tae_tb;
         pulse_request = 1'b1;
     endfunction
 
-    // Writes CTRL so that the first round arms at least three cycles away
-    // from an sos bit on the reference lane, since the arming cycle is not
-    // fixed to the cycle. The output of cycle n carries the sos bit of the
-    // word captured in cycle n - 8 - c.
-    task automatic enable_tracking(logic [23:0] ctrl, int lane, int reference_int, logic [7:0] mask);
-        logic [7:0] phase;
-        do begin
-            phase = 8'(timestamp - 32'd7 - 32'(reference_int)) & mask;
-            if (phase <= 8'd4 || phase >= mask - 8'd4) begin
-                launch();
-            end
-        end while (phase <= 8'd4 || phase >= mask - 8'd4);
+    // Writes CTRL so that the reference output in the arming cycle comes
+    // from a timestamp at the given phase of the sos period. A first round
+    // is armed two cycles after the capture of its CTRL write, and the
+    // output of cycle n carries the word captured in cycle n - 8 - c.
+    task automatic enable_tracking_at(logic [23:0] ctrl, int lane, int reference_int, logic [7:0] mask,
+                                      logic [7:0] phase);
+        while ((8'(timestamp - 32'd6 - 32'(reference_int)) & mask) != phase) begin
+            launch();
+        end
         write_register(ADDR_CTRL, ctrl, lane);
     endtask
 
@@ -603,6 +741,13 @@ module nubrel_tae_tb;
         port_watch = 1'b1;
         run(24);
         release_reset();
+
+        // LAGS sizes the model and the scenarios
+        read_register(ADDR_ID, 0);
+        while (!lags_known) begin
+            launch();
+        end
+        run(2);
     endtask
 
     // Raises rst_n with the next word. The third word after it is the first
@@ -639,8 +784,7 @@ module nubrel_tae_tb;
         launch();
         write_register(seed_address(3), correction_value(5.0), 3);
         run(8);
-        put(2, write_command(ADDR_CTRL, 24'h3));
-        launch();
+        write_register(ADDR_CTRL, 24'h3, 2);
         all_invalid = 1'b0;
 
         // Latency from the first valid word of each lane
@@ -699,13 +843,14 @@ module nubrel_tae_tb;
         put(0, write_command(ADDR_SOS_MASK, 24'h3F));
         put(1, write_command(ADDR_GAINS, 24'h52));
         put(2, write_command(ADDR_REF_PANEL, 24'h2));
-        put(3, write_command(ADDR_CTRL, 24'h3));
         launch();
         write_register(seed_address(0), correction_value(1.25), 0);
         write_register(seed_address(1), 24'h1FFFFF, 1);
         write_register(seed_address(2), correction_value(4.0), 2);
         write_register(seed_address(3), correction_value(0.75), 3);
         write_register(seed_address(1), correction_value(3.5), 2);
+        run(20);
+        write_register(ADDR_CTRL, 24'h3, 3);
         for (int k = 0; k < 6; k++) begin
             for (int lane = 0; lane < 4; lane++) begin
                 put(lane, read_command(7'(k * 4 + lane)));
@@ -762,7 +907,9 @@ module nubrel_tae_tb;
                     end
                     quiet_launches = 0;
                     put(0, read_command(ADDR_GAINS));
+                    put(1, read_command(corr_address(0)));
                     put(2, write_command(ADDR_SOS_MASK, 24'h1F));
+                    put(3, read_command(corr_address(3)));
                     launch();
                 end else begin
                     while (edge_index < slip_edge + 24) begin
@@ -874,12 +1021,25 @@ module nubrel_tae_tb;
 
     task automatic test_pull_in();
         longint round_start;
-        real    jump [4] = '{0.0, -2.2, -2.3, 2.4};
+        int     span;
+        real    late [4];
+        real    jump [4];
 
-        // Panel 1 late by 1.4, panel 2 late by 2.1, panel 3 early by 0.7,
-        // against a reference seed of 10
-        delay_base = '{1.0, 2.4, 3.1, 0.3};
+        // Panels 1 and 2 later than the reference, panel 3 earlier, all
+        // within the pull-in range of (LAGS - 1)/2 samples. The jumps give
+        // coarse steps of two where that range allows it.
         power_up(32'h0005_0000 - 32'd57);
+        span = (lags - 1) / 2;
+        if (span >= 2) begin
+            late = '{0.0, 1.4, 2.1, -0.7};
+            jump = '{0.0, -2.2, -2.3, 2.4};
+        end else begin
+            late = '{0.0, 1.0, 0.8, -0.7};
+            jump = '{0.0, -1.0, -0.9, 1.0};
+        end
+        for (int p = 0; p < 4; p++) begin
+            delay_base[p] = 1.0 + late[p];
+        end
 
         put(0, write_command(ADDR_SOS_MASK, 24'h7F));
         put(1, write_command(seed_address(0), correction_value(10.0)));
@@ -889,19 +1049,19 @@ module nubrel_tae_tb;
             write_register(seed_address(p), correction_value(10.0), p);
         end
         run(20);
-        enable_tracking(24'h3, 1, 10, 8'h7F);
+        write_register(ADDR_CTRL, 24'h3, 1);
 
         // Three coarse rounds, then a fine round of each panel
         run_until_rounds(4);
         run_until_cycle(model.start_cycle + 900);
-        check((model.correction(1) - longint'(8.6 * 4096.0)) ** 2 < longint'(0.25 * 4096.0) ** 2,
+        check((model.correction(1) - longint'((10.0 - late[1]) * 4096.0)) ** 2 < longint'(0.25 * 4096.0) ** 2,
               $sformatf("panel 1 did not lock: correction %0d", model.correction(1)));
         check(model.coarse_updates == 3, $sformatf("%0d coarse updates with room below the reference", model.coarse_updates));
-        check(model.shift_two_count[2] >= 2, "panel 2 did not step down by two");
+        check(model.shift_two_count[2] >= ((span >= 2) ? 2 : 1), "panel 2 did not step down");
 
-        // Jumps of about two samples give coarse steps of two, whose first
-        // step must keep the old fraction. Panels 1 and 2 then step up
-        // through 8 to 10.
+        // Jumps of about two samples, or one at LAGS = 3, are pulled in
+        // again. A coarse step of two keeps the old fraction on its first
+        // step.
         run_until_rounds(6);
         run_until_cycle(model.start_cycle + 891);
         for (int p = 1; p < 4; p++) begin
@@ -913,8 +1073,10 @@ module nubrel_tae_tb;
         write_register(ADDR_CTRL, 24'h2, 2);
         run_until_cycle(round_start + 900);
         check(model.coarse_updates == 6, $sformatf("%0d coarse updates after the jumps", model.coarse_updates));
-        for (int p = 1; p < 4; p++) begin
-            check(model.held_fraction_steps[p] >= 1, $sformatf("panel %0d made no step that keeps its fraction", p));
+        if (span >= 2) begin
+            for (int p = 1; p < 4; p++) begin
+                check(model.held_fraction_steps[p] >= 1, $sformatf("panel %0d made no step that keeps its fraction", p));
+            end
         end
         read_register(corr_address(1), 0);
         read_register(corr_address(2), 3);
@@ -927,7 +1089,7 @@ module nubrel_tae_tb;
             write_register(seed_address(p), 24'h0, 3 - p);
         end
         run(30);
-        enable_tracking(24'h3, 0, 0, 8'h7F);
+        write_register(ADDR_CTRL, 24'h3, 0);
         run_until_rounds(10);
         round_start = model.start_cycle;
         run_until_cycle(round_start + 900);
@@ -959,7 +1121,7 @@ module nubrel_tae_tb;
         write_register(seed_address(2), correction_value(6.80), 3);
         write_register(seed_address(3), correction_value(10.2), 0);
         run(20);
-        enable_tracking(24'h3, 2, 8, 8'h7F);
+        write_register(ADDR_CTRL, 24'h3, 2);
         run_until_rounds(10);
         run(40);
         read_map();
@@ -991,7 +1153,7 @@ module nubrel_tae_tb;
         write_register(seed_address(2), correction_value(4.7), 0);
         write_register(seed_address(3), correction_value(3.6), 1);
         run(20);
-        enable_tracking(24'h3, 3, 4, 8'h7F);
+        write_register(ADDR_CTRL, 24'h3, 3);
 
         gap_per_mille = 25;
         repeat (3100) begin
@@ -1035,7 +1197,7 @@ module nubrel_tae_tb;
             read_register(7'(address), address % 4);
         end
         drain();
-        check(last_reply(ADDR_ID) == 32'h007A_E115, $sformatf("ID reads %08h", last_reply(ADDR_ID)));
+        check(last_reply(ADDR_ID) == {8'h00, 24'h7AE110 | 24'(lags)}, $sformatf("ID reads %08h", last_reply(ADDR_ID)));
         check(last_reply(ADDR_GAINS) == 32'h0300_00F1, "GAINS reset value");
 
         // Each register written and read back from every lane, with
@@ -1065,6 +1227,8 @@ module nubrel_tae_tb;
         put(3, write_command(7'h7F, 24'hFFFFFF));
         launch();
         put(0, write_command(seed_address(3), 24'h1FFFFF));
+        put(2, write_command(seed_address(1), 24'hE12345));
+        put(3, read_command(seed_address(1)));
         launch();
         read_map();
         read_register(7'h7F, 2);
@@ -1072,6 +1236,8 @@ module nubrel_tae_tb;
         check(last_reply(ADDR_CTRL)[23:0] == 24'h2, "CTRL keeps only bits 1:0");
         check(last_reply(ADDR_REF_PANEL)[23:0] == 24'h3, "REF_PANEL keeps only bits 1:0");
         check(last_reply(seed_address(3))[23:0] == 24'h1FEFFF, "seed above DMAX is clamped");
+        check(last_reply(seed_address(1))[23:0] == 24'h012345, "seed bits 23:21 ignored");
+        check(last_reply(ADDR_STATUS)[3] == 1'b0, "seed with bits 23:21 set counted as clamped");
         check(last_reply(ADDR_STATUS)[5] == 1'b1, "clamped seed sets SAT(3)");
 
         // Four writes of one register in one cycle
@@ -1141,7 +1307,7 @@ module nubrel_tae_tb;
         put(2, write_command(ADDR_GAINS, 24'h31));
         launch();
         run(30);
-        enable_tracking(24'h3, 1, 0, 8'h7F);
+        write_register(ADDR_CTRL, 24'h3, 1);
         run_until_rounds(1);
         round_start = model.start_cycle;
         run_until_cycle(round_start + 890);
@@ -1221,6 +1387,245 @@ module nubrel_tae_tb;
         check(last_reply(corr_address(1))[23:0] == correction_value(8.0)
               && last_reply(corr_address(3))[23:0] == correction_value(0.5),
               "highest lane's seed kept");
+
+        // A seed write and reads of the other seeds on higher lanes of the
+        // same cycle. Every bit of the written value differs from the
+        // stored seeds, so a write that leaks into another seed shows.
+        for (int polarity = 0; polarity < 2; polarity++) begin
+            pattern = (polarity == 0) ? 24'h0AAAAA : 24'h155555;
+            for (int writer = 0; writer < 3; writer++) begin
+                for (int written = 0; written < 4; written++) begin
+                    for (int p = 0; p < 4; p++) begin
+                        put(p, write_command(seed_address(p), pattern));
+                    end
+                    launch();
+                    put(writer, write_command(seed_address(written), pattern ^ 24'h1FFFFF));
+                    for (lane = writer + 1; lane < 4; lane++) begin
+                        put(lane, read_command(seed_address((written + lane - writer) % 4)));
+                    end
+                    launch();
+                    drain();
+                    for (lane = writer + 1; lane < 4; lane++) begin
+                        panel = (written + lane - writer) % 4;
+                        check(last_reply(seed_address(panel))[23:0] == pattern,
+                              $sformatf("seed %0d read after a write of seed %0d on lane %0d", panel, written, writer));
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Round schedule and correlator ties
+    // ------------------------------------------------------------------------
+
+    // A test panel's echo for one round: two taps that tie, or one tap
+    // (winner equal to loser). align is the panel's integer correction less
+    // the reference's during the window.
+    typedef struct {
+        int winner;
+        int loser;
+        bit negative;
+        int align;
+        bit reseed;
+    } round_plan_t;
+
+    function automatic round_plan_t plan_entry(int winner, int loser, bit negative, int align, bit reseed);
+        round_plan_t entry;
+        entry.winner = winner;
+        entry.loser = loser;
+        entry.negative = negative;
+        entry.align = align;
+        entry.reseed = reseed;
+        return entry;
+    endfunction
+
+    // Weights (-2, -1) make both parts of the tied correlations negative
+    // and (2, 1) positive, so a low bit lost in one lag's sums moves its
+    // power up in one of the two rounds and down in the other.
+    function automatic void echo_setup(int p, round_plan_t entry);
+        echo_taps[p][0] = entry.winner;
+        echo_taps[p][1] = entry.loser;
+        echo_tap_count[p] = (entry.winner == entry.loser) ? 1 : 2;
+        echo_align[p] = entry.align;
+        echo_weight_i[p] = entry.negative ? -2 : 2;
+        echo_weight_q[p] = entry.negative ? -1 : 1;
+    endfunction
+
+    function automatic void check_round(round_plan_t entry, int round);
+        int span;
+        span = (lags - 1) / 2;
+        if (entry.winner == entry.loser) begin
+            check(model.error_coarse && model.error_value == 4096 * entry.winner,
+                  $sformatf("round %0d: single echo at lag %0d gives e = %0d", round, entry.winner, model.error_value));
+            return;
+        end
+        check(model.power[entry.winner] == model.power[entry.loser] && model.power[entry.winner] > 0,
+              $sformatf("round %0d: lags %0d and %0d do not tie (%0d, %0d)", round, entry.winner, entry.loser,
+                        model.power[entry.winner], model.power[entry.loser]));
+        for (int lag = -span; lag <= span; lag++) begin
+            if (lag != entry.winner && lag != entry.loser) begin
+                check(model.power[lag] < model.power[entry.winner],
+                      $sformatf("round %0d: lag %0d is not below the tie", round, lag));
+            end
+        end
+        if (entry.winner == 0) begin
+            check(!model.error_coarse && model.error_value == ((entry.loser > 0) ? 2048 : -2048),
+                  $sformatf("round %0d: tie of lags 0 and %0d gives e = %0d", round, entry.loser, model.error_value));
+        end else begin
+            check(model.error_coarse && model.error_value == 4096 * entry.winner,
+                  $sformatf("round %0d: tie won by lag %0d gives e = %0d", round, entry.winner, model.error_value));
+        end
+    endfunction
+
+    task automatic test_rounds();
+        round_plan_t plan [$];
+        int          span;
+        int          panel;
+        longint      round_start;
+        longint      mask_cycle;
+        int          rounds_before;
+        int          reports_before;
+
+        signal_kind = SIGNAL_ECHO;
+        power_up(32'h000B_0000 - 32'd45);
+        span = (lags - 1) / 2;
+
+        // Rounds 0 to 2 tie lags 0 and -1 without a reseed, so with zero
+        // gains each panel leaves its round at 11.0 with an integrator of
+        // 10.5. Rounds 3 to 5 are a single echo one sample late, whose
+        // coarse update takes the panel to 9.5, a step of two at any LAGS.
+        plan.push_back(plan_entry(0, -1, 1, 0, 0));
+        plan.push_back(plan_entry(0, -1, 0, 0, 0));
+        plan.push_back(plan_entry(0, -1, 1, 0, 0));
+        for (int p = 1; p < 4; p++) begin
+            plan.push_back(plan_entry(1, 1, 1, 1, 1));
+        end
+        plan.push_back(plan_entry(0, 1, 1, 0, 1));
+        plan.push_back(plan_entry(-1, 1, 1, 0, 1));
+        plan.push_back(plan_entry(0, 1, 0, 0, 1));
+        plan.push_back(plan_entry(-1, 1, 0, 0, 1));
+        for (int distance = 1; distance < span; distance++) begin
+            for (int negative = 1; negative >= 0; negative--) begin
+                plan.push_back(plan_entry(distance, distance + 1, 1'(negative), 0, 1));
+                plan.push_back(plan_entry(-distance, -distance - 1, 1'(negative), 0, 1));
+            end
+        end
+
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(1, write_command(ADDR_GAINS, 24'h00));
+        launch();
+        for (int p = 0; p < 4; p++) begin
+            put(p, write_command(seed_address(p), correction_value(10.0)));
+        end
+        launch();
+        for (int p = 1; p < 4; p++) begin
+            echo_setup(p, plan[p - 1]);
+        end
+        run(40);
+
+        // The first window starts in its arming cycle, on a timestamp that
+        // is a multiple of 128. Commands during a window go on lanes outside
+        // the round, or lie in the quiet 8 samples.
+        enable_tracking_at(24'h3, 3, 10, 8'h7F, 8'h00);
+        run_until_rounds(1);
+        check(model.start_cycle == model.arm_cycle, "first window did not start in its arming cycle");
+
+        // Planned rounds. Each test panel is reseeded and set up for its next
+        // round while the round after it lies between window and update.
+        for (int round = 0; round < plan.size(); round++) begin
+            run_until_rounds(round + 1);
+            round_start = model.start_cycle;
+            panel = 1 + round % 3;
+            check(model.round_test == panel && model.round_ref == 0, $sformatf("round %0d measures panel %0d", round, model.round_test));
+            run_until_cycle(round_start + 600);
+            check_round(plan[round], round);
+            if (round > 0) begin
+                if (plan[round - 1].reseed) begin
+                    write_register(seed_address(1 + (round - 1) % 3), correction_value(10.0), 0);
+                end
+                if (round + 2 < plan.size()) begin
+                    echo_setup(1 + (round - 1) % 3, plan[round + 2]);
+                end
+            end
+        end
+        run_until_cycle(round_start + 892);
+        put(0, write_command(seed_address(panel), correction_value(10.0)));
+        put(1, write_command(ADDR_CTRL, 24'h2));
+        launch();
+        for (int p = 1; p < 4; p++) begin
+            check(model.shift_two_count[p] >= 2 && model.held_fraction_steps[p] >= 1,
+                  $sformatf("panel %0d made no step of two that keeps its fraction", p));
+        end
+
+        // SOS_MASK 0xEC written in the word of timestamp 0x12. Both 0x12
+        // and 0x13 are sos bits under the new mask and neither is under the
+        // old one, so the window must start on 0x13.
+        run(40);
+        write_register(ADDR_SOS_MASK, 24'hFF, 0);
+        rounds_before = model.rounds_started;
+        while (timestamp[7:0] != 8'h12) begin
+            launch();
+        end
+        write_register(ADDR_SOS_MASK, 24'hEC, 2);
+        mask_cycle = capture_cycle;
+        launch();
+        write_register(ADDR_CTRL, 24'h3, 3);
+        run_until_rounds(rounds_before + 1);
+        check(model.round_test == 1, "first round after TRACK_EN rose is not panel 1");
+        check(model.start_cycle == mask_cycle + 19, "window did not start on the first word under the new SOS_MASK");
+
+        // TRACK_EN cleared while the next round waits for its sos bit. The
+        // round still runs and reports, and no round follows it.
+        round_start = model.start_cycle;
+        reports_before = reports_seen[2];
+        run_until_cycle(round_start + ARM_DELAY + 20);
+        check(model.round_state == ROUND_WAIT && model.round_test == 2, "second round is not waiting for its window");
+        write_register(ADDR_CTRL, 24'h2, 3);
+        run_until_rounds(rounds_before + 2);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 1100);
+        check(model.rounds_started == rounds_before + 2 && model.round_state == ROUND_IDLE, "rounds after TRACK_EN fell");
+        check(reports_seen[2] == reports_before + 1, "the round that waited gave no report");
+
+        // GAINS and the test panel's seed written between window and update
+        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        for (int p = 1; p < 4; p++) begin
+            put(p, write_command(seed_address(p), correction_value(10.0)));
+        end
+        launch();
+        echo_setup(1, plan_entry(0, 1, 1, 0, 1));
+        echo_setup(2, plan_entry(0, 1, 1, 0, 1));
+        run(40);
+        // An sos bit in the cycle before the arming cycle is missed
+        rounds_before = model.rounds_started;
+        enable_tracking_at(24'h3, 2, 10, 8'h7F, 8'h01);
+        run_until_rounds(rounds_before + 1);
+        check(model.round_test == 1 && model.start_cycle == model.arm_cycle + 127, "first round after TRACK_EN rose again");
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 600);
+        check_round(plan_entry(0, 1, 1, 0, 1), plan.size());
+        run_until_cycle(round_start + 700);
+        write_register(ADDR_GAINS, 24'h21, 1);
+        run_until_rounds(rounds_before + 2);
+        round_start = model.start_cycle;
+        run_until_cycle(round_start + 700);
+        write_register(seed_address(2), correction_value(10.25), 3);
+        run_until_cycle(round_start + 892);
+        write_register(ADDR_CTRL, 24'h2, 0);
+        run(20);
+
+        for (int lane = 0; lane < 4; lane++) begin
+            put(lane, read_command(updates_address(lane)));
+        end
+        launch();
+        put(0, read_command(ADDR_STATUS));
+        for (int lane = 1; lane < 4; lane++) begin
+            put(lane, read_command(corr_address(lane)));
+        end
+        launch();
+        drain();
+        check(model.ambiguities == 0, model.ambiguity_text);
     endtask
 
     task automatic test_saturation();
@@ -1237,6 +1642,20 @@ module nubrel_tae_tb;
         drain();
         $display("full-scale outputs: %0d positive, %0d negative", model.positive_clips, model.negative_clips);
         check(model.positive_clips > 0 && model.negative_clips > 0, "no saturated Farrow output");
+
+        // Carry probes of Horner step a1, each panel at c = 2 and its own m
+        for (int p = 0; p < 4; p++) begin
+            find_probe_windows(p, 0);
+            find_probe_windows(p, 1);
+            check(probe_found[p][0] == PROBE_WINDOWS && probe_found[p][1] == PROBE_WINDOWS,
+                  $sformatf("panel %0d: too few probe windows", p));
+            put(p, write_command(seed_address(p), 24'(2 * 4096 + probe_m[p])));
+        end
+        launch();
+        probe_start = longint'(timestamp) + 10;
+        signal_kind = SIGNAL_PROBE;
+        run(6 * PROBE_WINDOWS + 30);
+        drain();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1249,6 +1668,7 @@ module nubrel_tae_tb;
             "workload": watchdog_cycles = 10500;
             "steps":    watchdog_cycles = 10500;
             "pull_in":  watchdog_cycles = 11500;
+            "rounds":   watchdog_cycles = 25000;
             default:    watchdog_cycles = 4500;
         endcase
         #(real'(watchdog_cycles) * 4.0 * period_ns);
@@ -1274,6 +1694,7 @@ module nubrel_tae_tb;
             "registers":     test_registers();
             "saturation":    test_saturation();
             "seed_collision": test_seed_collision();
+            "rounds":        test_rounds();
             default: begin
                 $display("unknown test %s", test_name);
                 errors++;

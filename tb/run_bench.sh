@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-tests_all="workload div_sync reset time_jump pull_in steps commands_gaps registers saturation seed_collision"
+tests_all="workload div_sync reset time_jump pull_in steps commands_gaps registers saturation seed_collision rounds"
 tests=${*:-model $tests_all}
 period_ns=0.941
 work=build/bench

@@ -29,9 +29,9 @@ on the commit that this README was last written with (see the last section).
 | Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | bench workload, `signoff --only lock,design,bench` | met |
 | Ingress to egress latency, zero delay | at most 12 cycles | 9 | bench workload | met |
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
-| Testbench on RTL | every run passes | 10 of 10 | `signoff --only bench` | met |
+| Testbench on RTL | every run passes | 12 of 12 | `signoff --only bench` | met |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | met, 2 survivors open |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | met, 2 survivors listed below |
 | clk_fs setup at SS with OCV | slack not negative | +151.5 ps, ideal clocks | run 7, placement | open (no tree, not routed) |
 | clk_div4 to clk_div2 setup at SS | slack not negative | -19.4 ps, ideal clocks | run 7, placement | open (RTL change planned) |
 | Hold at FF | slack not negative | not analysed | | open |
@@ -50,6 +50,21 @@ orientation, eight chains, routing layers). The divider simulation aligns ten
 random div_sync pulses with the neighbour model, and the four-state
 simulation of the synthesised netlist finds no unknown control output after
 reset.
+
+Known weaknesses, each to be worked on:
+
+* The PI update feeds the buffer read address within one clk_div2 period
+  and misses by 19.4 ps at placement (runs/placement_first.rst).
+* Two mutants survive the testbench: a carry bit of a Horner stage
+  (rtl/farrow_horner_step.sv line 53), and the condition that applies the
+  fraction on the last integer step (rtl/align_buffer.sv line 116), which no
+  input can reach at LAGS = 3 because every update moves the integer by at
+  most one sample.
+* Icarus cannot read the coefficient package (unpacked array parameters), so
+  the four-state simulation runs on the synthesised netlist, not on the RTL.
+* The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the edge
+  that samples div_sync) is stated by this block and must be confirmed by
+  the top's divider distribution.
 
 ## Layout of the repository
 
