@@ -31,7 +31,7 @@ on the commit that this README was last written with (see the last section).
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
 | Testbench on RTL | every run passes | 12 of 12 | `signoff --only bench` | met |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | met, 2 survivors listed below |
+| Mutants | 26 of 30, 14 of 20 in control | passed, one survivor | `signoff --only mutants` | met, survivor listed below |
 | clk_fs setup at SS with OCV | slack not negative | +151.5 ps, ideal clocks | run 7, placement | open (no tree, not routed) |
 | clk_div4 to clk_div2 setup at SS | slack not negative | -19.4 ps, ideal clocks | run 7, placement | open (RTL change planned) |
 | Hold at FF | slack not negative | not analysed | | open |
@@ -55,11 +55,10 @@ Known weaknesses, each to be worked on:
 
 * The PI update feeds the buffer read address within one clk_div2 period
   and misses by 19.4 ps at placement (runs/placement_first.rst).
-* Two mutants survive the testbench: a carry bit of a Horner stage
-  (rtl/farrow_horner_step.sv line 53), and the condition that applies the
-  fraction on the last integer step (rtl/align_buffer.sv line 116), which no
-  input can reach at LAGS = 3 because every update moves the integer by at
-  most one sample.
+* One mutant survives the testbench: the condition that applies the
+  fraction on the last integer step (rtl/align_buffer.sv line 116). No input
+  reaches it at LAGS = 3, because every update moves the integer by at most
+  one sample. The runs at LAGS = 5 and 7 exercise steps of two.
 * Icarus cannot read the coefficient package (unpacked array parameters), so
   the four-state simulation runs on the synthesised netlist, not on the RTL.
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the edge
@@ -107,3 +106,12 @@ check, and ends with a pass and fail count.
 | `make place`        | placed database                                          |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
 | `make signoff`      | the sign-off run (the flow ends at placement for now)    |
+
+## Source of the figures
+
+The RTL has not changed since commit 804eb3b, and the flow since c35081c.
+Throughput, latency, refresh, the bench and the mutants come from the CI run
+of commit c564e51. Coverage was measured on the RTL of 804eb3b with the
+testbench before its last two runs were added, and not repeated since. Runs 1
+to 7 are described in runs/runs.rst: run 7 is the flow of c35081c on the RTL
+of 804eb3b.
