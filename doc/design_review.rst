@@ -55,9 +55,9 @@ A second reading of the plan raised five more cases.
    SR-1   Gate enables decoded from count 3 pass    serious   Enables decode counts 0 (clk_div4) and 0    divider simulation minimum-period    closed
           extra divided pulses while the count                and 2 (clk_div2), which are never held      check
           holds at 3
-   SR-2   An integer step of two or a seed jump     serious   Tracker changes step one integer per        bench runs pull_in, steps and reset  closed
-          repeats or mixes samples while valid                sample with mu on the last step, a seed     (seed write); at LAGS = 3 no update
-                                                              write flushes and keeps valid low for six   moves more than one sample
+   SR-2   An integer step of two or a seed jump     serious   Tracker changes step one integer per        bench runs rounds (a step of two),   closed
+          repeats or mixes samples while valid                sample with mu on the last step, a seed     steps, pull_in and reset (seed
+                                                              write flushes and keeps valid low for six   write)
    SR-3   The clk_fs edge of clk_div4 after         serious   Contract stated: clk_div4 rises one clk_fs  divider simulation, interface 2      closed
           div_sync is undefined                               edge after the edge sampling div_sync
    SR-4   Six full-scale samples exceed 16 bits     moderate  Guard bits through the engine, one round    bench run saturation, engine unit    closed

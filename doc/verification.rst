@@ -134,24 +134,27 @@ covers, the design review findings (DR) and second review cases (SR) of
                    REF_PANEL write during a round, and rounds on a silent
                    panel, where every lag has zero power and the denominator
                    is 0
-   saturation      full-scale samples with signs + - + + - + at mu = 0.5 on       SR-4, DR-6    663
-                   three panels and random full-scale samples on the fourth
+   saturation      full-scale samples with signs + - + + - + at mu = 0.5 on       SR-4, DR-6    745
+                   three panels and random full-scale samples on the fourth,
+                   then windows in which a carry or borrow of one or two into
+                   the floor of Horner step a1 changes the output, at a
+                   different odd m on each panel
    seed_collision  seed writes to all four panels in one cycle, each panel                      1,091
                    in turn on the first or last lane with one bit pattern
                    and the complement on the other lanes, two writes of one
                    seed in one cycle, and a seed write on each of lanes 0 to 2
                    with reads of the other seeds on the higher lanes of the
                    same cycle
-   rounds          correlator windows in which two lags have exactly equal        DR-5, SR-2    10,718
+   rounds          correlator windows in which two lags have exactly equal        DR-5, SR-2    15,070
                    power, for lags 0 and 1, 0 and -1, -1 and 1, and every
                    pair of neighbouring lags further out, each with positive
-                   and negative correlations; a step of two at zero gains
-                   from a fine and then a coarse update; SOS_MASK written one
-                   word before the sos bit that it creates; TRACK_EN cleared
-                   while a round waits for its sos bit; GAINS and the test
-                   panel's seed written between window and update
-   first_arm       first rounds armed one cycle after, and in, a cycle whose                    2,068
-                   reference output carries an sos bit
+                   and negative correlations; a step of two on every
+                   non-reference panel at zero gains, from a fine and then a
+                   coarse update; first rounds with an sos bit in the
+                   arming cycle and in the cycle before it; SOS_MASK written
+                   one word before the sos bit that it creates; TRACK_EN
+                   cleared while a round waits for its sos bit; GAINS and the
+                   test panel's seed written between window and update
    ==============  =============================================================  ============  ======
 
 The rounds run sends samples of the form 256 v + 128, so the upper byte of
@@ -161,8 +164,13 @@ and the tie rule decides the peak. A low bit lost in one lag's sums moves
 that lag's power and changes the peak, which shows in the report words and
 the egress lanes. The run reseeds each test panel after its round, so every
 window starts from the same alignment, and it checks in the model that each
-planned pair ties above every other lag. It lasts 14,302 cycles at LAGS = 5
-and 17,886 at LAGS = 7.
+planned pair ties above every other lag. It lasts 19,166 cycles at LAGS = 5
+and 23,262 at LAGS = 7.
+
+The carry probes of the saturation run hold a2 m at 4095, 4094, 0 or 1
+above a multiple of 4096, where one or two more or less in the product sum
+of step a1 moves a1 by one. Random traffic meets such a window that also
+changes the output about once in 10^5 samples.
 
 DR-8, DR-9 and DR-10 concern the floorplan, the clock trees and the sizing
 rule, and are covered by flow runs, not by the testbench.
@@ -208,11 +216,11 @@ them.
    compared again from cycle j + 4, and no command is sent in cycles j to
    j + 3.
 3. An invalid entry keeps its own stored sos bit (specification 4.4).
-4. The first round is armed in the first cycle in which TRACK_EN reads 1
-   with the data path out of reset, and its window starts in the first cycle
-   at or after it whose reference output carries an sos bit (specification
-   5.2, microarchitecture 6). The first_arm run covers an sos bit in the
-   arming cycle.
+4. The first round takes the reference panel of the first cycle in which
+   TRACK_EN reads 1 with the data path out of reset, and it is armed in the
+   next cycle. Its window starts in the first cycle at or after the arming
+   cycle whose reference output carries an sos bit (specification 5.2). The
+   rounds run places an sos bit in the arming cycle and in the cycle before.
 5. An armed round waits for its window and completes even if TRACK_EN falls
    meanwhile (specification 5.2). The rounds run clears TRACK_EN while a
    round waits.
@@ -248,15 +256,10 @@ ended, so no run raises TRACK_EN while a round is running.
 6 Results and limits
 ====================
 
-At LAGS = 3, the top's default, every run passes except first_arm. There a
-first round armed in a cycle whose reference output carries an sos bit
-starts its window at the next sos bit, 64 cycles later, where specification
-5.2 starts it in the arming cycle. The miss is an open item of the sign-off
-(``nubrel_tae:bench:test=first_arm``), and the other runs arm their first
-rounds away from that phase. Every run except
-first_arm also passes with the default of LAGS set to 5 and to 7. All runs
-together take about 1 s of simulation. The build takes far longer, 6 to 22
-minutes, most of it in the C++ compiler.
+At LAGS = 3, the top's default, every run passes, and every run also passes
+with the default set to 5 and to 7. All runs together take about 1.4 s of
+simulation. The build takes far longer, 5 to 22 minutes, most of it in the
+C++ compiler.
 ``tb/run_bench.sh`` builds the model self-check and the testbench, runs all
 tests or those named, and exits non-zero when any run lacks ``BENCH PASS``.
 
@@ -270,3 +273,5 @@ The testbench does not check the following:
   minimum periods, which other simulations cover
 * the sos bit of a history entry read from a word never written since
   power-up
+* the upper clamp of a panel's integrator, and either clamp of the target in
+  a fine update, which no run reaches

@@ -384,7 +384,7 @@ module nubrel_tae_tb;
     // one weight on I and another on Q. A rail value v is sent as
     // 256 v + 128, so at mu = 0 the upper byte of the output is exactly v,
     // because the fit error stays below 128 LSB. u is 0 within 8 samples of
-    // every multiple of 128, so a window that starts on an sos bit has no
+    // every multiple of 256, so a window that starts on an sos bit has no
     // edge terms, and two taps give two lags of exactly equal power.
     int echo_taps      [4][2];
     int echo_tap_count [4] = '{1, 1, 1, 1};
@@ -394,7 +394,7 @@ module nubrel_tae_tb;
 
     function automatic int echo_base(longint timestamp);
         logic [31:0] hash;
-        if (timestamp % 128 < 8 || timestamp % 128 >= 120) begin
+        if (timestamp % 256 < 8 || timestamp % 256 >= 248) begin
             return 0;
         end
         hash = 32'(timestamp) * 32'h9E37_79B1;
@@ -1512,7 +1512,7 @@ module nubrel_tae_tb;
             end
         end
 
-        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(0, write_command(ADDR_SOS_MASK, 24'hFF));
         put(1, write_command(ADDR_GAINS, 24'h00));
         launch();
         for (int p = 0; p < 4; p++) begin
@@ -1524,10 +1524,11 @@ module nubrel_tae_tb;
         end
         run(40);
 
-        // The first window starts in its arming cycle, on a timestamp that
-        // is a multiple of 128. Commands during a window go on lanes outside
-        // the round, or lie in the quiet 8 samples.
-        enable_tracking_at(24'h3, 3, 10, 8'h7F, 8'h00);
+        // Windows start on timestamps that are multiples of 256, so every
+        // update reads samples away from the quiet ones. The first window
+        // starts in its arming cycle. Commands during a window go on lanes
+        // outside the round.
+        enable_tracking_at(24'h3, 3, 10, 8'hFF, 8'h00);
         run_until_rounds(1);
         check(model.start_cycle == model.arm_cycle, "first window did not start in its arming cycle");
 
@@ -1589,7 +1590,7 @@ module nubrel_tae_tb;
         check(reports_seen[2] == reports_before + 1, "the round that waited gave no report");
 
         // GAINS and the test panel's seed written between window and update
-        put(0, write_command(ADDR_SOS_MASK, 24'h7F));
+        put(0, write_command(ADDR_SOS_MASK, 24'hFF));
         for (int p = 1; p < 4; p++) begin
             put(p, write_command(seed_address(p), correction_value(10.0)));
         end
@@ -1597,11 +1598,12 @@ module nubrel_tae_tb;
         echo_setup(1, plan_entry(0, 1, 1, 0, 1));
         echo_setup(2, plan_entry(0, 1, 1, 0, 1));
         run(40);
+
         // An sos bit in the cycle before the arming cycle is missed
         rounds_before = model.rounds_started;
-        enable_tracking_at(24'h3, 2, 10, 8'h7F, 8'h01);
+        enable_tracking_at(24'h3, 2, 10, 8'hFF, 8'h01);
         run_until_rounds(rounds_before + 1);
-        check(model.round_test == 1 && model.start_cycle == model.arm_cycle + 127, "first round after TRACK_EN rose again");
+        check(model.round_test == 1 && model.start_cycle == model.arm_cycle + 255, "first round after TRACK_EN rose again");
         round_start = model.start_cycle;
         run_until_cycle(round_start + 600);
         check_round(plan_entry(0, 1, 1, 0, 1), plan.size());
@@ -1668,7 +1670,7 @@ module nubrel_tae_tb;
             "workload": watchdog_cycles = 10500;
             "steps":    watchdog_cycles = 10500;
             "pull_in":  watchdog_cycles = 11500;
-            "rounds":   watchdog_cycles = 25000;
+            "rounds":   watchdog_cycles = 32000;
             default:    watchdog_cycles = 4500;
         endcase
         #(real'(watchdog_cycles) * 4.0 * period_ns);

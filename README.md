@@ -29,9 +29,9 @@ on the commit that this README was last written with (see the last section).
 | Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | bench workload, `signoff --only lock,design,bench` | met |
 | Ingress to egress latency, zero delay | at most 12 cycles | 9 | bench workload | met |
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
-| Testbench on RTL | every run passes | 12 of 12 | `signoff --only bench` | met |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed, one survivor | `signoff --only mutants` | met, survivor listed below |
+| Testbench on RTL | every run passes | 11 of 11 | `signoff --only bench` | met |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | `signoff --only coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
 | clk_fs setup at SS with OCV | slack not negative | +151.5 ps, ideal clocks | run 7, placement | open (no tree, not routed) |
 | clk_div4 to clk_div2 setup at SS | slack not negative | -19.4 ps, ideal clocks | run 7, placement | open (RTL change planned) |
 | Hold at FF | slack not negative | not analysed | | open |
@@ -55,10 +55,9 @@ Known weaknesses, each to be worked on:
 
 * The PI update feeds the buffer read address within one clk_div2 period
   and misses by 19.4 ps at placement (runs/placement_first.rst).
-* One mutant survives the testbench: the condition that applies the
-  fraction on the last integer step (rtl/align_buffer.sv line 116). No input
-  reaches it at LAGS = 3, because every update moves the integer by at most
-  one sample. The runs at LAGS = 5 and 7 exercise steps of two.
+* The tracker's upper integrator clamp and both target clamps of a fine
+  update are not reached by any run (rtl/tracker.sv lines 145 to 158), and
+  rtl/align_buffer.sv line 136 looks unreachable (doc/verification.rst).
 * Icarus cannot read the coefficient package (unpacked array parameters), so
   the four-state simulation runs on the synthesised netlist, not on the RTL.
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the edge
@@ -110,8 +109,7 @@ check, and ends with a pass and fail count.
 ## Source of the figures
 
 The RTL has not changed since commit 804eb3b, and the flow since c35081c.
-Throughput, latency, refresh, the bench and the mutants come from the CI run
-of commit c564e51. Coverage was measured on the RTL of 804eb3b with the
-testbench before its last two runs were added, and not repeated since. Runs 1
-to 7 are described in runs/runs.rst: run 7 is the flow of c35081c on the RTL
-of 804eb3b.
+Throughput, latency, refresh, the bench, coverage and mutants come from a
+`signoff run --only design,bench,coverage,mutants` on the testbench of the
+commit that follows f40c817 and the RTL of 804eb3b. Runs 1 to 7 are described
+in runs/runs.rst: run 7 is the flow of c35081c on the RTL of 804eb3b.
