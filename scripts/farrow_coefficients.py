@@ -27,7 +27,7 @@ PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "farrow_coefficients_
 
 
 # ----------------------------------------------------------------------------
-# Polynomial helpers, exact
+# Exact polynomial arithmetic
 # ----------------------------------------------------------------------------
 
 def poly_mul(a, b):

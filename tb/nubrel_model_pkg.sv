@@ -292,7 +292,7 @@ package nubrel_model_pkg;
         endfunction
 
         // --------------------------------------------------------------------
-        // Small helpers
+        // Small functions
         // --------------------------------------------------------------------
 
         static function sample_t empty_sample();
