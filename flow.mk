@@ -25,12 +25,16 @@ PYTHON_EXE   ?= python3
 
 comma := ,
 
-.PHONY: synth floorplan global-place place place-report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan global-place place cts global-route route final place-report check-floorplan flow-clean FORCE
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place:        $(FLOW_STAMPS)/place.done
+cts:          $(FLOW_STAMPS)/cts.done
+global-route: $(FLOW_STAMPS)/global_route.done
+route:        $(FLOW_STAMPS)/route.done
+final:        $(FLOW_STAMPS)/final.done
 
 # ----------------------------------------------------------------------------
 # Input fingerprints
@@ -45,6 +49,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/func.sdc \
 	$(addprefix $(FLOW_ROOT)/flow/,flow_timing.tcl geometry.tcl pins.tcl \
 	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
+FLOW_CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl clock_repair.tcl parasitics.tcl)
 
 define flow_fingerprint
 	@mkdir -p $(FLOW_STAMPS)
@@ -60,7 +65,13 @@ $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum FORCE
 	$(call flow_fingerprint,$@,$< $(FLOW_FLOORPLAN_INPUTS),/^# Floorplan$$/$(comma)/^# Placement$$/p)
 
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/floorplan.sum FORCE
-	$(call flow_fingerprint,$@,$< $(FLOW_PLACE_INPUTS),/^# Placement$$/$(comma)$$p)
+	$(call flow_fingerprint,$@,$< $(FLOW_PLACE_INPUTS),/^# Placement$$/$(comma)/^# Clock tree$$/p)
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_CTS_INPUTS),/^# Clock tree$$/$(comma)/^# Routing$$/p)
+
+$(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum FORCE
+	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -86,6 +97,37 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $< $@
 
+# The tree stage is the project's script, run in the flow's environment. The
+# flow's run target pipes through tee, so success is judged by the database.
+# Each step loads one corner: the tree and setup at SS, hold at FF.
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
+	rm -f $(FLOW_RESULTS)/4_*
+	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_tree.tcl \
+		RUN_LOG_NAME_STEM=4_1_cts_tree
+	test -s $(FLOW_RESULTS)/4_1_cts_tree.odb
+	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl \
+		RUN_LOG_NAME_STEM=4_2_cts_setup REPAIR_STEP=setup \
+		REPAIR_INPUT=4_1_cts_tree.odb REPAIR_OUTPUT=4_2_cts_setup.odb
+	test -s $(FLOW_RESULTS)/4_2_cts_setup.odb
+	$(FLOW_ORFS) CORNERS= CORNER=BC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl \
+		RUN_LOG_NAME_STEM=4_3_cts_hold REPAIR_STEP=hold \
+		REPAIR_INPUT=4_2_cts_setup.odb REPAIR_OUTPUT=4_cts.odb REPAIR_SDC=4_cts.sdc
+	test -s $(FLOW_RESULTS)/4_cts.odb && test -s $(FLOW_RESULTS)/4_cts.sdc
+	cp $< $@
+
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/cts.done
+	$(FLOW_ORFS) do-5_1_grt
+	cp $< $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.done
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_ORFS) do-gds
+	cp $< $@
+
 # ----------------------------------------------------------------------------
 # Results at placement
 # ----------------------------------------------------------------------------
@@ -96,8 +138,9 @@ place-report: place
 		RUN_LOG_NAME_STEM=place_report FLOW_REPORT_DIR=$(FLOW_WORK)/place_report
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/render_place.py $(FLOW_WORK)/place_report
 
-check-floorplan: place
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+# Judged on the globally placed database, where CI stops
+check-floorplan: global-place
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
 		$(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl

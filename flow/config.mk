@@ -72,6 +72,33 @@ export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree stage is the project's own script, which reads these two
+export PROJECT_SDC            = $(PROJECT_DIR)/constraints/func.sdc
+export PROJECT_FLOW_DIR       = $(FLOW_DIR)
+
+# Clock wires estimated on M5, where the trees are routed, and M8 and M9
+# given the extraction rules' resistance so that the drop analysis runs
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
+
+# The SRAM inputs need 55 ps of hold at every corner
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# No repair after global routing: with both corners loaded it would chase
+# hold misses of the divided clocks that do not exist. The last misses are
+# mended on the routed database, one corner at a time.
+export SKIP_INCREMENTAL_REPAIR      = 1
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
