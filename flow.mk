@@ -7,7 +7,7 @@ FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/nubrel_tae/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/nubrel_tae/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
-FLOW_CORES   := 4
+FLOW_CORES   := 8
 
 # Replaces the platform's list, which has no way to add to it. DFFHQx4 has
 # no scan twin, so synthesis must map every register to DFFHQN.
@@ -25,7 +25,7 @@ PYTHON_EXE   ?= python3
 
 comma := ,
 
-.PHONY: synth floorplan global-place place cts global-route route final place-report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco final place-report check-floorplan flow-clean FORCE
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
@@ -34,6 +34,7 @@ place:        $(FLOW_STAMPS)/place.done
 cts:          $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route:        $(FLOW_STAMPS)/route.done
+eco:          $(FLOW_STAMPS)/eco.done
 final:        $(FLOW_STAMPS)/final.done
 
 # ----------------------------------------------------------------------------
@@ -50,6 +51,10 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/func.sdc \
 	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl clock_repair.tcl parasitics.tcl)
+FLOW_ECO_INPUTS       = $(FLOW_ROOT)/flow/eco.tcl
+
+# Hold margin of the ECO on the routed wires, over the SDC's 8 ps
+FLOW_ECO_MARGIN       = 10
 
 define flow_fingerprint
 	@mkdir -p $(FLOW_STAMPS)
@@ -72,6 +77,9 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum FORCE
 
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum FORCE
 	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),1d,$(FLOW_ECO_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -123,7 +131,22 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/route.done
+# Hold is mended on the routed wires at SS and then at FF, each in a session
+# of its own; the result takes the place of the routed database
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_*
+	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_hold_ss ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_hold_ss.odb
+	test -s $(FLOW_RESULTS)/5_4_eco_hold_ss.odb
+	$(FLOW_ORFS) CORNERS= CORNER=BC run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_hold_ff ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_INPUT=5_4_eco_hold_ss.odb ECO_OUTPUT=5_5_eco_hold_ff.odb
+	test -s $(FLOW_RESULTS)/5_5_eco_hold_ff.odb
+	cp $(FLOW_RESULTS)/5_5_eco_hold_ff.odb $(FLOW_RESULTS)/5_route.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco.done
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_ORFS) do-gds
 	cp $< $@
@@ -138,9 +161,10 @@ place-report: place
 		RUN_LOG_NAME_STEM=place_report FLOW_REPORT_DIR=$(FLOW_WORK)/place_report
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/render_place.py $(FLOW_WORK)/place_report
 
-# Judged on the globally placed database, where CI stops
-check-floorplan: global-place
-	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+# Keep-outs hold only once placement is legal, so the check reads the
+# detailed placement
+check-floorplan: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
 	CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
 		$(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl

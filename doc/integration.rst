@@ -140,23 +140,27 @@ follows from
    (4H - 2m)(H - 2m) = A / 0.54
 
 and the core is then rounded to whole rows of 0.27 um and whole sites of
-0.054 um. The table gives the outline for the synthesis at LAGS = 3.
+0.054 um. The table gives the outline for the synthesis of the frozen RTL
+at LAGS = 3.
 
 .. table:: Outline
 
    ================================  ===================
    Figure                            Value
    ================================  ===================
-   synthesised area A                12,798 um2
-   core, A / 0.54                    23,699 um2
+   synthesised area A                12,819 um2
+   core, A / 0.54                    23,739 um2
    die                               313.20 x 78.30 um
+   die area                          24,523.56 um2
    core                              311.04 x 76.14 um
    core rows                         282
-   starting utilization              54.0%
+   starting utilization              54.1%
    ================================  ===================
 
-The outline must be derived again from the synthesis at RTL freeze. The
-floorplan check allows 54 +/- 3% at the start and at most 70% with the
+The outline was first derived from a synthesised area of 12,798 um2. The
+frozen RTL adds 21 um2 (the tracker's update registers), which moves the
+starting utilization by 0.1 point, so the outline stands. The floorplan
+check allows 54 +/- 3% at the start and at most 70% with the
 placed cells, taps and macros.
 
 2.2 Macro rows
@@ -284,7 +288,36 @@ chain ends on a stage of the reset synchroniser. Chain k runs from
 clk_div2 and clk_div4. The order of every chain is written to
 ``scan_chains.txt`` in the flow's reports.
 
-2.7 Flow stages
+2.7 Clock trees
+---------------
+
+The three clocks share one distribution. The clock-tree stage
+(``flow/clock_tree.tcl``) moves the root mux to the clk_fs pin at the north
+edge centre and builds an H-tree of BUFx12f buffers from it: a trunk down to
+the centre of the H, a quarter of the core height up, then three levels of
+equal spans to eight taps at 1/16, 3/16 and so on to 15/16 of the core
+width. At each tap the three root gates are cloned (ICGx4, named
+``u_clock_root.u_gate_fs.u_cell_tap3`` and so on) wherever that tap's column
+has sinks of the gate's clock, and every sink moves to the gate of its
+nearest tap. The clones share the divider's enable nets, and each clone of
+the always-enabled clk_fs gate gets its own tie cell. The divider's own
+registers hang on the trunk. The bank clock gates are resized to ICGx4
+because each drives the root of a local tree.
+
+The tree builder then builds the local trees from the tap-gate nets and the
+bank-gate nets, given as its list of clock nets, so the H-tree is not
+buffered again. The SRAMs stay on their tap's tree, since an SRAM clocked
+early only eases the 55 ps of hold at its inputs. The stage then measures
+the mean arrival of every tap gate's sinks at SS and pads each earlier gate
+with a chain of BUFx2 cells at its clock pin, up to the latest gate's mean.
+
+Repair follows in sessions with one corner loaded: setup at SS, then hold
+at FF. With both corners in one session, OpenSTA gives a divided clock the
+slow corner's latency up to its tap gate at the fast corner too, and hold
+repair then chases misses that do not exist. For the same reason the flow's
+repair after global routing is off.
+
+2.8 Flow stages
 ---------------
 
 The flow is OpenROAD-flow-scripts with the settings in ``flow/config.mk``
@@ -301,11 +334,15 @@ database. The table lists the targets.
    ``floorplan``         outline, pins, scan flip-flops, macros, taps, power grid
    ``global-place``      timing-driven global placement with stitched chains
    ``place``             resized and legal placement
+   ``cts``               H-tree, tap gates, local trees, setup and hold repair
+   ``global-route``      global routing on M2 to M7, antenna repair
+   ``route``             detailed routing, antenna repair, filler cells
+   ``final``             metal fill, extraction, final netlist, GDS
    ``place-report``      setup per clock pair at the slow corner, area, pictures
    ``check-floorplan``   the placed block held to the rules of this section
    ====================  =========================================================
 
-The flow runs on four threads, so that runs repeat exactly. Synthesis maps
+The flow runs on eight threads, so that runs repeat exactly. Synthesis maps
 at the slow corner without the stock adder map. Each unit under the top is
 mapped by ABC on its own and the netlist is flattened afterwards, because
 ABC relaxes every path of a module to the longest one in it. Mapped as one

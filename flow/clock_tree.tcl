@@ -152,6 +152,15 @@ place_at $trunk $root_x [expr {$root_y - $dbu}]
 set trunk_net [new_net clock_htree_root]
 [$trunk findITerm Y] connect $trunk_net
 
+# The divider registers move to the trunk, so that the mux drives one load
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_input $iterm] && $inst ne $trunk && ![string match ICG* [[$inst getMaster] getName]]} {
+        $iterm disconnect
+        $iterm connect $trunk_net
+    }
+}
+
 set centre [odb::dbInst_create $block $buffer_master clock_htree_centre]
 place_at $centre [expr {$core_lx + $width / 2.0}] $tap_y
 [$centre findITerm A] connect $trunk_net
@@ -183,18 +192,8 @@ while {[llength $level] < $tap_count} {
     incr depth
 }
 
-# The tap buffers, one more level, keep the clone loads off the last span
-set taps {}
-foreach node $level {
-    lassign $node x net
-    set index  [llength $taps]
-    set buffer [odb::dbInst_create $block $buffer_master clock_tap${index}]
-    place_at $buffer $x $tap_y
-    [$buffer findITerm A] connect $net
-    set tap_net [new_net clock_tap${index}]
-    [$buffer findITerm Y] connect $tap_net
-    lappend taps [list $x $tap_net]
-}
+# The last level's buffers stand at the taps and drive the tap gates
+set taps $level
 
 # ----------------------------------------------------------------------------
 # Tap gates
@@ -299,6 +298,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Bank gates drive a tree root each, so they get the tap gates' size
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 puts "clock_tree: [dict size $tap_gates] tap gates, [llength $clock_nets] clock nets"
 
 # ----------------------------------------------------------------------------
@@ -376,28 +382,19 @@ proc mean_arrival {gate} {
     return [expr {$total / $count}]
 }
 
-# Pads are chains of small buffers ahead of an early gate's clock pin. Each
-# round measures again, so the delay of one pad need not be known. A gate
-# far later than the rest is left for the report rather than padding every
-# other gate up to it.
+# Pads are chains of small buffers ahead of an early gate's clock pin, up to
+# the latest gate's mean. Each round measures again, so the delay of one pad
+# need not be known.
 set pad_master [master BUFx2_ASAP7_75t_L]
 set pad_step   16.0
 set pad_index  0
-set outlier    40.0
 for {set round 0} {$round < 4} {incr round} {
     set means [dict create]
     dict for {key gate} $tap_gates {
         dict set means $key [mean_arrival $gate]
     }
     if {$round == 0} {
-        set sorted [lsort -real [dict values $means]]
-        set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-        set target $median
-        foreach mean $sorted {
-            if {$mean <= $median + $outlier} {
-                set target $mean
-            }
-        }
+        set target [tcl::mathfunc::max {*}[dict values $means]]
         puts [format "clock_tree: padding to %.1f ps" $target]
     }
     set padded 0

@@ -6,10 +6,14 @@ include = "signoff/nubrel_tae.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's results; -D results=FOLDER judges a saved copy instead
+[vars]
+results = "build/flow/results/asap7/nubrel_tae/base"
+
 [files]
-synth = "build/flow/results/asap7/nubrel_tae/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/nubrel_tae/base/6_final.odb"
-gds   = "build/flow/results/asap7/nubrel_tae/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # Modes
 [[mode]]
