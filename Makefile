@@ -27,7 +27,8 @@ xcheck: synth
 	tests/xcheck/run.sh
 
 unit:
-	for test in tests/unit/*.sh; do $$test || exit 1; done
+	for unit in config_regs tracker correlator farrow_engine; do tests/unit/run_unit.sh $$unit || exit 1; done
+	tests/unit/align_buffer_run.sh
 
 # Sign-off: the flow ends at placement, so the layout checks stand open
 signoff: place

@@ -199,12 +199,13 @@ resource.
    a push into a full queue                            dropped, REPLY_OVERFLOW set; later pushes of the
                                                        same cycle are dropped too
    a STATUS write of 1 and a set event in one cycle    the bit stays set
-   a seed write and a tracker update of one panel       the seed is applied, the update dropped
-   in one cycle
+   a seed write of one panel that takes effect in the  the seed is applied, the update dropped
+   cycle its tracker update is computed or applied
    a seed write while the correction is stepping       the seed is applied at once and stepping ends
    a REF_PANEL write during a round                    the round keeps the latched panels, the next round
                                                        uses the new value
-   a GAINS write                                       used by updates applied from the next cycle on
+   a GAINS write                                       used by updates computed from the next cycle on,
+                                                       which are applied one cycle after that
    a command in place of a sample                      the lane's slot is stored invalid, it enters the
                                                        history as a repeat, and the outputs whose window
                                                        centre it is are invalid

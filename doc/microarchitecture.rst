@@ -180,6 +180,8 @@ of cycle n on ``egr_iq``, ``egr_valid`` and ``lane_sos`` during cycle n.
    ================  ====================  ==============================================
 
 The correlator must deliver error_valid before cycle n_s + 880. The tracker
-holds the error and computes the update in cycle n_s + 890, with the gains
-and integrator of that cycle, when it pulses target_load, update_event, saturation_event (if a clamp acted) and
-report_push (if REPORT_EN), and arms the next round in cycle n_s + 896.
+holds the error, computes the update in cycle n_s + 889 with the gains
+and integrator of that cycle into registers, and in cycle n_s + 890 pulses
+target_load, update_event, saturation_event (if a clamp acted) and
+report_push (if REPORT_EN), unless seed_write of the test panel pulses in
+cycle n_s + 889 or n_s + 890. It arms the next round in cycle n_s + 896.

@@ -517,13 +517,19 @@ panel's sticky saturation flag when it acts.
 * Fine error: ACC = clamp(ACC - (e >>> KI)) and D = clamp(ACC - (e >>> KP)),
   with the new ACC.
 
-The shifts are arithmetic. The update is computed in the cycle in which it
-is applied (n_s + 890), from the gains and the integrator of that cycle. The
-reference panel is never tracked and keeps its seed. A seed write sets ACC
-and D of its panel. If a seed write and an update of the same panel fall in
-the same cycle, the seed is applied and the update is dropped: no target is
-loaded, and the update gives no report word, no UPDATES count and no SAT
-bit.
+The shifts are arithmetic. The update is computed in cycle n_s + 889, from
+the gains and the integrator of that cycle, and applied in cycle n_s + 890.
+The reference panel is never tracked and keeps its seed. A seed write sets
+ACC and D of its panel. If a seed write of the test panel takes effect in
+cycle n_s + 889 or n_s + 890 (its command captured one cycle earlier), the
+seed is applied and the update is dropped: no target is loaded, and the
+update gives no report word, no UPDATES count and no SAT bit. A GAINS write that takes effect in cycle n_s + 890 is used from
+the next round on.
+
+The update is computed one cycle ahead of its use because the path from the
+integrator through both clamps to the buffers' read address, from clk_div4
+to clk_div2, does not fit in one clk_div2 period (run 7 of the placement
+records, -19.4 ps).
 
 With KI = 1 and no proportional term (KP = 15 is close to none) the fine loop
 halves the residual offset in every round of its panel.

@@ -139,12 +139,15 @@ covers, the design review findings (DR) and second review cases (SR) of
                    then windows in which a carry or borrow of one or two into
                    the floor of Horner step a1 changes the output, at a
                    different odd m on each panel
-   seed_collision  seed writes to all four panels in one cycle, each panel                      1,091
+   seed_collision  seed writes to all four panels in one cycle, each panel                      11,028
                    in turn on the first or last lane with one bit pattern
                    and the complement on the other lanes, two writes of one
                    seed in one cycle, and a seed write on each of lanes 0 to 2
                    with reads of the other seeds on the higher lanes of the
-                   same cycle
+                   same cycle, then eleven rounds in which the test panel's
+                   seed takes effect in cycle n_s + 888, 889, 890 or 891 or
+                   GAINS in n_s + 889 or 890, and in which fine updates clamp
+                   the integrator and the target at 0 and at DMAX
    rounds          correlator windows in which two lags have exactly equal        DR-5, SR-2    15,070
                    power, for lags 0 and 1, 0 and -1, -1 and 1, and every
                    pair of neighbouring lags further out, each with positive
@@ -166,6 +169,17 @@ the egress lanes. The run reseeds each test panel after its round, so every
 window starts from the same alignment, and it checks in the model that each
 planned pair ties above every other lag. It lasts 19,166 cycles at LAGS = 5
 and 23,262 at LAGS = 7.
+
+The last eleven rounds of the seed_collision run send each write one cycle
+before the cycle that it aims at, because a command captured in cycle i
+takes effect in cycle i + 1. The reference is seeded at 2.0 samples. Panel 1
+lags it by 0.3 samples at a correction of 0 and panel 3 leads it by 0.3 at
+DMAX, so every fine update of either panel clamps both the integrator and
+the target. Panel 2 is seeded 0.35 samples early before the rounds that need
+it, which keeps its error fine and large enough that the seed and the two
+gain settings give different targets. Each round checks the report word, the
+SAT bit, UPDATES and CORR against the update of specification 5.6 worked out
+in the testbench.
 
 The carry probes of the saturation run hold a2 m at 4095, 4094, 0 or 1
 above a multiple of 4096, where one or two more or less in the product sum
@@ -224,16 +238,19 @@ them.
 5. An armed round waits for its window and completes even if TRACK_EN falls
    meanwhile (specification 5.2). The rounds run clears TRACK_EN while a
    round waits.
-6. The update is computed in cycle n_s + 890 from the gains and integrator
-   of that cycle (specification 5.6, microarchitecture 6). The rounds run
+6. The update is computed in cycle n_s + 889 from the gains and integrator
+   of that cycle and applied in cycle n_s + 890 (specification 5.6,
+   microarchitecture 6). The rounds run
    writes GAINS and the test panel's seed between window and update.
 7. A seed write ignores bits 23:21 before the clamp (interface 5).
 8. Each panel's seed is loaded from its own entry of ``seed_table``, so
    seed writes to several panels in one cycle all take effect
    (microarchitecture 3).
-9. A seed write and an update of one panel in the same cycle give no target
-   load, report word, UPDATES count or SAT bit from the update
-   (specification 5.6).
+9. A seed write of the test panel taking effect in cycle n_s + 889 or
+   n_s + 890 gives no target load, report word, UPDATES count or SAT bit
+   from the update (specification 5.6). The seed_collision run places
+   seeds in cycles n_s + 888 to n_s + 891 and GAINS writes in n_s + 889
+   and n_s + 890.
 10. A SOS_MASK write in cycle i applies from the word captured in cycle
     i + 1 (specification 4.1). The rounds run depends on that word.
 11. The first read after a flush enters the newer sample, at address a
@@ -273,5 +290,3 @@ The testbench does not check the following:
   minimum periods, which other simulations cover
 * the sos bit of a history entry read from a word never written since
   power-up
-* the upper clamp of a panel's integrator, and either clamp of the target in
-  a fine update, which no run reaches

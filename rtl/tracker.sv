@@ -82,7 +82,7 @@ module tracker (
             apply_due       <= 1'b0;
         end else begin
             capture_arm <= arm_now;
-            apply_due   <= state == STATE_RUN && cycle == APPLY_CYCLE - 10'd1 && (error_held || error_valid);
+            apply_due   <= state == STATE_RUN && cycle == APPLY_CYCLE - 10'd1 && error_held;
 
             if (!track_enable) begin
                 restart <= 1'b1;
@@ -117,8 +117,9 @@ module tracker (
     // PI update
     // ------------------------------------------------------------------------
 
-    // The update is formed in its own cycle, so it sees the gains and the
-    // integrator as left by any earlier command or seed write.
+    // The update is formed in cycle n_s + 889 from the gains and the
+    // integrator of that cycle, and held in registers for the apply cycle,
+    // so that the clamps are off the clk_div2 read-address path.
     logic signed [22:0] integrator_old;
     logic signed [15:0] integral_step;
     logic signed [15:0] proportional_step;
@@ -161,20 +162,47 @@ module tracker (
         end
     end
 
-    // A seed write of the same panel in the apply cycle takes the update's
-    // place, so nothing of the update is seen.
-    logic [3:0] test_select;
+    assign saturated = integrator_clamped | target_clamped;
 
-    assign saturated   = integrator_clamped | target_clamped;
+    // A seed write of the test panel in the compute or the apply cycle takes
+    // the update's place, so nothing of the update is seen.
+    logic        seed_in_compute;
+    logic        saturated_held;
+    logic [20:0] integrator_held;
+    logic [20:0] target_held;
+    logic [3:0]  test_select;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            seed_in_compute <= 1'b0;
+        end else begin
+            seed_in_compute <= seed_write[capture_test];
+        end
+    end
+
+    // Data registers of the update; apply_due says when they are used. The
+    // reset keeps their unknown power-up value off the report word.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            saturated_held  <= 1'b0;
+            integrator_held <= '0;
+            target_held     <= '0;
+        end else if (state == STATE_RUN && cycle == APPLY_CYCLE - 10'd1) begin
+            saturated_held  <= saturated;
+            integrator_held <= integrator_new[20:0];
+            target_held     <= target_new[20:0];
+        end
+    end
+
     assign test_select = 4'b0001 << capture_test;
-    assign apply       = apply_due & ~seed_write[capture_test];
+    assign apply       = apply_due & ~seed_in_compute & ~seed_write[capture_test];
 
     assign target_load      = apply ? test_select : 4'd0;
-    assign target_value     = target_new[20:0];
+    assign target_value     = target_held;
     assign update_event     = target_load;
-    assign saturation_event = (apply & saturated) ? test_select : 4'd0;
+    assign saturation_event = (apply & saturated_held) ? test_select : 4'd0;
     assign report_push      = apply & report_enable;
-    assign report_word      = {1'b1, capture_test, error_is_coarse, saturated, 6'd0, target_new[20:0]};
+    assign report_word      = {1'b1, capture_test, error_is_coarse, saturated_held, 6'd0, target_held};
 
     // ------------------------------------------------------------------------
     // Integrators
@@ -201,7 +229,7 @@ module tracker (
             if (rst || seed_write[panel]) begin
                 stored <= seed_table[21*panel +: 21];
             end else begin
-                stored <= integrator_new[20:0];
+                stored <= integrator_held;
             end
         end
 

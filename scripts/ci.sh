@@ -34,7 +34,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 # Function
-step lock_design_bench signoff_verdict build/ci/function --only lock,design,bench,mutants
+step function          signoff_verdict build/ci/function --only lock,design,bench,mutants,coverage
 step coefficients      python3 scripts/farrow_coefficients.py --check
 step divider           tests/divider/run.sh
 step unit              make unit

@@ -19,6 +19,7 @@ package nubrel_model_pkg;
     localparam int     WINDOW_LENGTH = 512;
     localparam int     RESYNC_CYCLES = 16;
     localparam longint EGRESS_DELAY  = 6;
+    localparam longint COMPUTE_DELAY = 889;
     localparam longint UPDATE_DELAY  = 890;
     localparam longint ARM_DELAY     = 896;
     localparam longint DMAX          = 64'h1FEFFF;
@@ -216,6 +217,10 @@ package nubrel_model_pkg;
         longint      power [-3:3];
         longint      acc      [PANELS];
         longint      target_d [PANELS];
+        longint      computed_acc;
+        longint      computed_target;
+        bit          computed_saturated;
+        bit          seed_in_compute;
         bit          target_load [PANELS];
         longint      target_load_value;
         bit          update_event [PANELS];
@@ -238,6 +243,7 @@ package nubrel_model_pkg;
         int          ambiguities;
         string       ambiguity_text;
         longint      last_update_cycle [PANELS];
+        longint      last_seed_cycle [PANELS];
         longint      last_error [PANELS];
         bit          verbose;
 
@@ -273,6 +279,7 @@ package nubrel_model_pkg;
                 shift_two_count[p] = 0;
                 held_fraction_steps[p] = 0;
                 last_update_cycle[p] = -1;
+                last_seed_cycle[p] = -1;
                 last_error[p] = 0;
                 seed_pulse[p] = 1'b0;
                 seed_pulse_value[p] = '0;
@@ -572,6 +579,7 @@ package nubrel_model_pkg;
                 if (seed_pulse[p]) begin
                     acc[p] = longint'(seed_pulse_value[p]);
                     target_d[p] = longint'(seed_pulse_value[p]);
+                    last_seed_cycle[p] = cycle;
                 end
                 seed_pulse[p] = seed_next[p] && !rst_cfg;
                 seed_pulse_value[p] = seed_next_value[p];
@@ -775,6 +783,9 @@ package nubrel_model_pkg;
             end
 
             if (round_state == ROUND_HOLD) begin
+                if (cycle == start_cycle + COMPUTE_DELAY) begin
+                    compute_update();
+                end
                 if (cycle == start_cycle + UPDATE_DELAY) begin
                     apply_update();
                 end
@@ -879,46 +890,63 @@ package nubrel_model_pkg;
             end
         endfunction
 
-        function void apply_update();
+        // A seed write is taken to fall in the cycle whose read first uses
+        // it, which is the cycle after the one that captured the command.
+        // Specification 5.6 does not say which of the two it means.
+        function void compute_update();
             int     t;
-            bit     saturated;
             longint ki_term;
             longint kp_term;
 
             t = round_test;
-            last_error[t] = error_value;
-            if (seed_pulse[t]) begin
-                dropped_updates++;
-                return;
-            end
-            saturated = 1'b0;
+            seed_in_compute = seed_pulse[t];
+            computed_saturated = 1'b0;
             if (error_coarse) begin
-                acc[t] = clamp_correction(acc[t] - error_value, saturated);
-                target_d[t] = acc[t];
-                coarse_updates++;
+                computed_acc = clamp_correction(acc[t] - error_value, computed_saturated);
+                computed_target = computed_acc;
             end else begin
                 ki_term = error_value >>> regs.gain_ki;
-                acc[t] = clamp_correction(acc[t] - ki_term, saturated);
+                computed_acc = clamp_correction(acc[t] - ki_term, computed_saturated);
                 kp_term = error_value >>> regs.gain_kp;
-                target_d[t] = clamp_correction(acc[t] - kp_term, saturated);
+                computed_target = clamp_correction(computed_acc - kp_term, computed_saturated);
+            end
+        endfunction
+
+        function void apply_update();
+            int t;
+
+            t = round_test;
+            last_error[t] = error_value;
+            if (seed_in_compute || seed_pulse[t]) begin
+                dropped_updates++;
+                if (verbose) begin
+                    $display("MODEL cycle %0d update panel %0d dropped for a seed write", cycle, t);
+                end
+                return;
+            end
+            acc[t] = computed_acc;
+            target_d[t] = computed_target;
+            if (error_coarse) begin
+                coarse_updates++;
+            end else begin
                 fine_updates++;
             end
-            if (saturated) begin
+            if (computed_saturated) begin
                 saturated_updates++;
             end
             target_load[t] = 1'b1;
             target_load_value = target_d[t];
             update_event[t] = 1'b1;
-            sat_event[t] = sat_event[t] | saturated;
+            sat_event[t] = sat_event[t] | computed_saturated;
             last_update_cycle[t] = cycle;
             if (regs.report_enable) begin
                 report_push = 1'b1;
-                report_word = {1'b1, 2'(t), error_coarse, saturated, 6'd0, 21'(target_d[t])};
+                report_word = {1'b1, 2'(t), error_coarse, computed_saturated, 6'd0, 21'(target_d[t])};
             end
             if (verbose) begin
                 $display("MODEL cycle %0d update panel %0d D %0d.%04d%s%s", cycle, t,
                          target_d[t] >>> 12, ((target_d[t] & 64'hFFF) * 10000) / 4096,
-                         error_coarse ? " coarse" : "", saturated ? " saturated" : "");
+                         error_coarse ? " coarse" : "", computed_saturated ? " saturated" : "");
             end
         endfunction
 

@@ -1413,6 +1413,251 @@ module nubrel_tae_tb;
                 end
             end
         end
+
+        update_boundaries();
+        check(model.ambiguities == 0, model.ambiguity_text);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Seed and GAINS writes next to the update
+    // ------------------------------------------------------------------------
+
+    // The update is computed in cycle n_s + 889 and applied in n_s + 890. A
+    // command captured in cycle i takes effect in cycle i + 1, so each write
+    // below is captured one cycle before the cycle that it aims at. The
+    // rounds run from one table through one call, which keeps the build of
+    // the testbench small.
+    typedef struct {
+        int          panel;
+        int          seed_cycle;
+        logic [23:0] seed;
+        int          gains_cycle;
+        logic [7:0]  gains;
+        int          clamp;
+        bit          reseed;
+        bit          stop;
+    } boundary_plan_t;
+
+    typedef struct {
+        longint      cycle;
+        int          lane;
+        logic [31:0] word;
+    } timed_command_t;
+
+    longint      boundary_integrator [4];
+    logic [7:0]  boundary_gains;
+    int          boundary_updates [4];
+    int          boundary_rounds;
+
+    // Integrator and target after one update, as specification 5.6 gives them
+    function automatic longint pi_step(inout longint integrator, input longint error, input bit coarse,
+                                       input logic [7:0] gains, output bit saturated);
+        saturated = 1'b0;
+        if (coarse) begin
+            integrator = clamp_correction(integrator - error, saturated);
+            return integrator;
+        end
+        integrator = clamp_correction(integrator - (error >>> gains[3:0]), saturated);
+        return clamp_correction(integrator - (error >>> gains[7:4]), saturated);
+    endfunction
+
+    function automatic logic [31:0] last_report(int p);
+        for (int k = reports_log.size() - 1; k >= 0; k--) begin
+            if (reports_log[k][30:29] == 2'(p)) begin
+                return reports_log[k];
+            end
+        end
+        return '0;
+    endfunction
+
+    function automatic void schedule(ref timed_command_t list [$], input longint cycle, input int lane,
+                                     input logic [31:0] word);
+        timed_command_t entry;
+        int             index;
+        entry.cycle = cycle;
+        entry.lane = lane;
+        entry.word = word;
+        index = list.size();
+        while (index > 0 && list[index - 1].cycle > cycle) begin
+            index--;
+        end
+        list.insert(index, entry);
+    endfunction
+
+    // seed_cycle and gains_cycle count from n_s, and -1 leaves the write out
+    task automatic boundary_round(boundary_plan_t plan);
+        timed_command_t commands [$];
+        longint         start;
+        longint         integrator;
+        longint         other_integrator;
+        longint         target;
+        longint         other_target;
+        bit             saturated;
+        bit             other_saturated;
+        bit             dropped;
+        logic [7:0]     used_gains;
+        logic [31:0]    report;
+        int             reports_before;
+        int             dropped_before;
+        int             panel;
+
+        panel = plan.panel;
+        boundary_rounds++;
+        run_until_rounds(boundary_rounds);
+        start = model.start_cycle;
+        check(model.round_test == panel, $sformatf("round at %0d measures panel %0d, not %0d", start, model.round_test, panel));
+        reports_before = reports_seen[panel];
+        dropped_before = model.dropped_updates;
+        dropped = (plan.seed_cycle == 889 || plan.seed_cycle == 890);
+        run_until_cycle(start + 600);
+
+        // The update expected, and the one that the other reading of the
+        // rule would give
+        used_gains = (plan.gains_cycle >= 0 && plan.gains_cycle <= 889) ? plan.gains : boundary_gains;
+        integrator = (plan.seed_cycle >= 0 && plan.seed_cycle <= 888) ? longint'(plan.seed) : boundary_integrator[panel];
+        other_integrator = integrator;
+        target = pi_step(integrator, model.error_value, model.error_coarse, used_gains, saturated);
+        if (plan.seed_cycle == 888) begin
+            other_integrator = boundary_integrator[panel];
+            other_target = pi_step(other_integrator, model.error_value, model.error_coarse, used_gains, other_saturated);
+            check(other_target != target, "a seed in cycle n_s + 888 does not change the update");
+        end
+        if (plan.gains_cycle == 889 || plan.gains_cycle == 890) begin
+            other_target = pi_step(other_integrator, model.error_value, model.error_coarse,
+                                   (plan.gains_cycle == 889) ? boundary_gains : plan.gains, other_saturated);
+            check(!model.error_coarse && other_target != target, "the GAINS write does not change the update");
+        end
+        if (dropped) begin
+            check(saturated, "the dropped update would not saturate");
+        end
+
+        // STATUS is cleared after the window, so a SAT bit can only come
+        // from this update. The reads follow the update, and a reseed
+        // follows the round.
+        schedule(commands, start + 600, panel, write_command(ADDR_STATUS, 24'h3C));
+        if (plan.gains_cycle >= 0) begin
+            schedule(commands, start + plan.gains_cycle - 1, panel, write_command(ADDR_GAINS, 24'(plan.gains)));
+        end
+        if (plan.seed_cycle >= 0) begin
+            schedule(commands, start + plan.seed_cycle - 1, panel, write_command(seed_address(panel), plan.seed));
+        end
+        schedule(commands, start + 893, panel, read_command(ADDR_STATUS));
+        schedule(commands, start + 894, panel, read_command(corr_address(panel)));
+        schedule(commands, start + 895, panel, read_command(updates_address(panel)));
+        if (plan.reseed) begin
+            schedule(commands, start + 896, panel, write_command(seed_address(panel), correction_value(1.25)));
+        end
+        if (plan.stop) begin
+            schedule(commands, start + 892, panel, write_command(ADDR_CTRL, 24'h2));
+        end
+        foreach (commands[k]) begin
+            run_until_cycle(commands[k].cycle);
+            check(capture_cycle + 1 == commands[k].cycle, $sformatf("command %08h not captured in cycle %0d",
+                                                                     commands[k].word, commands[k].cycle));
+            put(commands[k].lane, commands[k].word);
+            launch();
+        end
+        drain();
+
+        if (plan.gains_cycle >= 0) begin
+            boundary_gains = plan.gains;
+        end
+        if (plan.seed_cycle >= 0) begin
+            check(model.last_seed_cycle[panel] == start + plan.seed_cycle,
+                  $sformatf("seed of panel %0d took effect in n_s + %0d", panel, model.last_seed_cycle[panel] - start));
+        end
+        report = last_report(panel);
+        if (dropped) begin
+            check(reports_seen[panel] == reports_before && model.dropped_updates == dropped_before + 1,
+                  $sformatf("update of panel %0d with a seed in n_s + %0d was not dropped", panel, plan.seed_cycle));
+            check(last_reply(ADDR_STATUS)[BIT_SAT + panel] == 1'b0, "SAT bit from a dropped update");
+        end else begin
+            boundary_updates[panel]++;
+            check(reports_seen[panel] == reports_before + 1 && model.dropped_updates == dropped_before,
+                  $sformatf("update of panel %0d with a seed in n_s + %0d was dropped", panel, plan.seed_cycle));
+            check(report[20:0] == 21'(target) && report[27] == saturated && report[28] == model.error_coarse,
+                  $sformatf("report %08h of panel %0d, expected D %06h saturated %0b", report, panel, target, saturated));
+            check(last_reply(ADDR_STATUS)[BIT_SAT + panel] == saturated, "SAT bit of the update");
+        end
+        check(last_reply(updates_address(panel))[15:0] == 16'(boundary_updates[panel]), "UPDATES after the round");
+        if (plan.clamp != 0) begin
+            check(!dropped && !model.error_coarse && saturated
+                  && target == ((plan.clamp > 0) ? DMAX : 0), $sformatf("fine update of panel %0d not clamped", panel));
+        end
+
+        // A seed that dropped the update, or came after it, is what remains
+        if (plan.seed_cycle >= 889) begin
+            integrator = longint'(plan.seed);
+            check(last_reply(corr_address(panel))[23:0] == plan.seed, "seed written next to the update is not applied");
+        end
+        if (plan.reseed) begin
+            integrator = longint'(correction_value(1.25));
+        end
+        boundary_integrator[panel] = integrator;
+    endtask
+
+    function automatic boundary_plan_t boundary_entry(int panel, int seed_cycle, logic [23:0] seed, int gains_cycle,
+                                                      logic [7:0] gains, int clamp, bit reseed);
+        boundary_plan_t entry;
+        entry.panel = panel;
+        entry.seed_cycle = seed_cycle;
+        entry.seed = seed;
+        entry.gains_cycle = gains_cycle;
+        entry.gains = gains;
+        entry.clamp = clamp;
+        entry.reseed = reseed;
+        entry.stop = 1'b0;
+        return entry;
+    endfunction
+
+    // The reference is seeded at 2.0. At a correction of 0 panel 1 lags it
+    // by 0.3 samples, and at DMAX panel 3 leads it by 0.3, so their fine
+    // updates clamp the integrator and the target. Panel 2 is aligned at 1.6
+    // and seeded at 1.25 or 1.5, so its errors are fine and not small.
+    task automatic update_boundaries();
+        boundary_plan_t plan [$];
+        logic [23:0]    seeds [4];
+
+        plan.push_back(boundary_entry(1, -1,  24'h0,                   -1,  8'h00, -1, 0));
+        plan.push_back(boundary_entry(2, 888, correction_value(1.5),    -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(3, -1,  24'h0,                   -1,  8'h00, 1,  0));
+        plan.push_back(boundary_entry(1, 889, correction_value(0.25),   -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(2, 891, correction_value(1.25),   -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(3, 890, correction_value(510.75), -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(1, -1,  24'h0,                   -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(2, -1,  24'h0,                   889, 8'h03, 0,  1));
+        plan.push_back(boundary_entry(3, -1,  24'h0,                   -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(1, -1,  24'h0,                   -1,  8'h00, 0,  0));
+        plan.push_back(boundary_entry(2, -1,  24'h0,                   890, 8'h21, 0,  0));
+
+        seeds[0] = correction_value(2.0);
+        seeds[1] = 24'h0;
+        seeds[2] = correction_value(1.25);
+        seeds[3] = 24'(DMAX);
+
+        delay_base = '{0.0, 2.3, 0.4, -509.3};
+        put(0, write_command(ADDR_SOS_MASK, 24'h0F));
+        put(1, write_command(ADDR_GAINS, 24'h21));
+        put(2, write_command(ADDR_REF_PANEL, 24'h0));
+        launch();
+        for (int p = 0; p < 4; p++) begin
+            put(p, write_command(seed_address(p), seeds[p]));
+            boundary_integrator[p] = longint'(seeds[p]);
+            boundary_updates[p] = 0;
+        end
+        launch();
+        boundary_gains = 8'h21;
+        boundary_rounds = model.rounds_started;
+        run(40);
+        write_register(ADDR_CTRL, 24'h3, 0);
+
+        // TRACK_EN falls before the last round would arm the next one
+        plan[plan.size() - 1].stop = 1'b1;
+        foreach (plan[k]) begin
+            boundary_round(plan[k]);
+        end
+        run(20);
+        check(model.round_state == ROUND_IDLE, "a round after TRACK_EN fell");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1671,6 +1916,7 @@ module nubrel_tae_tb;
             "steps":    watchdog_cycles = 10500;
             "pull_in":  watchdog_cycles = 11500;
             "rounds":   watchdog_cycles = 32000;
+            "seed_collision": watchdog_cycles = 14000;
             default:    watchdog_cycles = 4500;
         endcase
         #(real'(watchdog_cycles) * 4.0 * period_ns);

@@ -11,7 +11,7 @@ cd "$root"
 tests_all="workload div_sync reset time_jump pull_in steps commands_gaps registers saturation seed_collision rounds"
 tests=${*:-model $tests_all}
 period_ns=0.941
-work=build/bench
+work=${BENCH_WORK:-build/bench}
 models=$work/models
 
 if [ -z "${FLOW_HOME:-}" ] || [ ! -d "$FLOW_HOME/platforms/asap7/verilog" ]; then

@@ -58,6 +58,9 @@ module config_regs_tb;
     always #5 clk = ~clk;
 
     int errors = 0;
+
+    // A model with another queue depth must see the design disagree
+    int model_queue_depth = 16;
     int checks = 0;
 
     // ------------------------------------------------------------------------
@@ -147,7 +150,7 @@ module config_regs_tb;
             pushes.push_back(report_word);
         end
 
-        space = 16 - model_queue.size();
+        space = model_queue_depth - model_queue.size();
         popped = model_queue.size() > 0 ? model_queue[0] : 32'd0;
         model_egr_valid = model_queue.size() > 0;
         foreach (pushes[index]) begin
@@ -506,6 +509,7 @@ module config_regs_tb;
     // ------------------------------------------------------------------------
 
     initial begin
+        void'($value$plusargs("model_queue_depth=%d", model_queue_depth));
         model_reset();
         @(negedge clk);
         idle(3);

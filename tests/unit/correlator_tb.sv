@@ -68,6 +68,10 @@ module correlator_tb #(
     int now = 0;
     int longest_error = 0;
 
+    // A model that pairs the samples one lag apart must see the design
+    // disagree
+    int model_lag_offset = 0;
+
     task automatic check(input string what, input longint seen, input longint expected);
         checks++;
         if (seen != expected) begin
@@ -105,8 +109,9 @@ module correlator_tb #(
             for (int n = SPAN; n <= 511 - SPAN; n++) begin
                 longint ri = upper_i(window_ref[n]);
                 longint rq = upper_q(window_ref[n]);
-                longint ti = upper_i(window_test[n + lag]);
-                longint tq = upper_q(window_test[n + lag]);
+                int     shifted = n + lag + model_lag_offset;
+                longint ti = (shifted >= 0 && shifted < 512) ? upper_i(window_test[shifted]) : 0;
+                longint tq = (shifted >= 0 && shifted < 512) ? upper_q(window_test[shifted]) : 0;
                 real_sum += ri * ti + rq * tq;
                 imag_sum += rq * ti - ri * tq;
             end
@@ -279,6 +284,7 @@ module correlator_tb #(
         int reference;
         int test;
 
+        void'($value$plusargs("model_lag_offset=%d", model_lag_offset));
         repeat (4) step();
         rst = 1'b0;
         repeat (2) step();

@@ -101,13 +101,25 @@ module tracker_tb;
     int  saturations = 0;
     int  panel_order [$];
 
+    // Update formed in cycle n_s + 889
+    bit  computed = 0;
+    bit  computed_seed = 0;
+    int  computed_integrator = 0;
+    int  computed_target = 0;
+    bit  computed_saturation = 0;
+
+    // A model that runs this many cycles late must see the tracker disagree
+    int  model_offset = 0;
+
     // A directed round takes these at its arm
     bit  pending = 0;
     int  pending_delay = 0;
     int  pending_error = 0;
     bit  pending_coarse = 0;
     int  pending_seed = -1;
-    bit  pending_seed_at_apply = 0;
+    int  pending_seed_cycle = -1;
+    int  pending_gains_cycle = -1;
+    int  pending_gains = 0;
     bit  pending_no_error = 0;
     int  arms = 0;
     int  directed_id = -1;
@@ -115,10 +127,14 @@ module tracker_tb;
     int  directed_updates = 0;
     int  directed_dropped = 0;
     int  directed_saturations = 0;
+    int  directed_seed_value = 0;
 
     bit  round_directed = 0;
-    bit  round_seed_at_apply = 0;
+    int  round_seed_cycle = -1;
+    int  round_gains_cycle = -1;
+    int  round_gains = 0;
     bit  round_no_error = 0;
+    bit  vary_gains = 0;
     int  manual_seed_panel = -1;
     int  manual_seed_value = 0;
 
@@ -158,6 +174,7 @@ module tracker_tb;
         start_cycle   = -1;
         window_cycle  = -1;
         error_cycle   = -1;
+        computed      = 0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -183,7 +200,9 @@ module tracker_tb;
                 start_cycle         = now + pending_delay;
                 round_error         = pending_error;
                 round_coarse        = pending_coarse;
-                round_seed_at_apply = pending_seed_at_apply;
+                round_seed_cycle    = pending_seed_cycle;
+                round_gains_cycle   = pending_gains_cycle;
+                round_gains         = pending_gains;
                 round_no_error      = pending_no_error;
                 if (pending_seed >= 0) begin
                     manual_seed_panel = capture_test;
@@ -201,7 +220,7 @@ module tracker_tb;
             if (round_directed) begin
                 error_cycle = round_no_error ? -1 : now + 600;
             end else begin
-                error_cycle  = ($urandom_range(0, 19) == 0) ? -1 : now + $urandom_range(520, 889);
+                error_cycle  = ($urandom_range(0, 19) == 0) ? -1 : now + $urandom_range(520, 879);
                 round_coarse = $urandom_range(0, 2) == 0;
                 if (round_coarse) begin
                     round_error = 4096 * ($urandom_range(0, 1) ? 1 : -1) * $urandom_range(1, 3);
@@ -222,11 +241,23 @@ module tracker_tb;
             error_value  = 16'($urandom());
         end
 
-        // Seeds, now and then exactly in the apply cycle of the test panel
-        if (window_cycle >= 0 && now == window_cycle + 890 && (round_seed_at_apply || (!round_directed && $urandom_range(0, 7) == 0))) begin
+        // Seeds, now and then in the cycles around the update of the test
+        // panel
+        if (window_cycle >= 0 && round_directed && now == window_cycle + round_seed_cycle) begin
+            seed_write[round_test] = 1'b1;
+        end else if (window_cycle >= 0 && !round_directed && now >= window_cycle + 888 && now <= window_cycle + 891
+                     && $urandom_range(0, 15) == 0) begin
             seed_write[round_test] = 1'b1;
         end else if (!round_directed && $urandom_range(0, 199) == 0) begin
             seed_write[$urandom_range(0, 3)] = 1'b1;
+        end
+
+        // Gains, now and then changed in the cycles around the update
+        if (window_cycle >= 0 && round_directed && now == window_cycle + round_gains_cycle) begin
+            {gain_kp, gain_ki} = 8'(round_gains);
+        end else if (vary_gains && window_cycle >= 0 && now >= window_cycle + 888 && now <= window_cycle + 890
+                     && $urandom_range(0, 7) == 0) begin
+            {gain_kp, gain_ki} = 8'($urandom());
         end
         for (int panel = 0; panel < 4; panel++) begin
             if (seed_write[panel]) begin
@@ -236,6 +267,9 @@ module tracker_tb;
                 end
                 seed_table[21*panel +: 21] = 21'(value);
             end
+        end
+        if (window_cycle >= 0 && round_directed && now == window_cycle + round_seed_cycle) begin
+            directed_seed_value = int'(seed_table[21*round_test +: 21]);
         end
         if (manual_seed_panel >= 0) begin
             seed_write[manual_seed_panel] = 1'b1;
@@ -249,6 +283,8 @@ module tracker_tb;
         bit         expected_saturation = 0;
         bit         applying;
         logic [3:0] expected_load;
+        bit         acted_integrator;
+        bit         acted_target;
 
         // Arm
         check("capture_arm", capture_arm, arm_due);
@@ -262,26 +298,30 @@ module tracker_tb;
             panel_order.push_back(expected_test);
         end
 
-        // Update in cycle n_s + 890
-        applying = round_busy && window_cycle >= 0 && now == window_cycle + 890 && error_given;
-        expected_load = '0;
-        if (applying && !seed_write[round_test]) begin
-            bit acted_integrator;
-            bit acted_target;
-            int integrator;
-            int target;
-
+        // Update formed in cycle n_s + 889 from the gains and integrator of
+        // that cycle
+        if (round_busy && window_cycle >= 0 && now == window_cycle + 889 + model_offset) begin
+            computed      = error_given;
+            computed_seed = seed_write[round_test];
             if (round_coarse) begin
-                integrator   = clamp(accumulator[round_test] - round_error, acted_integrator);
-                target       = integrator;
-                acted_target = 0;
+                computed_integrator = clamp(accumulator[round_test] - round_error, acted_integrator);
+                computed_target     = computed_integrator;
+                acted_target        = 0;
             end else begin
-                integrator = clamp(accumulator[round_test] - (round_error >>> gain_ki), acted_integrator);
-                target     = clamp(integrator - (round_error >>> gain_kp), acted_target);
+                computed_integrator = clamp(accumulator[round_test] - (round_error >>> gain_ki), acted_integrator);
+                computed_target     = clamp(computed_integrator - (round_error >>> gain_kp), acted_target);
             end
-            accumulator[round_test]   = integrator;
-            expected_value            = target;
-            expected_saturation       = acted_integrator | acted_target;
+            computed_saturation = acted_integrator | acted_target;
+        end
+
+        // Applied in cycle n_s + 890 unless a seed of the test panel came in
+        // either cycle
+        applying = round_busy && window_cycle >= 0 && now == window_cycle + 890 + model_offset && computed;
+        expected_load = '0;
+        if (applying && !computed_seed && !seed_write[round_test]) begin
+            accumulator[round_test]   = computed_integrator;
+            expected_value            = computed_target;
+            expected_saturation       = computed_saturation;
             expected_load[round_test] = 1'b1;
             updates++;
             saturations += int'(expected_saturation);
@@ -295,6 +335,9 @@ module tracker_tb;
         end else if (applying) begin
             dropped++;
             directed_dropped += int'(round_directed);
+        end
+        if (applying) begin
+            computed = 0;
         end
         check("target_load", target_load, expected_load);
         check("update_event", update_event, expected_load);
@@ -361,16 +404,20 @@ module tracker_tb;
     // ------------------------------------------------------------------------
 
     // The next round armed gets a chosen delay, error and seed, and runs
-    // to its end
+    // to its end. seed_cycle and gains_cycle count from n_s, and -1 leaves
+    // them out.
     task automatic directed_round(input int delay, input int error, input bit coarse, input int seed_value,
-                                  input bit seed_at_apply, input bit no_error);
-        pending_delay         = delay;
-        pending_error         = error;
-        pending_coarse        = coarse;
-        pending_seed          = seed_value;
-        pending_seed_at_apply = seed_at_apply;
-        pending_no_error      = no_error;
-        pending               = 1;
+                                  input int seed_cycle, input int gains_cycle, input int gains,
+                                  input bit no_error);
+        pending_delay       = delay;
+        pending_error       = error;
+        pending_coarse      = coarse;
+        pending_seed        = seed_value;
+        pending_seed_cycle  = seed_cycle;
+        pending_gains_cycle = gains_cycle;
+        pending_gains       = gains;
+        pending_no_error    = no_error;
+        pending             = 1;
         while (pending) begin
             cycle();
         end
@@ -392,13 +439,14 @@ module tracker_tb;
         end
 
         // Enable low mid-round: the round completes, the next one restarts
-        pending_delay         = 40;
-        pending_error         = 300;
-        pending_coarse        = 0;
-        pending_seed          = -1;
-        pending_seed_at_apply = 0;
-        pending_no_error      = 0;
-        pending               = 1;
+        pending_delay       = 40;
+        pending_error       = 300;
+        pending_coarse      = 0;
+        pending_seed        = -1;
+        pending_seed_cycle  = -1;
+        pending_gains_cycle = -1;
+        pending_no_error    = 0;
+        pending             = 1;
         while (pending || window_cycle < 0) cycle();
         repeat (100) cycle();
         track_enable = 1'b0;
@@ -421,6 +469,8 @@ module tracker_tb;
     endtask
 
     task automatic case_clamps();
+        bit acted;
+
         directed_updates     = 0;
         directed_dropped     = 0;
         directed_saturations = 0;
@@ -429,35 +479,57 @@ module tracker_tb;
         gain_kp = 4'd0;
 
         // Seeded to 100 and pulled below 0
-        directed_round(0, 4096, 1'b1, 100, 1'b0, 1'b0);
+        directed_round(0, 4096, 1'b1, 100, -1, -1, 0, 1'b0);
         check("coarse update", directed_updates, 1);
         check("coarse clamp at 0", directed_saturations, 1);
         check("accumulator at 0", accumulator[directed_panel], 0);
 
         // Pushed past DMAX by a fine step
-        directed_round(17, -2048, 1'b0, DMAX - 10, 1'b0, 1'b0);
+        directed_round(17, -2048, 1'b0, DMAX - 10, -1, -1, 0, 1'b0);
         check("fine update", directed_updates, 2);
         check("fine clamp at DMAX", directed_saturations, 2);
         check("accumulator at DMAX", accumulator[directed_panel], DMAX);
 
-        // Seeded in its apply cycle
-        directed_round(255, 1000, 1'b0, -1, 1'b1, 1'b0);
-        check("seed wins", directed_dropped, 1);
+        // Seeded in the compute cycle and in the apply cycle
+        directed_round(255, 1000, 1'b0, -1, 889, -1, 0, 1'b0);
+        check("seed in the compute cycle wins", directed_dropped, 1);
+        directed_round(31, 1000, 1'b0, -1, 890, -1, 0, 1'b0);
+        check("seed in the apply cycle wins", directed_dropped, 2);
         check("no update under a seed", directed_updates, 2);
 
+        // Seeded just before and just after them
+        directed_round(5, -700, 1'b0, 3000, 888, -1, 0, 1'b0);
+        check("update from a seed of the cycle before", directed_updates, 3);
+        check("integrator from the seed", accumulator[directed_panel], clamp(directed_seed_value + 700, acted));
+        directed_round(9, 1500, 1'b0, 3000, 891, -1, 0, 1'b0);
+        check("update before a seed of the cycle after", directed_updates, 4);
+        check("integrator from the seed after the update", accumulator[directed_panel], directed_seed_value);
+        check("no drop next to a seed", directed_dropped, 2);
+
         // No error from the correlator
-        directed_round(3, 1000, 1'b0, -1, 1'b0, 1'b1);
-        check("no update without error", directed_updates, 2);
+        directed_round(3, 1000, 1'b0, -1, -1, -1, 0, 1'b1);
+        check("no update without error", directed_updates, 4);
 
         // A plain fine step with the default gains
         gain_ki = 4'd1;
         gain_kp = 4'd15;
-        directed_round(100, 1001, 1'b0, 50000, 1'b0, 1'b0);
-        check("fine update, default gains", directed_updates, 3);
+        directed_round(100, 1001, 1'b0, 50000, -1, -1, 0, 1'b0);
+        check("fine update, default gains", directed_updates, 5);
         check("integrator 50000 - (1001 >>> 1)", accumulator[directed_panel], 49500);
+
+        // Gains that change in the compute cycle are used, in the apply
+        // cycle they are not
+        directed_round(60, 1001, 1'b0, 50000, -1, 889, 8'h03, 1'b0);
+        check("integrator 50000 - (1001 >>> 3)", accumulator[directed_panel], 49875);
+        gain_ki = 4'd1;
+        gain_kp = 4'd15;
+        directed_round(61, 1001, 1'b0, 50000, -1, 890, 8'h03, 1'b0);
+        check("integrator 50000 - (1001 >>> 1), gains of the apply cycle", accumulator[directed_panel], 49500);
+        check("gain updates", directed_updates, 7);
     endtask
 
     task automatic case_random(input int count);
+        vary_gains = 1;
         for (int index = 0; index < count; index++) begin
             if ($urandom_range(0, 9) == 0 && !round_busy) begin
                 ref_panel = 2'($urandom_range(0, 3));
@@ -479,6 +551,7 @@ module tracker_tb;
     // ------------------------------------------------------------------------
 
     initial begin
+        void'($value$plusargs("model_offset=%d", model_offset));
         for (int panel = 0; panel < 4; panel++) begin
             seed_table[21*panel +: 21] = 21'(1000 * panel + 5000);
         end
