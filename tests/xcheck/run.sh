@@ -1,30 +1,34 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : four-state Icarus check of the synthesised netlist
+# run.sh : four-state Icarus check of a netlist after reset
 # ============================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-netlist=${1:-build/flow/results/asap7/nubrel_tae/base/1_2_yosys.v}
-work=build/xcheck
-cells=$FLOW_HOME/platforms/asap7/verilog
-mkdir -p "$work"
+source_file=${1:-build/flow/results/asap7/nubrel_tae/base/1_2_yosys.v}
+[ -f "$source_file" ] || { echo "no netlist or database: $source_file"; echo "XCHECK FAIL"; exit 1; }
 
-[ -f "$netlist" ] || { echo "no netlist: $netlist"; echo "XCHECK FAIL"; exit 1; }
+# A database from a later stage is written out as a netlist first, with
+# its scan flip-flops, chains and clock tree
+case $source_file in
+    *.odb)
+        work=${XCHECK_WORK:-build/xcheck/$(basename "$source_file" .odb)}
+        mkdir -p "$work"
+        netlist=$work/netlist.v
+        rm -f "$netlist"
+        NETLIST_DB=$source_file NETLIST_OUT=$netlist \
+            openroad -no_init -no_splash -exit scripts/write_netlist.tcl > "$work/netlist.log" 2>&1 ||
+            { tail -n 5 "$work/netlist.log"; echo "XCHECK FAIL"; exit 1; }
+        grep '^write_netlist:' "$work/netlist.log"
+        ;;
+    *)
+        work=${XCHECK_WORK:-build/xcheck}
+        mkdir -p "$work"
+        netlist=$source_file
+        ;;
+esac
 
-# Cell models for the three threshold flavours, with the primitives once
-cat "$cells"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
-    "$cells"/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$work/cells_R.v"
-for flavour in L SL; do
-    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_${flavour}/g" "$work/cells_R.v" |
-        awk '/^primitive/{skip=1} !skip{print} /^endprimitive/{skip=0}' > "$work/cells_${flavour}.v"
-done
-
-# Macro models without the OR on write and without the timing block
-for macro in fakeram7_256x34 fakeram_256x64; do
-    sed -e 's/<= *(wd_in) *| *(mem\[addr_in\]);/<= wd_in;/' \
-        -e '/specify/,/endspecify/d' "$cells/$macro.v" > "$work/$macro.v"
-done
+tests/cell_models.sh "$work" || { echo "XCHECK FAIL"; exit 1; }
 
 # Divider registers get a known power-up value through their D pins for the
 # first clock edge, since a counter without reset stays unknown in four-state

@@ -1,0 +1,100 @@
+..
+   ===========================================================================
+   signoff_first.rst : first whole sign-off run, run 11
+   ===========================================================================
+
+======================================
+Nubrel-TAE: first whole sign-off run
+======================================
+
+1 Run
+=====
+
+Run 11 (``flow/clock_tree.tcl`` of commit aeb64df, no ECO) was routed with
+no router violation and no antenna fault, and taken to GDS. A saved copy of
+its results was judged by ``signoff run signoff/nubrel_tae.toml -D
+results=...`` in both modes (func and shift) at SS, TT and FF. The run took
+13 minutes and ended in SIGNOFF FAIL. The table gives each check.
+
+.. table:: Checks of run 11
+
+   ===========  ======  ==========================================================
+   Check        Result  Figure or cause
+   ===========  ======  ==========================================================
+   lock         pass
+   design       pass
+   bench        pass    4.000 samples per cycle, 9 cycles latency, 3,072 refresh
+   coverage     pass    99.7% of lines, 99.6% of branches
+   mutants      pass    100% and 100% in control logic
+   size         pass    65,795 cells synthesised, 61,110 logic cells
+   placement    pass    70,247 cells, 59.1% of the core with the macros
+   macros       pass
+   grid         pass
+   routing      pass    0 violations, 378,755 um of wire, 698,925 vias
+   antenna      pass    the kit has no antenna rules
+   drc          pass    0 markers outside the 16 rules that stock blocks break
+                        (32,940 markers there), on 52 of 256 windows
+   lvs          pass    metal traced to the cells' pins; SRAMs as LEF pins
+   corners      pass    one set of RC rules serves SS and FF
+   sdc          pass
+   constrained  pass
+   exceptions   pass
+   goals        pass
+   gatesim      error   final netlist not read (see 2)
+   equiv        error   final netlist not read
+   rtl          error   final netlist not read
+   structure    error   final netlist not read
+   crossings    error   final netlist not read
+   power        error   final netlist not read
+   ir           error   final netlist not read
+   parasitics   fail    150 nets without parasitics (see 2)
+   slack        fail    setup -107 ps (func SS), hold -149 ps (scan_out[0])
+   clocks       fail    port_skew: sync_sample 287 ps before the clk_fs mean
+   electrical   fail    five pins over the 320 ps slew limit at SS, and no
+                        buffer at scan_out[0], [4], [5], [6]
+   record       error   runs/signoff.csv not yet written
+   ===========  ======  ==========================================================
+
+Checks that passed still failed the run where ``signoff/pending`` kept a
+row for them, and those rows were removed.
+
+2 Diagnosis
+===========
+
+The final netlist could not be read:
+
+::
+
+   ERROR: Cannot add cell `\clock_htree_centre' because a signal with the
+   same name was already created
+
+The tree stage named each new net after the cell that drives it, and
+Verilog has one name space for cells and wires. The same 150 nets were the
+ones without parasitics. Nets of the tree stage now take a ``_net`` suffix,
+and the ECO stage renames any net that still shares a cell's name.
+
+The setup miss runs from the divider count through a chain of sixteen hold
+buffers (about 600 ps) to the enable of a bank clock gate:
+
+::
+
+   127.04 ^ u_clock_root.count[0]$_SDFFCE_PN0P_/CLK (SDFHx3_ASAP7_75t_L)
+   266.14 v hold6057/Y (BUFx2_ASAP7_75t_R)
+   ...
+   803.02 v hold6040/Y (BUFx2_ASAP7_75t_R)
+  1269.00 v u_egress.u_gate_staging.u_cell/ENA (ICGx4_ASAP7_75t_R)
+   -82.05   slack (VIOLATED)   (flow's own timing, routed database)
+
+The divider's registers hung on the trunk of the H-tree, about 300 ps ahead
+of the tap gates, so every path from them met a large hold requirement, and
+hold repair strung the buffers on the shared count. The same early clock
+gave the port-skew miss of sync_sample (the div_sync register) and the hold
+miss at scan_out[0], which that register drives with no buffer. The
+divider's registers now join the clk_fs tree at their nearest tap (run 13).
+
+The scan outputs are stitched after the flow buffers its ports, so four of
+them are driven straight by a register. The ECO stage now puts a buffer at
+every output port that lacks one and repairs slew and capacitance before
+hold. The remaining hold misses were 11 ps at SRAM address pins (func, FF)
+and at ingress ports in shift mode, which the ECO's hold repair on the
+routed wires addresses in functional mode only.
