@@ -50,8 +50,10 @@ proc is_clock_cell {master} {
         || [string match ICG* $name] || [string match HB* $name]}]
 }
 
+# Nets take their driver's name with a suffix, because Verilog has one
+# name space for cells and wires
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -152,12 +154,17 @@ place_at $trunk $root_x [expr {$root_y - $dbu}]
 set trunk_net [new_net clock_htree_root]
 [$trunk findITerm Y] connect $trunk_net
 
-# The divider registers move to the trunk, so that the mux drives one load
+# The divider registers leave the mux, which then drives one load. They
+# join the clk_fs tree at their nearest tap below, so that their outputs
+# meet no clock skew against the registers and tap gates they feed. Clocked
+# from the trunk, run 11 needed a chain of hold buffers on the count that
+# broke setup to the bank gates' enables.
+set divider_pins {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[is_input $iterm] && $inst ne $trunk && ![string match ICG* [[$inst getMaster] getName]]} {
         $iterm disconnect
-        $iterm connect $trunk_net
+        lappend divider_pins $iterm
     }
 }
 
@@ -254,7 +261,7 @@ foreach clock $clocks {
         if {$tied} {
             set tie [odb::dbInst_create $block $tie_master clock_tie_${clock}_tap${tap}]
             place_at $tie $x [expr {$tap_y + 2 * $dbu}]
-            set tie_net [odb::dbNet_create $block clock_tie_${clock}_tap${tap}]
+            set tie_net [odb::dbNet_create $block clock_tie_${clock}_tap${tap}_net]
             [$tie findITerm H] connect $tie_net
             [$gate findITerm ENA] connect $tie_net
         } else {
@@ -285,6 +292,75 @@ foreach clock $clocks {
         }
     }
 }
+
+foreach iterm $divider_pins {
+    lassign [$iterm getAvgXY] ok x y
+    set best NULL
+    set best_distance inf
+    dict for {key gate} $tap_gates {
+        if {[lindex [split $key ,] 0] ne "fs"} {
+            continue
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        set distance [expr {abs($gate_x - $x)}]
+        if {$distance < $best_distance} {
+            set best $gate
+            set best_distance $distance
+        }
+    }
+    $iterm connect [[$best findITerm GCLK] getNet]
+}
+
+# Large bank gates are cloned at each tap of their sinks like the root
+# gates, so that their gated trees start at the taps
+set bank_clones 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_root.u_gate_* $name]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $clock_net]
+    if {$driver eq "NULL" || ![regexp {u_gate_(fs|div2|div4)\.u_cell_tap(\d)} [[$driver getInst] getName] -> clock home]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach iterm [$gated_net getITerms] {
+        if {![is_input $iterm]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set tap [nearest_tap $x]
+        if {![dict exists $tap_gates $clock,$tap]} {
+            set tap $home
+        }
+        dict lappend groups $tap $iterm
+    }
+    if {[llength [$gated_net getITerms]] < 64 || [dict size $groups] < 2} {
+        continue
+    }
+    dict for {tap iterms} $groups {
+        if {$tap == $home} {
+            continue
+        }
+        set tap_gate [dict get $tap_gates $clock,$tap]
+        set clone [odb::dbInst_create $block [$inst getMaster] ${name}_tap${tap}]
+        lassign [$tap_gate getLocation] gate_x gate_y
+        place_at $clone $gate_x [expr {$gate_y + 2 * $dbu}]
+        [$clone findITerm CLK] connect [[$tap_gate findITerm GCLK] getNet]
+        [$clone findITerm ENA] connect [[$inst findITerm ENA] getNet]
+        [$clone findITerm SE] connect [[$inst findITerm SE] getNet]
+        set clone_net [new_net [$gated_net getName]_tap${tap}]
+        [$clone findITerm GCLK] connect $clone_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        incr bank_clones
+    }
+}
+puts "clock_tree: $bank_clones bank gate clones"
 
 # Nets behind the bank clock gates get trees of their own
 foreach inst [$block getInsts] {

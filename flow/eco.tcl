@@ -2,8 +2,9 @@
 # eco.tcl : one-corner timing repair on the routed database
 # ============================================================================
 
-# Like the tree stage's repair, each round loads one corner: setup at SS or
-# hold at FF, with parasitics extracted from the routed wires.
+# Like the tree stage's repair, each round loads one corner, with
+# parasitics extracted from the routed wires. Slew and capacitance are
+# mended in every round, then hold (or setup) at that round's corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,11 +35,49 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# Output ports driven straight by a register get a buffer. The scan chains
+# are stitched onto scan_out after the flow's port buffering.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer eco_port_buffer_$port_buffers]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block eco_port_buffer_${port_buffers}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers output port buffers"
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_design
 if {$::env(ECO_STEP) eq "setup"} {
     repair_timing -setup -repair_tns 100 -verbose
 } else {
@@ -69,12 +108,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+# On the routed database the incremental global router reports congestion
+# (GRT-0116) for the few touched nets, and the detailed router then routes
+# them clean, so the congestion is allowed
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
