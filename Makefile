@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit divider xcheck coefficients signoff signoff-early clean
+.PHONY: all ci bench unit divider xcheck xcheck-final scan physical coefficients signoff signoff-early clean
 
 all: bench place
 
@@ -30,9 +30,22 @@ unit:
 	for unit in config_regs tracker correlator farrow_engine; do tests/unit/run_unit.sh $$unit || exit 1; done
 	tests/unit/align_buffer_run.sh
 
-# Sign-off: the flow ends at placement, so the layout checks stand open
-signoff: place
-	signoff run signoff/nubrel_tae.toml
+# Checks of the final database
+FINAL = build/flow/results/asap7/nubrel_tae/base
+
+xcheck-final: final
+	tests/xcheck/run.sh $(FINAL)/6_final.odb
+
+scan: final
+	tests/scan/run.sh $(FINAL)/6_final.odb
+
+physical: final
+	scripts/physical_checks.sh $(FINAL)/2_floorplan.odb $(FINAL)/6_final.odb \
+		$(FINAL)/6_final.spef build/signoff/physical
+
+# Sign-off: the flow to GDS, the sign-off command and the project's checks
+signoff: final
+	scripts/signoff.sh
 
 signoff-early: place
 	signoff run signoff/nubrel_tae.toml --early build/flow/results/asap7/nubrel_tae/base/3_3_place_gp.odb --out build/signoff/early

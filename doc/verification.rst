@@ -273,9 +273,10 @@ ended, so no run raises TRACK_EN while a round is running.
 6 Results and limits
 ====================
 
-At LAGS = 3, the top's default, every run passes, and every run also passes
-with the default set to 5 and to 7. All runs together take about 1.4 s of
-simulation. The build takes far longer, 5 to 22 minutes, most of it in the
+At LAGS = 3, the top's default, every run passes. Every run also passed
+with the default set to 5 and to 7 before the seed_collision run gained its
+eleven tracking rounds, and those rounds have been run at LAGS = 3 only. All
+runs together take about 1.4 s of simulation. The build takes far longer, 5 to 22 minutes, most of it in the
 C++ compiler.
 ``tb/run_bench.sh`` builds the model self-check and the testbench, runs all
 tests or those named, and exits non-zero when any run lacks ``BENCH PASS``.
