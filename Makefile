@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench unit divider xcheck xcheck-final scan physical coefficients signoff signoff-early clean
+.PHONY: all ci bench unit divider xcheck xcheck-final scan physical physical-cases coefficients signoff signoff-early clean
 
 all: bench place
 
@@ -42,6 +42,11 @@ scan: final
 physical: final
 	scripts/physical_checks.sh $(FINAL)/2_floorplan.odb $(FINAL)/6_final.odb \
 		$(FINAL)/6_final.spef build/signoff/physical
+
+# The physical checks on their bad inputs, each of which must fail
+physical-cases: final
+	scripts/physical_checks.sh --cases $(FINAL)/2_floorplan.odb $(FINAL)/6_final.odb \
+		$(FINAL)/6_final.spef build/signoff/physical_cases
 
 # Sign-off: the flow to GDS, the sign-off command and the project's checks
 signoff: final

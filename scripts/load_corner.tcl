@@ -1,0 +1,151 @@
+# ============================================================================
+# load_corner.tcl : one corner of the functional mode
+# ============================================================================
+
+# Inputs come by environment variables, because openroad passes no arguments
+# to a script. Load one corner per session: with both corners loaded, the
+# latency of a generated clock mixes them.
+
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+set_thread_count 3
+
+proc input_fail {message {item inputs}} {
+    global script_name
+    puts [format "FAIL  %-30s %s" $item $message]
+    puts "$script_name: could not run"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach name {CHECK_DB CHECK_CORNER CHECK_PARASITICS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        input_fail "$name is not set"
+    }
+}
+if {![file readable $::env(CHECK_DB)]} {
+    input_fail "CHECK_DB $::env(CHECK_DB) is not a readable file"
+}
+
+set corner $::env(CHECK_CORNER)
+switch -- $corner {
+    slow    { set corner_label SS }
+    fast    { set corner_label FF }
+    default { input_fail "CHECK_CORNER is $corner, slow or fast expected" }
+}
+
+set library_variable [string toupper $corner]_LIB_FILES
+if {![info exists ::env($library_variable)] || $::env($library_variable) eq ""} {
+    input_fail "$library_variable is not set: run inside the flow's environment"
+}
+
+set parasitics $::env(CHECK_PARASITICS)
+if {$parasitics ne "placement" && ![file readable $parasitics]} {
+    input_fail "CHECK_PARASITICS $parasitics is neither a readable SPEF file nor placement"
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+foreach library $::env($library_variable) {
+    read_liberty $library
+}
+read_db $::env(CHECK_DB)
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Read ahead of the SDC, whose port budgets refer to the mean clock arrival
+if {$parasitics ne "placement"} {
+    read_spef $parasitics
+    set parasitics_label "from [file tail $parasitics]"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+source $project_dir/flow/flow_timing.tcl
+
+# flow_timing.tcl frees scan_en for the flow's repair. These figures belong
+# to the functional mode, so it is held at 0 again.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Estimated parasitics
+# ----------------------------------------------------------------------------
+
+# Estimated after the SDC, so that the clock nets get the flow's clock wire
+if {$parasitics eq "placement"} {
+    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+        source $::env(LAYER_PARASITICS_FILE)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    estimate_parasitics -placement
+    set parasitics_label "estimated from placement (development only, not for sign-off)"
+}
+
+puts "$script_name: [file tail $::env(CHECK_DB)], $corner_label ($corner libraries), parasitics $parasitics_label"
+
+# ----------------------------------------------------------------------------
+# Bad-input case
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    if {![file readable $::env(CHECK_CASE)]} {
+        input_fail "CHECK_CASE $::env(CHECK_CASE) is not a readable file"
+    }
+    puts "$script_name: bad-input case [file tail $::env(CHECK_CASE)] applied"
+    source $::env(CHECK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# A driven net that the SPEF leaves out, or that was added after extraction,
+# would make every figure through it optimistic. Dangling outputs (unused
+# macro read bits, dummy clock loads) drive no load and are ignored.
+if {$parasitics ne "placement"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        input_fail "report_parasitic_annotation gave no summary" parasitics
+    }
+    set missing {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set driver [get_pins -quiet $name]
+        if {$driver ne ""} {
+            set net [get_nets -quiet -of_objects $driver]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
+            input_fail "report_parasitic_annotation names $name, which is no pin or port" parasitics
+        }
+        if {$net in {"" NULL}} {
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        input_fail "[llength $missing] driven nets have no parasitics in [file tail $parasitics], first [lindex $missing 0]" \
+            parasitics
+    }
+}

@@ -1,0 +1,118 @@
+# ============================================================================
+# utilization.tcl : standard cells and macros over the core area
+# ============================================================================
+
+# The starting utilization fixes the outline. It counts the synthesised
+# cells and macros (the synthesis report's chip area, before the scan swap)
+# over the floorplan's core. At the final stage the figure is reported only.
+set target    54.0
+set tolerance 1.0
+
+proc fail {item detail} {
+    puts [format "FAIL  %-30s %s" $item $detail]
+    puts "utilization: could not run"
+    exit 1
+}
+
+foreach name {CHECK_DB CHECK_STAGE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail inputs "$name is not set"
+    }
+}
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan final}} {
+    fail inputs "CHECK_STAGE is $stage, floorplan or final expected"
+}
+if {![file readable $::env(CHECK_DB)]} {
+    fail inputs "CHECK_DB $::env(CHECK_DB) is not a readable file"
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "utilization: bad-input case [file tail $::env(CHECK_CASE)] applied"
+    source $::env(CHECK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+
+# Taps, endcaps, fill and decap are physical only and left out, as in the
+# synthesised area from which the outline was derived
+set excluded_types {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER CORE_ANTENNACELL}
+set cell_area     0.0
+set macro_area    0.0
+set cells         0
+set macros        0
+set excluded      [dict create]
+set excluded_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macros
+    } elseif {$type in $excluded_types} {
+        dict incr excluded $type
+        set excluded_area [expr {$excluded_area + $area}]
+    } elseif {[string match CORE* $type]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    } else {
+        fail cells "[$inst getName] is of class $type, which this count does not place"
+    }
+}
+
+set core      [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+if {$core_area <= 0} {
+    fail core "the database has no core area"
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+puts "utilization: [file tail $::env(CHECK_DB)], $stage stage"
+puts [format "info  %-30s %10.1f um2" core_area $core_area]
+puts [format "info  %-30s %10.1f um2  %6d cells" cell_area $cell_area $cells]
+puts [format "info  %-30s %10.1f um2  %6d macros" macro_area $macro_area $macros]
+dict for {type count} $excluded {
+    puts [format "info  %-30s %10d instances left out" excluded.$type $count]
+}
+puts [format "info  %-30s %10.1f um2" excluded_area $excluded_area]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$stage eq "final"} {
+    puts [format "info  %-30s %5.1f%%" utilization.final $utilization]
+    puts "utilization: reported"
+    exit 0
+}
+puts [format "info  %-30s %5.1f%%, scan flip-flops included" utilization.placed_cells $utilization]
+
+if {![info exists ::env(CHECK_SYNTH_STAT)] || ![file readable $::env(CHECK_SYNTH_STAT)]} {
+    fail inputs "CHECK_SYNTH_STAT does not name a readable synthesis report"
+}
+set synth_area ""
+set file [open $::env(CHECK_SYNTH_STAT)]
+foreach line [split [read $file] "\n"] {
+    regexp {Chip area for (?:top )?module '\\nubrel_tae':\s*([0-9.]+)} $line -> synth_area
+}
+close $file
+if {$synth_area eq ""} {
+    fail inputs "no chip area line in $::env(CHECK_SYNTH_STAT)"
+}
+set utilization [expr {100.0 * $synth_area / $core_area}]
+puts [format "info  %-30s %10.1f um2" synthesised_area $synth_area]
+if {abs($utilization - $target) <= $tolerance} {
+    puts [format "pass  %-30s %5.1f%%, %.0f%% +/- %.0f required" utilization.floorplan \
+        $utilization $target $tolerance]
+    puts "utilization: all passed"
+    exit 0
+}
+puts [format "FAIL  %-30s %5.1f%%, %.0f%% +/- %.0f required" utilization.floorplan \
+    $utilization $target $tolerance]
+puts "utilization: 1 failed"
+exit 1
