@@ -34,11 +34,11 @@ passes. A closed row's tests pass on the RTL of the commit that closed it.
           mu = 0                                              the bit-exact model                         section 4.5.1
    DR-7   A command or gap disturbs six outputs     moderate  Invalid slots repeat the previous sample,   bench run commands_gaps              closed
           still marked valid                                  valid follows the window centre
-   DR-8   The macro row and engine cannot share     serious   Engine in the full-height centre, macros    first placement run, floorplan       open
+   DR-8   The macro row and engine cannot share     serious   Engine in the full-height centre, macros    first placement run, floorplan       closed
           the centre of the outline                           in two groups of four beside it             check
    DR-9   A clk_div4 trunk along the strip breaks   serious   One clk_fs H-tree to eight taps with the    skew and insertion script on the     open
           the skew targets                                    root gates cloned at each tap               clock-tree database
-   DR-10  The sizing rule can pick 7 lags to        moderate  Rule kept, per-lag estimate corrected, no   first synthesis, cell counts in      open
+   DR-10  The sizing rule can pick 7 lags to        moderate  Rule kept, per-lag estimate corrected, no   first synthesis, cell counts in      closed
           approach a cell count                               logic added to reach a size                 runs/
    =====  ========================================  ========  ==========================================  ===================================  ========
 
@@ -69,3 +69,10 @@ A second reading of the plan raised five more cases.
 The clk_div4 phase contract of SR-3 is stated by the block. The top's divider
 distribution must follow it, and the neighbour model in the testbench is
 written to it.
+
+DR-9 stays open. The shared H-tree with cloned tap gates is built and the
+skew script (``scripts/clock_report.tcl``) runs on the tree and routed
+databases, but the skew between registers on different branches still
+exceeds 80 ps: the bank clock gates add a gate and a tree level below the
+taps, and on run 11 the divider's registers were clocked ahead of the taps
+(runs/clock_tree_first.rst, runs/signoff_first.rst).

@@ -8,11 +8,14 @@ Nubrel-TAE: runs
 ==================
 
 The table lists the runs that decided something. Slack is the worst setup
-slack of the clk_fs group at SS with 5% OCV and the specification's
-uncertainty, with ideal clocks before the clock tree. Area is standard-cell
-area without the macros (4,405 um2). Hold, overflow and DRC count stay empty
-until the clock tree and routing exist. Runs 4 to 6 use the trial outline of
-300 x 75 um, run 7 the outline derived for 54% (313.20 x 78.30 um).
+slack at SS with 5% OCV and the specification's uncertainty: of the clk_fs
+group with ideal clocks up to placement, over all groups with propagated
+clocks and placement parasitics after the tree, and from the sign-off run
+once routed. Hold is the worst hold slack, at FF after the tree and over
+all corners at sign-off. Area is standard-cell area without the macros
+(4,405 um2). Runs 4 to 6 use the trial outline of 300 x 75 um, runs 7 and
+later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10 and 12
+were judged at the tree stage only.
 
 .. table:: Runs
 
@@ -26,4 +29,9 @@ until the clock tree and routing exist. Runs 4 to 6 use the trial outline of
    5    placement    5     72,664       +163.0    0                               9,979     placement_first.rst
    6    placement    3     64,113       +161.3    0                               8,910     placement_first.rst
    7    placement    3     63,649       +151.5    0                               8,875     placement_first.rst
+   8    clock tree   3                  +84.2     0         +12   0                         clock_tree_first.rst
+   9    clock tree   3                                                                      clock_tree_first.rst
+   10   clock tree   3                                                                      clock_tree_first.rst
+   11   GDS          3     70,247       -107      -2,583    -149  0         0    9,525     signoff_first.rst
+   12   clock tree   3                                                                      clock_tree_first.rst
    ===  ===========  ====  ===========  ========  ========  ====  ========  ===  =========  ======================

@@ -8,58 +8,72 @@ in one time-shared cubic Farrow engine at 1.0625 GHz. A capture unit, a
 complex correlator and a proportional-integral tracker per panel measure and
 remove the residual offset of each panel against a reference panel. The block
 is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
-own Tcl hooks, with ten SRAM macros.
+own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
+apply, because there is no hierarchy of hardened blocks.
 
-![Placed layout, run 6](runs/placement_layout.png)
+![Routed layout, run 11](runs/routed_layout.png)
 
-The picture is the placed block of run 7 (runs/runs.rst): the Farrow engine
-in the full-height centre, the eight alignment macros in two groups of four
-at the north edge, and the two capture macros at the east end.
+The picture is the routed block of run 11 (M1 to M7; the supply straps on
+M5 to M7 show as the regular grid): the Farrow engine in the full-height
+centre, the eight alignment macros in two groups of four at the north edge,
+and the two capture macros at the east end.
 
-## Targets and results
+## State
 
-The block is **not signed off**. RTL, testbench, constraints and the flow
-through detailed placement exist at full size. Clock trees, routing, GDS and
-the whole sign-off run do not exist yet, and every check that needs them
-stands open in `signoff/pending`. The figures below come from the runs named,
-on the commit that this README was last written with (see the last section).
+The block is **not signed off**. The RTL is frozen at commit b3e0f90. The
+outline is 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), in which the
+frozen RTL's synthesised cells and macros fill 54.1% of the core; it is
+ready to join the limits. The flow runs from RTL to GDS, and the whole
+sign-off has run in both modes (run 11). Every miss stands in
+`signoff/pending` with its figure.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | bench workload, `signoff --only lock,design,bench` | met |
+| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | bench workload | met |
 | Ingress to egress latency, zero delay | at most 12 cycles | 9 | bench workload | met |
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
-| Testbench on RTL | every run passes | 11 of 11 | `signoff --only bench` | met |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | `signoff --only coverage` | met |
+| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | `signoff --only bench` | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
-| clk_fs setup at SS with OCV | slack not negative | +151.5 ps, ideal clocks | run 7, placement | open (no tree, not routed) |
-| clk_div4 to clk_div2 setup at SS | slack not negative | -19.4 ps, ideal clocks | run 7, placement | open (RTL change planned) |
-| Hold at FF | slack not negative | not analysed | | open |
-| Insertion delay | 350 ps clk_fs, 420 ps divided | not built | | open |
-| Skew within and between clocks | 80 ps | not built | | open |
-| SLVT share | at most 28% of cells | 0% | run 7, placement | met at placement |
-| Static IR drop | 3% per rail | not analysed | | open |
-| Starting utilisation | 54% | 54.0% (die 313.20 x 78.30 um, 4:1) | run 1 areas, run 7 placed at 56.1% | met |
-| Planned size | about 50,000 cells | 65,656 after synthesis | run 1 | corrected in the specification |
-| DRC, LVS, antennas | clean | not run | | open |
+| Setup, SS with OCV | slack not negative | -107 ps (func) | run 11, sign-off | open |
+| Hold, SS and FF | slack not negative | -149 ps at scan_out[0], -11 ps at SRAM inputs (FF) | run 11, sign-off | open |
+| Insertion delay | 350 ps clk_fs, 420 ps divided | 584, 524, 505 ps (placement estimates) | run 11 | open after three structures |
+| Skew within and between clocks | 80 ps | 447 ps within clk_fs (placement estimates) | run 11 | open |
+| SLVT share | at most 28% of cells | 0.3% | run 11, final database | met |
+| Static IR drop | 3% per rail | not judged (netlist not read) | run 11 | open |
+| Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
+| Planned size | about 50,000 cells | 65,795 synthesised, 70,247 placed | run 11 | corrected in the specification |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside stock rules, LVS and antennas pass | run 11, sign-off | met on run 11 |
+| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | placed netlist of run 11 | open on the final netlist |
 
-The flow's own checks on the placed database pass: `signoff run --early`
-(constraints, exceptions and taps in both modes) and
-`scripts/check_floorplan.tcl` (utilisation, keep-outs, pin sides, macro
-orientation, eight chains, routing layers). The divider simulation aligns ten
-random div_sync pulses with the neighbour model, and the four-state
-simulation of the synthesised netlist finds no unknown control output after
-reset.
+Run 11's sign-off run (runs/signoff_first.rst) passed every layout check
+(placement, macros, grid, routing, antenna, DRC, LVS, corners) and every
+constraint check (sdc, constrained, exceptions). It could not read the
+final netlist, because nets of the clock-tree stage shared their driver's
+name, so gatesim, equiv, rtl, structure, crossings, power and IR did not
+judge anything. Its timing misses come from the divider's registers, which
+were clocked from the H-tree trunk about 300 ps ahead of the taps. Run 13
+(commit 7ca2372) fixes both causes and is being routed; its figures are not
+in this table.
 
 Known weaknesses, each to be worked on:
 
-* The PI update feeds the buffer read address within one clk_div2 period
-  and misses by 19.4 ps at placement (runs/placement_first.rst).
-* The tracker's upper integrator clamp and both target clamps of a fine
-  update are not reached by any run (rtl/tracker.sv lines 145 to 158), and
-  rtl/align_buffer.sv line 136 looks unreachable (doc/verification.rst).
+* The insertion-delay target is missed by every tree structure tried
+  (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the bank
+  clock gates add a gate and a tree level below it. Removing the small bank
+  gates is an RTL change whose reason is that record.
+* Skew between clocks at both ends of the cross-ratio paths is not yet
+  measured on extracted parasitics, because run 11's SPEF could not be
+  read (design review DR-9 open).
+* rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
+  high only in the cycle after an accepted command, when read_issue equals
+  the reset's inverse. The sign-off command matches coverage exclusions by
+  source text, which would also drop the covered line 78, so no exclusion
+  is set and coverage counts them as missed.
+* Shift-mode hold at the ingress ports (-11 ps at FF in run 11) is not
+  addressed by the ECO, which repairs hold in functional mode.
 * Icarus cannot read the coefficient package (unpacked array parameters), so
-  the four-state simulation runs on the synthesised netlist, not on the RTL.
+  the four-state simulation runs on netlists, not on the RTL.
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the edge
   that samples div_sync) is stated by this block and must be confirmed by
   the top's divider distribution.
@@ -68,13 +82,13 @@ Known weaknesses, each to be worked on:
 
 | Folder        | Contents                                                        |
 |---------------|-----------------------------------------------------------------|
-| doc/          | specification, interface, unit contracts, review table, integration notes |
+| doc/          | specification, interface, unit contracts, review table, integration notes, verification plan |
 | rtl/          | SystemVerilog RTL, one module per file                          |
 | tb/           | reference model and self-checking top-level testbench           |
-| tests/        | divider simulation, unit testbenches, test inputs in tests/cases/ |
+| tests/        | divider, scan shift, four-state and unit simulations; test inputs in tests/cases/ |
 | constraints/  | SDC for the func and shift modes                                |
-| flow/         | OpenROAD-flow-scripts settings and stage hooks                  |
-| scripts/      | coefficient generator, CI and floorplan checks                  |
+| flow/         | OpenROAD-flow-scripts settings and stage scripts (tree, repair, ECO) |
+| scripts/      | coefficient generator, CI, floorplan and physical checks, sign-off runner |
 | signoff/      | sign-off configuration, locked limits and open items            |
 | runs/         | run table, run records, layout pictures and report excerpts     |
 
@@ -91,10 +105,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/nubrel_tae.toml --only lock,design,bench,mutants`,
-the coefficient check, the divider simulation, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan
-check, and ends with a pass and fail count.
+It runs `signoff run signoff/nubrel_tae.toml --only lock,design,bench,mutants,coverage`,
+the coefficient check, the divider simulation, the unit testbenches, the
+flow through detailed placement, `signoff run --early` on the globally
+placed database, the floorplan check and the four-state simulation of the
+synthesised netlist, and ends with a pass and fail count. It took 31
+minutes on this machine.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
@@ -103,13 +119,26 @@ check, and ends with a pass and fail count.
 | `make divider`      | divider simulation against the neighbour model           |
 | `make synth`        | synthesised netlist                                      |
 | `make place`        | placed database                                          |
+| `make cts`          | clock trees, setup repair at SS and hold repair at FF    |
+| `make route`        | global and detailed routing, antenna repair              |
+| `make eco`          | port buffers and hold repair on the routed wires         |
+| `make final`        | metal fill, extraction, final netlist and GDS            |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
-| `make signoff`      | the sign-off run (the flow ends at placement for now)    |
+| `make scan`         | scan shift simulation of the final netlist               |
+| `make physical`     | insertion delay, skew, cross-ratio table, SLVT, utilization |
+| `make signoff`      | the flow to GDS, the sign-off run and all the project's checks |
+
+`make signoff` rebuilds everything from committed files. Its stages took
+about three and a half hours on eight threads in runs 11 and 13, over an
+hour of it in detailed routing.
 
 ## Source of the figures
 
-The RTL has not changed since commit 804eb3b, and the flow since c35081c.
-Throughput, latency, refresh, the bench, coverage and mutants come from a
-`signoff run --only design,bench,coverage,mutants` on the testbench of the
-commit that follows f40c817 and the RTL of 804eb3b. Runs 1 to 7 are described
-in runs/runs.rst: run 7 is the flow of c35081c on the RTL of 804eb3b.
+The bench, coverage and mutant figures come from `signoff run --only
+bench`, `--only coverage` and `--only mutants` on commit b3e0f90, and again
+from run 11's whole sign-off run and the CI run of commit 569c67a. Run 11
+is the flow of commit aeb64df on the RTL of b3e0f90, judged by the sign-off
+configuration of the same commit; runs 8 to 12 are described in runs/runs.rst and
+runs/clock_tree_first.rst. The insertion-delay and skew figures were
+measured by `scripts/clock_report.tcl` on run 11's final database with
+placement estimates, because its SPEF could not be read.
