@@ -311,57 +311,6 @@ foreach iterm $divider_pins {
     $iterm connect [[$best findITerm GCLK] getNet]
 }
 
-# Large bank gates are cloned at each tap of their sinks like the root
-# gates, so that their gated trees start at the taps
-set bank_clones 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_root.u_gate_* $name]} {
-        continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set driver [net_driver $clock_net]
-    if {$driver eq "NULL" || ![regexp {u_gate_(fs|div2|div4)\.u_cell_tap(\d)} [[$driver getInst] getName] -> clock home]} {
-        continue
-    }
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set groups [dict create]
-    foreach iterm [$gated_net getITerms] {
-        if {![is_input $iterm]} {
-            continue
-        }
-        lassign [$iterm getAvgXY] ok x y
-        set tap [nearest_tap $x]
-        if {![dict exists $tap_gates $clock,$tap]} {
-            set tap $home
-        }
-        dict lappend groups $tap $iterm
-    }
-    if {[llength [$gated_net getITerms]] < 64 || [dict size $groups] < 2} {
-        continue
-    }
-    dict for {tap iterms} $groups {
-        if {$tap == $home} {
-            continue
-        }
-        set tap_gate [dict get $tap_gates $clock,$tap]
-        set clone [odb::dbInst_create $block [$inst getMaster] ${name}_tap${tap}]
-        lassign [$tap_gate getLocation] gate_x gate_y
-        place_at $clone $gate_x [expr {$gate_y + 2 * $dbu}]
-        [$clone findITerm CLK] connect [[$tap_gate findITerm GCLK] getNet]
-        [$clone findITerm ENA] connect [[$inst findITerm ENA] getNet]
-        [$clone findITerm SE] connect [[$inst findITerm SE] getNet]
-        set clone_net [new_net [$gated_net getName]_tap${tap}]
-        [$clone findITerm GCLK] connect $clone_net
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        incr bank_clones
-    }
-}
-puts "clock_tree: $bank_clones bank gate clones"
-
 # Nets behind the bank clock gates get trees of their own
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]

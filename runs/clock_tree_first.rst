@@ -94,8 +94,15 @@ gate. The clk_fs tap means came together, from 322 to
 474 ps to 399 to 449 ps, and the latest tap fell from 478 to 461 ps. The
 latest tap is now the clk_div4 tap at the west end, whose sinks sit below
 the reply queue's sixteen small entry gates, each with its own short tree.
-The gain was too small to route the tree again in this pass, so run 12 was
-judged at the tree stage only.
+Run 13 routed this structure, with the divider's registers moved to the
+clk_fs tap tree as well (runs/signoff_first.rst). Its sign-off run then
+found the clock pins of four of the twelve clones undriven (the capture
+gate's clone at tap 5 and the history gate's at taps 0, 2 and 4), which
+leaves 459 registers without a clock. The pins were already undriven in the
+tree stage's own database, after the tree builder had taken the clones as
+sinks of their tap nets, and the arrivals behind them were missing from the
+means above. Run 12's figures therefore do not stand, and the cloning of
+bank gates was taken out again. Its cause is not yet found.
 
 4 Result
 ========
@@ -113,19 +120,26 @@ the latest mean).
    9    290 to 478          353.1         14    not run     not run
    10   322 to 475          474.6         128   not run     not run
    11   290 to 478          478.1         131   +97.4       +13.4       4,701
-   12   290 to 461          460.9         99    not run     not run
+   12   290 to 461 (void)   460.9         99    not run     not run
+   14   271 to 460          460.0         131   +39.7       +14.1       4,723
    ===  ==================  ============  ====  ==========  ==========  ============
+
+Run 14 is the tree stage of the repository's head: run 11's tree with the
+divider's registers on the clk_fs tap tree and suffixed net names, without
+the bank-gate clones. It leaves no input pin unconnected, and it was not
+routed in this pass.
 
 Hold repair at FF met its 15 ps margin on all but a few endpoints. Of the
 2,875 endpoints within 15 ps of a hold miss in run 11 before repair, 1,950
 were scan inputs (SI) between neighbours of a chain on different branches,
 332 SRAM inputs and the rest functional paths.
 
-The insertion target of 350 ps (clk_fs) and 420 ps (divided clocks) is not
-met by any of the three structures (runs 8, 9 and 12): about 270 ps reach a
+The insertion target of 350 ps (clk_fs) and 420 ps (divided clocks) is met
+by neither structure measured in full (runs 8 and 9). About 270 ps reach a
 tap gate, the mux alone taking 90 ps at SS, and the local trees take 150 to
-220 ps more below the bank gates. What is left is structural. The bank
-gates of small register groups (the reply queue's entries, the seeds, the
-UPDATES counters) each add a gate and a tree level, and the H-tree has four
-levels above the taps for a block 311 um wide. Removing the small bank gates
-is an RTL change, and this record is its reason.
+220 ps more below the bank gates. The third structure (run 12) left
+registers unclocked and counts as no attempt. What is left is structural.
+The bank gates of small register groups (the reply queue's entries, the
+seeds, the UPDATES counters) each add a gate and a tree level, and the
+H-tree has four levels above the taps for a block 311 um wide. Removing the
+small bank gates is an RTL change, and this record is its reason.

@@ -14,8 +14,9 @@ clocks and placement parasitics after the tree, and from the sign-off run
 once routed. Hold is the worst hold slack, at FF after the tree and over
 all corners at sign-off. Area is standard-cell area without the macros
 (4,405 um2). Runs 4 to 6 use the trial outline of 300 x 75 um, runs 7 and
-later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10 and 12
-were judged at the tree stage only.
+later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10, 12 and
+14 were judged at the tree stage only. Run 13's DRC column is the router's
+count; its sign-off DRC had not finished when this table was written.
 
 .. table:: Runs
 
@@ -34,4 +35,6 @@ were judged at the tree stage only.
    10   clock tree   3                                                                      clock_tree_first.rst
    11   GDS          3     70,247       -107      -2,583    -149  0         0    9,525     signoff_first.rst
    12   clock tree   3                                                                      clock_tree_first.rst
+   13   GDS          3     69,641       -295                -9.6  0         0                signoff_first.rst
+   14   clock tree   3                  +39.7     0         +14   0                         clock_tree_first.rst
    ===  ===========  ====  ===========  ========  ========  ====  ========  ===  =========  ======================

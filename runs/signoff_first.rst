@@ -98,3 +98,55 @@ every output port that lacks one and repairs slew and capacitance before
 hold. The remaining hold misses were 11 ps at SRAM address pins (func, FF)
 and at ingress ports in shift mode, which the ECO's hold repair on the
 routed wires addresses in functional mode only.
+
+3 Run 13
+========
+
+Run 13 took the fixes above through the flow with run 12's bank-gate
+clones (commit 7ca2372), routed with no violation, and was judged before
+its ECO on a saved copy, in the same way. The final netlist could now be
+read, the parasitics check passed and so did the clocks check, so moving
+the divider's registers to the tap tree cured the port skew. The run
+showed a new fault instead: four of the twelve bank-gate clones have an
+undriven clock pin.
+
+::
+
+   fail undriven: 4 undriven nets and pins not listed under [[allow]]:
+     u_farrow_engine.u_gate_capture.u_cell_tap5.CLK,
+     u_farrow_engine.u_gate_history.u_cell_tap0.CLK, ...
+   fail clock/func: 459 register clock pins have no clock
+
+The same 459 registers failed equiv (their clocks differ from the
+synthesised netlist), crossings and constrained, and the workload failed on
+the final netlist, so power and IR had nothing to measure. The project's
+scan and four-state checks failed on it as well. The clone's pins were
+already undriven in the tree stage's database, and the cloning was taken
+out of ``flow/clock_tree.tcl`` again. The table gives the figures of run 13
+that do not rest on those registers.
+
+.. table:: Run 13 before its ECO
+
+   ==================================  ===========================================
+   Item                                Figure
+   ==================================  ===========================================
+   routing                             0 violations
+   setup, func SS                      -295 ps at div_sync, through 20 hold
+                                       buffers placed at FF
+   hold, func FF                       -9.6 ps at an SRAM address pin, 15
+                                       endpoints
+   hold, shift TT                      -2.8 ps at an ingress port
+   slew, SS                            34 pins over 320 ps, worst 376 ps
+   insertion delay, SS (extracted)     467 ps clk_fs, 472 ps clk_div2, 455 ps
+                                       clk_div4
+   skew within clocks, SS              93 ps clk_fs, 69 ps clk_div2, 120 ps
+                                       clk_div4
+   skew between clocks, SS             75, 65, 96, 86 and 96 ps over the five
+                                       groups with paths
+   cross-ratio slack                   all positive at SS and FF
+                                       (runs/cross_ratio_run13.rst)
+   SLVT share                          0.3% of 69,641 cells
+   ==================================  ===========================================
+
+The hold chain on div_sync and the remaining hold and slew misses were left
+for the ECO stage, which was stopped when the clone fault was found.

@@ -11,9 +11,9 @@ is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
 own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
 apply, because there is no hierarchy of hardened blocks.
 
-![Routed layout, run 11](runs/routed_layout.png)
+![Routed layout, run 13](runs/routed_layout.png)
 
-The picture is the routed block of run 11 (M1 to M7; the supply straps on
+The picture is the routed block of run 13 (M1 to M7; the supply straps on
 M5 to M7 show as the regular grid): the Farrow engine in the full-height
 centre, the eight alignment macros in two groups of four at the north edge,
 and the two capture macros at the east end.
@@ -24,8 +24,14 @@ The block is **not signed off**. The RTL is frozen at commit b3e0f90. The
 outline is 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), in which the
 frozen RTL's synthesised cells and macros fill 54.1% of the core; it is
 ready to join the limits. The flow runs from RTL to GDS, and the whole
-sign-off has run in both modes (run 11). Every miss stands in
-`signoff/pending` with its figure.
+sign-off has run in both modes on two routed runs, 11 and 13
+(runs/signoff_first.rst). Every miss stands in `signoff/pending` with its
+figure. Run 13 is the latest, and its netlist is faulty: four cloned bank
+clock gates lost their clock pin in the tree stage, leaving 459 registers
+without a clock. The cloning is taken out of the tree stage at the head of
+this repository. That tree stage was run through its repair (run 14: no
+input pin left unconnected, setup +39.7 ps at SS, hold +14.1 ps at FF,
+placement parasitics) but not routed.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -35,43 +41,48 @@ sign-off has run in both modes (run 11). Every miss stands in
 | Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | `signoff --only bench` | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | `signoff --only coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` | met |
-| Setup, SS with OCV | slack not negative | -107 ps (func) | run 11, sign-off | open |
-| Hold, SS and FF | slack not negative | -149 ps at scan_out[0], -11 ps at SRAM inputs (FF) | run 11, sign-off | open |
-| Insertion delay | 350 ps clk_fs, 420 ps divided | 584, 524, 505 ps (placement estimates) | run 11 | open after three structures |
-| Skew within and between clocks | 80 ps | 447 ps within clk_fs (placement estimates) | run 11 | open |
-| SLVT share | at most 28% of cells | 0.3% | run 11, final database | met |
-| Static IR drop | 3% per rail | not judged (netlist not read) | run 11 | open |
+| Setup, SS with OCV | slack not negative | -295 ps at div_sync (run 13), -107 ps (run 11) | runs 11 and 13, sign-off | open |
+| Hold, FF and shift mode | slack not negative | -9.6 ps at SRAM inputs (FF), -2.8 ps at ingress (shift) | run 13, sign-off | open |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 467, 472, 455 ps | run 13, extracted | open after two structures |
+| Skew within and between clocks, SS | 80 ps | 69 to 120 ps within, 65 to 96 ps between | run 13, extracted | open |
+| Cross-ratio table | six groups, SS and FF | every group positive | run 13 (runs/cross_ratio_run13.rst) | incomplete, 459 registers unclocked |
+| SLVT share | at most 28% of cells | 0.3% | run 13, final database | met |
+| Static IR drop | 3% per rail | not judged (workload fails on the netlist) | run 13 | open |
 | Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
-| Planned size | about 50,000 cells | 65,795 synthesised, 70,247 placed | run 11 | corrected in the specification |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside stock rules, LVS and antennas pass | run 11, sign-off | met on run 11 |
-| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | placed netlist of run 11 | open on the final netlist |
+| Planned size | about 50,000 cells | 65,795 synthesised, about 70,000 placed | runs 11 and 13 | corrected in the specification |
+| Routing, DRC, LVS | clean | 0 router violations; routing and LVS pass (both runs), DRC passes (run 11) | runs 11 and 13, sign-off | met |
+| Scan shift | every chain shifts | 8 of 8 chains on the placed netlist; fails on run 13's final netlist | placed netlist, run 13 | open |
 
-Run 11's sign-off run (runs/signoff_first.rst) passed every layout check
-(placement, macros, grid, routing, antenna, DRC, LVS, corners) and every
-constraint check (sdc, constrained, exceptions). It could not read the
-final netlist, because nets of the clock-tree stage shared their driver's
-name, so gatesim, equiv, rtl, structure, crossings, power and IR did not
-judge anything. Its timing misses come from the divider's registers, which
-were clocked from the H-tree trunk about 300 ps ahead of the taps. Run 13
-(commit 7ca2372) fixes both causes and is being routed; its figures are not
-in this table.
+Both sign-off runs passed the layout checks (placement, macros, grid,
+routing, DRC, LVS, corners) and the constraint checks (sdc, exceptions).
+Run 11 could not read its final netlist, because nets of the tree stage
+shared their driver's name, and missed setup through hold buffers on the
+divider's early-clocked registers. Run 13 fixed both: its netlist was read,
+its parasitics were complete and its clocks check passed. Its other misses
+come mostly from the 459 unclocked registers, and its ECO (port buffers,
+slew and hold repair on the routed wires) was stopped when that fault was
+found.
 
 Known weaknesses, each to be worked on:
 
-* The insertion-delay target is missed by every tree structure tried
-  (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the bank
-  clock gates add a gate and a tree level below it. Removing the small bank
-  gates is an RTL change whose reason is that record.
-* Skew between clocks at both ends of the cross-ratio paths is not yet
-  measured on extracted parasitics, because run 11's SPEF could not be
-  read (design review DR-9 open).
+* The cause of the four undriven clone clock pins of run 13 is not found.
+  The pins were already undriven in the tree stage's database after the
+  tree builder took the clones as sinks of their tap nets.
+* The insertion-delay target is missed by both tree structures measured in
+  full (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the
+  bank clock gates add a gate and a tree level below it. Removing the small
+  bank gates is an RTL change whose reason is that record.
+* Hold repair at FF strings long buffer chains on port inputs (20 on
+  div_sync in run 13), which then miss setup at SS.
+* The scan chain walk finds no chain on run 13's final netlist, for a
+  reason not yet found; the shift simulation passes chain 5 there.
 * rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
   high only in the cycle after an accepted command, when read_issue equals
   the reset's inverse. The sign-off command matches coverage exclusions by
   source text, which would also drop the covered line 78, so no exclusion
   is set and coverage counts them as missed.
-* Shift-mode hold at the ingress ports (-11 ps at FF in run 11) is not
-  addressed by the ECO, which repairs hold in functional mode.
+* Shift-mode hold at the ingress ports is not addressed by the ECO, which
+  repairs hold in functional mode.
 * Icarus cannot read the coefficient package (unpacked array parameters), so
   the four-state simulation runs on netlists, not on the RTL.
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the edge
@@ -136,9 +147,9 @@ hour of it in detailed routing.
 
 The bench, coverage and mutant figures come from `signoff run --only
 bench`, `--only coverage` and `--only mutants` on commit b3e0f90, and again
-from run 11's whole sign-off run and the CI run of commit 569c67a. Run 11
-is the flow of commit aeb64df on the RTL of b3e0f90, judged by the sign-off
-configuration of the same commit; runs 8 to 12 are described in runs/runs.rst and
-runs/clock_tree_first.rst. The insertion-delay and skew figures were
-measured by `scripts/clock_report.tcl` on run 11's final database with
-placement estimates, because its SPEF could not be read.
+from the whole sign-off runs and the CI run of commit 569c67a. Run 11 is
+the flow of commit aeb64df and run 13 that of 7ca2372, both on the RTL of
+b3e0f90 and judged by the sign-off configuration of aeb64df. The
+insertion-delay, skew, cross-ratio, SLVT and utilization figures of run 13
+come from `scripts/physical_checks.sh` of ed85875 on run 13's final
+database and SPEF. Runs 1 to 14 are listed in runs/runs.rst.
