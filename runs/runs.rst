@@ -15,8 +15,7 @@ once routed. Hold is the worst hold slack, at FF after the tree and over
 all corners at sign-off. Area is standard-cell area without the macros
 (4,405 um2). Runs 4 to 6 use the trial outline of 300 x 75 um, runs 7 and
 later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10, 12 and
-14 were judged at the tree stage only. Run 13's DRC column is the router's
-count; its sign-off DRC had not finished when this table was written.
+14 were judged at the tree stage only.
 
 .. table:: Runs
 

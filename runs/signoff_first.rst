@@ -148,5 +148,14 @@ that do not rest on those registers.
    SLVT share                          0.3% of 69,641 cells
    ==================================  ===========================================
 
+The run ended in SIGNOFF FAIL after 15 minutes, with 16 checks passed,
+DRC among them (32,552 markers in the 16 rules that stock blocks break, on
+52 of 256 windows). The bench passed on the synthesised netlist from every
+start, and failed on the final one. The rtl check found 154 registers'
+clocks and 778 registers' next states different from the RTL in its random
+runs. The names it prints lie in the Farrow engine, whose capture registers
+are among the unclocked ones, and the run does not tell whether any of the
+778 has another cause.
+
 The hold chain on div_sync and the remaining hold and slew misses were left
 for the ECO stage, which was stopped when the clone fault was found.
