@@ -120,7 +120,11 @@ undriven clock pin.
 The same 459 registers failed equiv (their clocks differ from the
 synthesised netlist), crossings and constrained, and the workload failed on
 the final netlist, so power and IR had nothing to measure. The project's
-scan and four-state checks failed on it as well. The clone's pins were
+four-state check failed on it as well, and its scan shift simulation passed
+chains 2, 5, 6 and 7 and failed the four clk_fs chains that hold unclocked
+registers. The scan check's netlist walk first found no chain at all,
+because hold repair had strung more buffers on the scan inputs than the
+eight it followed; it now follows 64 and finds every chain intact. The clone's pins were
 already undriven in the tree stage's database, and the cloning was taken
 out of ``flow/clock_tree.tcl`` again. The table gives the figures of run 13
 that do not rest on those registers.

@@ -78,11 +78,13 @@ verdict [expr {[dict size $stitched_length] == 8}] "report" \
 # ----------------------------------------------------------------------------
 
 # The scan inputs reachable from a net through buffers and inverters: SI pins
-# of scan flip-flops and scan_out ports, each with the inverters passed
+# of scan flip-flops and scan_out ports, each with the inverters passed. Hold
+# repair strings up to a few dozen buffers on a scan input, so the walk
+# allows 64.
 proc scan_loads {net} {
     set found {}
     set frontier [list [list $net 0]]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
         set next {}
         foreach entry $frontier {
             lassign $entry net inversions

@@ -51,7 +51,7 @@ placement parasitics) but not routed.
 | Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
 | Planned size | about 50,000 cells | 65,795 synthesised, about 70,000 placed | runs 11 and 13 | corrected in the specification |
 | Routing, DRC, LVS | clean | 0 router violations; routing, DRC and LVS pass | runs 11 and 13, sign-off | met |
-| Scan shift | every chain shifts | 8 of 8 chains on the placed netlist; fails on run 13's final netlist | placed netlist, run 13 | open |
+| Scan shift | every chain shifts | 8 of 8 on the placed netlist; 4 of 8 on run 13's final netlist (unclocked registers) | placed netlist, run 13 | open |
 
 Both sign-off runs passed the layout checks (placement, macros, grid,
 routing, DRC, LVS, corners) and the constraint checks (sdc, exceptions).
@@ -74,8 +74,6 @@ Known weaknesses, each to be worked on:
   bank gates is an RTL change whose reason is that record.
 * Hold repair at FF strings long buffer chains on port inputs (20 on
   div_sync in run 13), which then miss setup at SS.
-* The scan chain walk finds no chain on run 13's final netlist, for a
-  reason not yet found; the shift simulation passes chain 5 there.
 * rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
   high only in the cycle after an accepted command, when read_issue equals
   the reset's inverse. The sign-off command matches coverage exclusions by
