@@ -102,7 +102,13 @@ leaves 459 registers without a clock. The pins were already undriven in the
 tree stage's own database, after the tree builder had taken the clones as
 sinks of their tap nets, and the arrivals behind them were missing from the
 means above. Run 12's figures therefore do not stand, and the cloning of
-bank gates was taken out again. Its cause is not yet found.
+bank gates was taken out again. Every clone was still connected when the
+tree builder started. The four that lost their pin each shared its exact
+place with another clone at the same tap (the history and capture clones
+at taps 0, 2 and 4, the capture and egress clones at tap 5), while the
+clones alone at their tap kept theirs, so the tree builder drops one of two
+sinks that lie on the same point. A clone needs a place of its own before
+the cloning can come back.
 
 4 Result
 ========

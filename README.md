@@ -65,9 +65,10 @@ found.
 
 Known weaknesses, each to be worked on:
 
-* The cause of the four undriven clone clock pins of run 13 is not found.
-  The pins were already undriven in the tree stage's database after the
-  tree builder took the clones as sinks of their tap nets.
+* Cloning the large bank gates per tap (run 12) is taken out. Its four
+  undriven clock pins in run 13 belong to the clones that shared their
+  exact place with another clone at the same tap, and the tree builder kept
+  only one sink of each such pair (runs/clock_tree_first.rst).
 * The insertion-delay target is missed by both tree structures measured in
   full (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the
   bank clock gates add a gate and a tree level below it. Removing the small
