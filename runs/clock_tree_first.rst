@@ -106,9 +106,10 @@ bank gates was taken out again. Every clone was still connected when the
 tree builder started. The four that lost their pin each shared its exact
 place with another clone at the same tap (the history and capture clones
 at taps 0, 2 and 4, the capture and egress clones at tap 5), while the
-clones alone at their tap kept theirs, so the tree builder drops one of two
-sinks that lie on the same point. A clone needs a place of its own before
-the cloning can come back.
+clones alone at their tap kept theirs. That points to the tree builder
+keeping one of two sinks that lie on the same point, which was not tried
+on its own. A clone needs a place of its own before the cloning can come
+back.
 
 4 Result
 ========

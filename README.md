@@ -67,8 +67,8 @@ Known weaknesses, each to be worked on:
 
 * Cloning the large bank gates per tap (run 12) is taken out. Its four
   undriven clock pins in run 13 belong to the clones that shared their
-  exact place with another clone at the same tap, and the tree builder kept
-  only one sink of each such pair (runs/clock_tree_first.rst).
+  exact place with another clone at the same tap, which points to the tree
+  builder keeping one sink of each such pair (runs/clock_tree_first.rst).
 * The insertion-delay target is missed by both tree structures measured in
   full (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the
   bank clock gates add a gate and a tree level below it. Removing the small
