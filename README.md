@@ -119,8 +119,8 @@ It runs `signoff run signoff/nubrel_tae.toml --only lock,design,bench,mutants,co
 the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement, `signoff run --early` on the globally
 placed database, the floorplan check and the four-state simulation of the
-synthesised netlist, and ends with a pass and fail count. It took 31
-minutes on this machine.
+synthesised netlist, and ends with a pass and fail count. On clean clones of commits 569c67a
+and 297c757 it passed 8 of 8 steps in 31 and 25 minutes.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
