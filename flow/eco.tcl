@@ -108,9 +108,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# On the routed database the incremental global router reports congestion
-# (GRT-0116) for the few touched nets, and the detailed router then routes
-# them clean, so the congestion is allowed
+# On run 11's routed database the incremental global router stopped with
+# congestion (GRT-0116) for 59 touched nets, so the congestion is allowed
+# and left to the detailed router. No ECO round has yet run past this point.
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 

@@ -73,6 +73,10 @@ Known weaknesses, each to be worked on:
   full (runs/clock_tree_first.rst): about 270 ps reach a tap gate and the
   bank clock gates add a gate and a tree level below it. Removing the small
   bank gates is an RTL change whose reason is that record.
+* The ECO stage (`flow/eco.tcl`) has not yet run to its end on any run:
+  run 11's round stopped at the incremental global route and at a
+  deprecated router option, and run 13's was stopped for the clone fault.
+  `make final` and `make signoff` depend on it.
 * Hold repair at FF strings long buffer chains on port inputs (20 on
   div_sync in run 13), which then miss setup at SS.
 * rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
