@@ -72,3 +72,14 @@ max    = 12
 [[goal]]
 figure = "bench_refresh_cycles"
 max    = 3500
+
+# Outline at RTL freeze: 54% starting utilization at 4:1 gives 313.20 x 78.30 um
+[[goal]]
+figure = "die_area_um2"
+max    = 24524
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 3.96
+max    = 4.04
