@@ -5,23 +5,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+STEP_DIR=build/ci/steps
+source scripts/steps.sh
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL"
-    fi
-}
+results=build/flow/results/asap7/nubrel_tae/base
 
 signoff_verdict() {
     local out=$1
@@ -33,21 +20,46 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# Function
-step function          signoff_verdict build/ci/function --only lock,design,bench,mutants,coverage
-step coefficients      python3 scripts/farrow_coefficients.py --check
-step divider           tests/divider/run.sh
-step unit              make unit
+# ----------------------------------------------------------------------------
+# Function, beside the flow
+# ----------------------------------------------------------------------------
 
-# Flow through global placement
-step flow_place        make place
-step early             signoff_verdict build/ci/early --early build/flow/results/asap7/nubrel_tae/base/3_3_place_gp.odb
-step floorplan_check   make check-floorplan
-step xcheck            tests/xcheck/run.sh
+# The coefficient fit uses 4 BLAS threads for about a second, so it runs
+# before anything else starts
+step coefficients         python3 scripts/farrow_coefficients.py --check
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+# Two lanes run beside the flow's 8 threads (FLOW_CORES in flow.mk), so at
+# most 14 threads are busy. One lane holds 4: function (-j 4), then unit
+# (verilator -j 4), then early. The other holds 2: divider (verilator -j 2),
+# then xcheck.
+step_start function       signoff_verdict build/ci/function -j 4 --only lock,design,bench,mutants,coverage
+step_start unit           --after function make unit
+step_start divider        tests/divider/run.sh
+
+# ----------------------------------------------------------------------------
+# Flow through placement
+# ----------------------------------------------------------------------------
+
+# xcheck reads only the synthesised netlist, and the early run only the
+# globally placed database and the committed SDC, so each is queued as soon
+# as its input exists
+flow_place() {
+    make synth || return 1
+    step_start xcheck --after divider tests/xcheck/run.sh "$results/1_2_yosys.v"
+    make global-place || return 1
+    step_start early --after unit signoff_verdict build/ci/early -j 4 --early "$results/3_3_place_gp.odb"
+    make place
+}
+
+step flow_place           flow_place
+step floorplan_check      make check-floorplan
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+for name in function unit divider xcheck early; do
+    step_wait "$name"
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+
+step_summary

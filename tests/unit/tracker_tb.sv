@@ -403,12 +403,11 @@ module tracker_tb;
     // Directed rounds
     // ------------------------------------------------------------------------
 
-    // The next round armed gets a chosen delay, error and seed, and runs
-    // to its end. seed_cycle and gains_cycle count from n_s, and -1 leaves
-    // them out.
-    task automatic directed_round(input int delay, input int error, input bit coarse, input int seed_value,
-                                  input int seed_cycle, input int gains_cycle, input int gains,
-                                  input bit no_error);
+    // The next round armed gets a chosen delay, error and seed.
+    // seed_cycle and gains_cycle count from n_s, and -1 leaves them out.
+    task automatic plan_round(input int delay, input int error, input bit coarse, input int seed_value,
+                              input int seed_cycle, input int gains_cycle, input int gains,
+                              input bit no_error);
         pending_delay       = delay;
         pending_error       = error;
         pending_coarse      = coarse;
@@ -418,11 +417,25 @@ module tracker_tb;
         pending_gains       = gains;
         pending_no_error    = no_error;
         pending             = 1;
+    endtask
+
+    task automatic directed_round(input int delay, input int error, input bit coarse, input int seed_value,
+                                  input int seed_cycle, input int gains_cycle, input int gains,
+                                  input bit no_error);
+        plan_round(delay, error, coarse, seed_value, seed_cycle, gains_cycle, gains, no_error);
         while (pending) begin
             cycle();
         end
         while (rounds_ended < directed_id) begin
             cycle();
+        end
+    endtask
+
+    // Test panels of the rounds since panel_order was cleared
+    task automatic check_order(input string what, input int expected [$]);
+        check({what, ", rounds"}, panel_order.size() >= expected.size(), 1);
+        foreach (expected[index]) begin
+            check(what, panel_order[index], expected[index]);
         end
     endtask
 
@@ -434,19 +447,10 @@ module tracker_tb;
         panel_order.delete();
         run_until_rounds(7);
         expected = {0, 1, 3, 0, 1, 3, 0};
-        for (int index = 0; index < 7; index++) begin
-            check("round order, reference 2", panel_order[index], expected[index]);
-        end
+        check_order("round order, reference 2", expected);
 
         // Enable low mid-round: the round completes, the next one restarts
-        pending_delay       = 40;
-        pending_error       = 300;
-        pending_coarse      = 0;
-        pending_seed        = -1;
-        pending_seed_cycle  = -1;
-        pending_gains_cycle = -1;
-        pending_no_error    = 0;
-        pending             = 1;
+        plan_round(40, 300, 1'b0, -1, -1, -1, 0, 1'b0);
         while (pending || window_cycle < 0) cycle();
         repeat (100) cycle();
         track_enable = 1'b0;
@@ -463,9 +467,7 @@ module tracker_tb;
         panel_order.delete();
         run_until_rounds(4);
         expected = {1, 2, 3, 1};
-        for (int index = 0; index < 4; index++) begin
-            check("round order, reference 0", panel_order[index], expected[index]);
-        end
+        check_order("round order, reference 0", expected);
     endtask
 
     task automatic case_clamps();
@@ -551,6 +553,8 @@ module tracker_tb;
     // ------------------------------------------------------------------------
 
     initial begin
+        int expected [$];
+
         void'($value$plusargs("model_offset=%d", model_offset));
         for (int panel = 0; panel < 4; panel++) begin
             seed_table[21*panel +: 21] = 21'(1000 * panel + 5000);
@@ -572,8 +576,8 @@ module tracker_tb;
         panel_order.delete();
         ref_panel = 2'd1;
         run_until_rounds(2);
-        check("first round after reset", panel_order[0], 0);
-        check("second round after reset", panel_order[1], 2);
+        expected = {0, 2};
+        check_order("round order after reset", expected);
         case_random(30);
 
         $display("tracker_tb: %0d rounds, %0d updates, %0d dropped for seeds, %0d saturated",
