@@ -39,6 +39,14 @@ xcheck-final: final
 scan: final
 	tests/scan/run.sh $(FINAL)/6_final.odb
 
+# Divider simulation on the final netlist. DIVIDER_NETLIST given on the
+# command line names another netlist, without the flow.
+.PHONY: divider-final
+DIVIDER_NETLIST = $(FINAL)/6_final.v
+
+divider-final: $(if $(filter command line,$(origin DIVIDER_NETLIST)),,final)
+	tests/divider/run.sh --netlist $(DIVIDER_NETLIST)
+
 physical: final
 	scripts/physical_checks.sh $(FINAL)/2_floorplan.odb $(FINAL)/6_final.odb \
 		$(FINAL)/6_final.spef build/signoff/physical

@@ -21,13 +21,19 @@ fi
 # only, so a register whose clock passes many more buffers than its
 # neighbour's would otherwise take the neighbour's new value, and a chain
 # would shift two places on one edge. The timescale line carries over into
-# the netlist, which has none of its own.
+# the netlist, which has none of its own. The kit's files each set 1ns/10ps
+# again, which would make that delay 1 ns, so their own lines are dropped.
 {
     echo '`timescale 1ps/1ps'
     cat "$kit"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v
     sed -e '/^module S\?DFF\|^module SDF/,/^endmodule/ s/^\tbuf (\(QN\?\), /\tbuf #1 (\1, /' \
         "$kit"/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-} > "$work/cells_R.v"
+} | sed -e '2,$ {/^[[:space:]]*`timescale/d}' > "$work/cells_R.v"
+
+if [ "$(grep -c '`timescale' "$work/cells_R.v")" -ne 1 ]; then
+    echo "cell_models: more than one timescale left in cells_R.v" >&2
+    exit 1
+fi
 
 flops=$(grep -c '^module S\?DFF\|^module SDF' "$work/cells_R.v" || true)
 delayed=$(grep -c 'buf #1 (' "$work/cells_R.v" || true)
