@@ -25,13 +25,14 @@ PYTHON_EXE   ?= python3
 
 comma := ,
 
-.PHONY: synth floorplan global-place place cts global-route route eco final place-report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan global-place place cts cts-tree global-route route eco final place-report check-floorplan flow-clean FORCE
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place:        $(FLOW_STAMPS)/place.done
 cts:          $(FLOW_STAMPS)/cts.done
+cts-tree:     $(FLOW_STAMPS)/tree.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route:        $(FLOW_STAMPS)/route.done
 eco:          $(FLOW_STAMPS)/eco.done
@@ -46,15 +47,19 @@ final:        $(FLOW_STAMPS)/final.done
 # Each stage reads its own section of config.mk.
 FLOW_CONFIG           = $(FLOW_ROOT)/flow/config.mk
 FLOW_SYNTH_INPUTS     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/flow/synth.tcl
-FLOW_FLOORPLAN_INPUTS = $(FLOW_ROOT)/constraints/func.sdc \
-	$(addprefix $(FLOW_ROOT)/flow/,flow_timing.tcl geometry.tcl pins.tcl \
+FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc flow.sdc) \
+	$(addprefix $(FLOW_ROOT)/flow/,geometry.tcl pins.tcl \
 	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
-FLOW_CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl clock_repair.tcl parasitics.tcl)
-FLOW_ECO_INPUTS       = $(FLOW_ROOT)/flow/eco.tcl
+FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl parasitics.tcl)
+FLOW_REORDER_INPUTS   = $(FLOW_ROOT)/flow/scan_reorder.tcl
+FLOW_REPAIR_INPUTS    = $(FLOW_ROOT)/flow/clock_repair.tcl
+FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl constraints/shift.sdc)
 
-# Hold margin of the ECO on the routed wires, over the SDC's 8 ps
-FLOW_ECO_MARGIN       = 10
+# Hold margin of the ECO on the routed wires, over the SDC's uncertainty.
+# The ECO times with the same extraction rules as sign-off, so it needs no
+# more than a few ps against rounding.
+FLOW_ECO_MARGIN       = 2
 
 define flow_fingerprint
 	@mkdir -p $(FLOW_STAMPS)
@@ -72,14 +77,29 @@ $(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum FORCE
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/floorplan.sum FORCE
 	$(call flow_fingerprint,$@,$< $(FLOW_PLACE_INPUTS),/^# Placement$$/$(comma)/^# Clock tree$$/p)
 
-$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum FORCE
-	$(call flow_fingerprint,$@,$< $(FLOW_CTS_INPUTS),/^# Clock tree$$/$(comma)/^# Routing$$/p)
+$(FLOW_STAMPS)/tree.sum: $(FLOW_STAMPS)/place.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_TREE_INPUTS),/^# Clock tree$$/$(comma)/^# Routing$$/p)
+
+$(FLOW_STAMPS)/reorder.sum: $(FLOW_STAMPS)/tree.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_REORDER_INPUTS),1d)
+
+$(FLOW_STAMPS)/cts_setup.sum: $(FLOW_STAMPS)/reorder.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_REPAIR_INPUTS),1d)
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/cts_setup.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
 
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum FORCE
 	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
 
-$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/route.sum FORCE
+$(FLOW_STAMPS)/eco_setup.sum: $(FLOW_STAMPS)/route.sum FORCE
 	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),1d,$(FLOW_ECO_MARGIN))
+
+$(FLOW_STAMPS)/eco_hold.sum: $(FLOW_STAMPS)/eco_setup.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_hold.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -107,19 +127,34 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.
 
 # The tree stage is the project's script, run in the flow's environment. The
 # flow's run target pipes through tee, so success is judged by the database.
-# Each step loads one corner: the tree and setup at SS, hold at FF.
-$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
+# Each step loads one corner: the tree and setup at SS, hold at FF. Each
+# step restarts from the database of the one before it.
+FLOW_RUN = $(FLOW_ORFS) CORNERS= run
+
+$(FLOW_STAMPS)/tree.done: $(FLOW_STAMPS)/tree.sum $(FLOW_STAMPS)/place.done
 	rm -f $(FLOW_RESULTS)/4_*
-	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_tree.tcl \
-		RUN_LOG_NAME_STEM=4_1_cts_tree
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts_tree
 	test -s $(FLOW_RESULTS)/4_1_cts_tree.odb
-	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl \
-		RUN_LOG_NAME_STEM=4_2_cts_setup REPAIR_STEP=setup \
-		REPAIR_INPUT=4_1_cts_tree.odb REPAIR_OUTPUT=4_2_cts_setup.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/reorder.done: $(FLOW_STAMPS)/reorder.sum $(FLOW_STAMPS)/tree.done
+	rm -f $(FLOW_RESULTS)/4_1_scan_reorder.odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/scan_reorder.tcl RUN_LOG_NAME_STEM=4_1_scan_reorder \
+		REORDER_INPUT=4_1_cts_tree.odb REORDER_OUTPUT=4_1_scan_reorder.odb
+	test -s $(FLOW_RESULTS)/4_1_scan_reorder.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/cts_setup.done: $(FLOW_STAMPS)/cts_setup.sum $(FLOW_STAMPS)/reorder.done
+	rm -f $(FLOW_RESULTS)/4_2_cts_setup.odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_setup \
+		REPAIR_STEP=setup REPAIR_INPUT=4_1_scan_reorder.odb REPAIR_OUTPUT=4_2_cts_setup.odb
 	test -s $(FLOW_RESULTS)/4_2_cts_setup.odb
-	$(FLOW_ORFS) CORNERS= CORNER=BC run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl \
-		RUN_LOG_NAME_STEM=4_3_cts_hold REPAIR_STEP=hold \
-		REPAIR_INPUT=4_2_cts_setup.odb REPAIR_OUTPUT=4_cts.odb REPAIR_SDC=4_cts.sdc
+	cp $< $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/cts_setup.done
+	rm -f $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_RUN) CORNER=BC RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_repair.tcl RUN_LOG_NAME_STEM=4_3_cts_hold \
+		REPAIR_STEP=hold REPAIR_INPUT=4_2_cts_setup.odb REPAIR_OUTPUT=4_cts.odb REPAIR_SDC=4_cts.sdc
 	test -s $(FLOW_RESULTS)/4_cts.odb && test -s $(FLOW_RESULTS)/4_cts.sdc
 	cp $< $@
 
@@ -131,19 +166,32 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# Hold is mended on the routed wires at SS and then at FF, each in a session
-# of its own; the result takes the place of the routed database
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_*
-	$(FLOW_ORFS) CORNERS= CORNER=WC run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_hold_ss ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
-		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_hold_ss.odb
-	test -s $(FLOW_RESULTS)/5_4_eco_hold_ss.odb
-	$(FLOW_ORFS) CORNERS= CORNER=BC run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=5_5_eco_hold_ff ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
-		ECO_INPUT=5_4_eco_hold_ss.odb ECO_OUTPUT=5_5_eco_hold_ff.odb
-	test -s $(FLOW_RESULTS)/5_5_eco_hold_ff.odb
-	cp $(FLOW_RESULTS)/5_5_eco_hold_ff.odb $(FLOW_RESULTS)/5_route.odb
+# The ECO steps on the routed wires: setup, slew and hold at SS, hold at FF in the
+# functional mode and then in shift mode. The last result takes the place of
+# the routed database.
+$(FLOW_STAMPS)/eco_setup.done: $(FLOW_STAMPS)/eco_setup.sum $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_*
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
+		ECO_STEP=setup ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
+	test -s $(FLOW_RESULTS)/5_4_eco_setup.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/eco_hold.done: $(FLOW_STAMPS)/eco_hold.sum $(FLOW_STAMPS)/eco_setup.done
+	rm -f $(FLOW_RESULTS)/5_5_*
+	$(FLOW_RUN) CORNER=BC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+		ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
+	test -s $(FLOW_RESULTS)/5_5_eco_hold.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_hold.done
+	rm -f $(FLOW_RESULTS)/5_6_*
+	$(FLOW_RUN) CORNER=BC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
+		ECO_STEP=shift ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_INPUT=5_5_eco_hold.odb ECO_OUTPUT=5_6_eco_shift.odb
+	test -s $(FLOW_RESULTS)/5_6_eco_shift.odb
+	cp $(FLOW_RESULTS)/5_6_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco.done

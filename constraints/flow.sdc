@@ -1,9 +1,10 @@
 # ============================================================================
-# flow_timing.tcl : flow-only changes to the functional constraints
+# flow.sdc : the flow's additions to either mode
 # ============================================================================
 
-# Sourced right after constraints/func.sdc. The flow writes its own SDC from
-# this state, so later stages inherit both changes.
+# Read by the flow right after func.sdc or shift.sdc, never by sign-off.
+# Both changes widen what the flow times, so it repairs against at least
+# what sign-off judges.
 
 # ----------------------------------------------------------------------------
 # Always-enabled clock gates
@@ -26,6 +27,9 @@ foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# Left free in the flow, so that the chains are timed and hold-repaired
-# together with the functional paths. Sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
+# Left free in the functional mode, so that the chains' SI paths are timed
+# and hold-repaired on the same tree together with the functional paths.
+# Sign-off holds it at 0 in that mode and times it in shift mode.
+if {[llength [get_clocks -quiet clk_fs]] > 0} {
+    unset_case_analysis [get_ports scan_en]
+}

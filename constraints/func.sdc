@@ -49,15 +49,27 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only
+# The SRAM macros have a typical view only (0.7 V, 25 C). Their delays are
+# derated by the kit's own corner ratios, from DFFHQNx1_ASAP7_75t_R clock
+# to QN at 20 ps slew into 2 fF (rise and fall): 59.8 and 58.9 ps typical,
+# 86.9 and 87.8 ps SS, 43.3 and 42.3 ps FF. The ratios of 1.45 to 1.49 and
+# 0.72 are rounded outward to 1.50 and 0.71.
 set macro_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.90 $macro_cells
-set_timing_derate -cell_delay -late  1.10 $macro_cells
+set_timing_derate -cell_delay -early 0.71 $macro_cells
+set_timing_derate -cell_delay -late  1.50 $macro_cells
+
+# Their setup and hold checks are typical figures as well, and grow by the
+# same ratio at SS. OpenSTA scales a hold check by the early factor.
+set_timing_derate -cell_check -early 1.50 $macro_cells
+set_timing_derate -cell_check -late  1.50 $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 
+# Every input, the clocks too, is driven by the buffer that sign-off
+# assumes. Into the root mux at the clk_fs pin it gives a transition of
+# about 14 ps at SS.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 

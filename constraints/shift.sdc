@@ -20,10 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: the clock mux passes scan_clk, every clock gate is open through
-# its test enable, and every scan flop loads SI
+# Shift mode: the clock mux passes scan_clk. scan_en is timed against
+# scan_clk with the scan ports' budget, because it drives every scan flop's
+# select and every clock gate's test enable.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -32,15 +32,24 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAM macros have a typical view only
+# The SRAM macros have a typical view only, derated by the kit's corner
+# ratios as in the functional mode
 set macro_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.90 $macro_cells
-set_timing_derate -cell_delay -late  1.10 $macro_cells
+set_timing_derate -cell_delay -early 0.71 $macro_cells
+set_timing_derate -cell_delay -late  1.50 $macro_cells
+
+# Their setup and hold checks are typical figures as well, and grow by the
+# same ratio at SS. OpenSTA scales a hold check by the early factor.
+set_timing_derate -cell_check -early 1.50 $macro_cells
+set_timing_derate -cell_check -late  1.50 $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
 
+# Every input, the clocks too, is driven by the buffer that sign-off
+# assumes. Into the root mux at the clk_fs pin it gives a transition of
+# about 14 ps at SS.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 

@@ -15,7 +15,7 @@ set_thread_count $::env(NUM_CORES)
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-source $::env(PROJECT_FLOW_DIR)/flow_timing.tcl
+source $::env(PROJECT_FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : shared H-tree, tap gates, local trees, repair
+# clock_tree.tcl : shared H-tree, tap gates, local trees, padding
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,6 +43,20 @@ proc net_driver {net} {
     return NULL
 }
 
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[is_input $iterm]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
 # Cells that a clock passes through on its way to the sinks
 proc is_clock_cell {master} {
     set name [$master getName]
@@ -63,24 +77,39 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# ----------------------------------------------------------------------------
-# Root gates
-# ----------------------------------------------------------------------------
-
-set buffer_master [master BUFx12f_ASAP7_75t_L]
-set gate_master   [master ICGx4_ASAP7_75t_R]
-set tie_master    [master TIEHIx1_ASAP7_75t_R]
-
-set clocks {fs div2 div4}
-set root_gate [dict create]
-foreach clock $clocks {
-    set inst [$block findInst u_clock_root.u_gate_${clock}.u_cell]
-    if {$inst eq "NULL"} {
-        error "clock_tree: root gate of $clock not found"
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-    dict set root_gate $clock $inst
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# ----------------------------------------------------------------------------
+# Cells of the clock path
+# ----------------------------------------------------------------------------
+
+# SLVT throughout: the H-tree, the root mux and every gate on the way to a
+# register. At SS into 20 fF the ICGx8DC gate takes 25 ps against 65 ps for
+# the ICGx4 of runs 8 to 14, and gated registers pass two gates.
+set mux_master    [master AO22x2_ASAP7_75t_SL]
+set trunk_master  [master BUFx16f_ASAP7_75t_SL]
+set tap_master    [master ICGx8DC_ASAP7_75t_SL]
+set tie_master    [master TIEHIx1_ASAP7_75t_R]
+
+# Bank gates by the sinks that they drive
+proc bank_gate_master {sinks} {
+    if {$sinks <= 24} {
+        return [master ICGx5p33DC_ASAP7_75t_SL]
+    } elseif {$sinks <= 48} {
+        return [master ICGx6p67DC_ASAP7_75t_SL]
+    }
+    return [master ICGx8DC_ASAP7_75t_SL]
+}
 
 # ----------------------------------------------------------------------------
 # Clock root
@@ -116,78 +145,89 @@ proc collapse_buffers {net} {
     return $removed
 }
 
-set mux [$block findInst u_clock_root.u_clock_mux.u_select]
-if {$mux eq "NULL"} {
-    error "clock_tree: root mux not found"
+set fs_port [$block findBTerm clk_fs]
+set fs_net  [$fs_port getNet]
+set removed [collapse_buffers $fs_net]
+set fs_loads [input_loads $fs_net]
+if {[llength $fs_loads] != 1} {
+    error "clock_tree: clk_fs has [llength $fs_loads] loads, the root mux alone expected"
 }
+set mux [[lindex $fs_loads 0] getInst]
 set root_net [[$mux findITerm Y] getNet]
-set removed [collapse_buffers [[$mux findITerm B1] getNet]]
 incr removed [collapse_buffers $root_net]
+$mux swapMaster $mux_master
 
-set clock_pin [[$block findBTerm clk_fs] getBBox]
+set clock_pin [$fs_port getBBox]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set root_y [expr {min([$clock_pin yMin], $core_uy - 2 * $dbu)}]
 place_at $mux $root_x $root_y
-set select_inverter [$block findInst u_clock_root.u_clock_mux.u_select_inv]
-if {$select_inverter ne "NULL"} {
-    place_at $select_inverter [expr {$root_x - 2 * $dbu}] $root_y
+
+# The select inverter stays beside the mux
+foreach iterm [$mux getITerms] {
+    if {![is_input $iterm] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+        place_at [$driver getInst] [expr {$root_x - 2 * $dbu}] $root_y
+    }
 }
 puts "clock_tree: $removed buffers taken off the root, mux at the clk_fs pin"
 
+# Root gates and divider registers are the loads of the mux
+set root_gate [dict create]
+set divider_pins {}
+foreach iterm [input_loads $root_net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && [regexp {u_gate_(fs|div2|div4)} [$inst getName] -> clock]} {
+        dict set root_gate $clock $inst
+    } else {
+        lappend divider_pins $iterm
+    }
+}
+set clocks {fs div2 div4}
+foreach clock $clocks {
+    if {![dict exists $root_gate $clock]} {
+        error "clock_tree: root gate of $clock not found on the mux output"
+    }
+}
+
 # ----------------------------------------------------------------------------
-# H-tree
+# Trunk
 # ----------------------------------------------------------------------------
 
 # Eight taps at x = 1/16, 3/16 ... 15/16 of the core, a quarter of the height
-# up, south of the macro band. Each level halves the span, so every tap is
-# the same wire length from the root.
-set width    [expr {$core_ux - $core_lx}]
-set height   [expr {$core_uy - $core_ly}]
-set tap_y    [expr {$core_ly + $height / 4.0}]
+# up, south of the macro band. The trunk runs from the mux to a buffer at
+# the centre, then through one buffer at each quarter point and one at each
+# eighth point, which drives the two taps beside it. A quarter buffer that
+# drove its four taps straight (one level less) gave the far taps 100 ps of
+# slew, which made the tap gates and their pads slow and uneven.
+set width     [expr {$core_ux - $core_lx}]
+set height    [expr {$core_uy - $core_ly}]
+set tap_y     [expr {$core_ly + $height / 4.0}]
 set tap_count 8
 
-# The trunk runs from the mux down to the centre of the H, with a buffer at
-# each end so no buffer drives more than one span
-set trunk [odb::dbInst_create $block $buffer_master clock_htree_root]
+set trunk [odb::dbInst_create $block $trunk_master clock_htree_root]
 place_at $trunk $root_x [expr {$root_y - $dbu}]
 [$trunk findITerm A] connect $root_net
 set trunk_net [new_net clock_htree_root]
 [$trunk findITerm Y] connect $trunk_net
 
-# The divider registers leave the mux, which then drives one load. They
-# join the clk_fs tree at their nearest tap below, so that their outputs
-# meet no clock skew against the registers and tap gates they feed. Clocked
-# from the trunk, run 11 needed a chain of hold buffers on the count that
-# broke setup to the bank gates' enables.
-set divider_pins {}
-foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_input $iterm] && $inst ne $trunk && ![string match ICG* [[$inst getMaster] getName]]} {
-        $iterm disconnect
-        lappend divider_pins $iterm
-    }
+foreach iterm $divider_pins {
+    $iterm disconnect
 }
 
-set centre [odb::dbInst_create $block $buffer_master clock_htree_centre]
-place_at $centre [expr {$core_lx + $width / 2.0}] $tap_y
-[$centre findITerm A] connect $trunk_net
-set trunk_net [new_net clock_htree_centre]
-[$centre findITerm Y] connect $trunk_net
-
-# Nodes of one level: {x net}
+# Nodes of one level: {x net}. The centre buffer has one child span of
+# zero, each later level two at half the previous span.
 set level [list [list [expr {$core_lx + $width / 2.0}] $trunk_net]]
-set span  [expr {$width / 2.0}]
-set depth 0
-while {[llength $level] < $tap_count} {
+foreach stage {centre quarter eighth} span [list 0 [expr {$width / 4.0}] [expr {$width / 8.0}]] {
     set next {}
-    set span [expr {$span / 2.0}]
     foreach node $level {
         lassign $node x net
-        foreach side {-1 1} {
+        foreach side [expr {$span == 0 ? {0} : {-1 1}}] {
             set child_x [expr {$x + $side * $span}]
-            set index   [llength $next]
-            set name    clock_htree_l${depth}_${index}
-            set buffer  [odb::dbInst_create $block $buffer_master $name]
+            set name    clock_htree_${stage}[llength $next]
+            set buffer  [odb::dbInst_create $block $trunk_master $name]
             place_at $buffer $child_x $tap_y
             [$buffer findITerm A] connect $net
             set child_net [new_net $name]
@@ -196,15 +236,16 @@ while {[llength $level] < $tap_count} {
         }
     }
     set level $next
-    incr depth
 }
 
-# The last level's buffers stand at the taps and drive the tap gates
-set taps $level
-
-# ----------------------------------------------------------------------------
-# Tap gates
-# ----------------------------------------------------------------------------
+# Taps: {x net}, two to each eighth-point buffer
+set taps {}
+foreach node $level {
+    lassign $node x net
+    foreach side {-1 1} {
+        lappend taps [list [expr {$x + $side * $width / 16.0}] $net]
+    }
+}
 
 proc nearest_tap {x} {
     global taps
@@ -220,21 +261,99 @@ proc nearest_tap {x} {
     return $best
 }
 
-# Sinks by clock and tap. The SRAMs stay on their tap's tree: an SRAM
-# clocked early only eases the 55 ps hold at its inputs, and its read data
-# has a full clk_fs period to the engine.
-set sinks  [dict create]
+# ----------------------------------------------------------------------------
+# Sinks by clock and tap
+# ----------------------------------------------------------------------------
+
+# Registers and SRAMs go to the tap gate of their tap. Bank gates go to a
+# second gate at the tap, so that the tree builder never balances the
+# ungated registers against a gated branch. A bank gate with 128 sinks or
+# more is cloned at each tap of its sinks, every clone stands at the centre
+# of its own sinks, and the clones hang on a third gate at the tap, apart
+# from the small gates, whose branches are two levels shorter.
+set clone_threshold 128
+set clone_minimum   16
+
+set register_sinks [dict create]
+set gate_sinks     [dict create]
+set clone_sinks    [dict create]
+set bank_gates     {}
+set clones         0
 foreach clock $clocks {
-    set gate [dict get $root_gate $clock]
-    set net  [[$gate findITerm GCLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {![is_input $iterm]} {
+    set net [[[dict get $root_gate $clock] findITerm GCLK] getNet]
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {![is_gate $inst]} {
+            lassign [$iterm getAvgXY] ok x y
+            dict lappend register_sinks $clock,[nearest_tap $x] $iterm
             continue
         }
-        lassign [$iterm getAvgXY] ok x y
-        dict lappend sinks $clock,[nearest_tap $x] $iterm
+
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set loads [input_loads $gated_net]
+        if {[llength $loads] < $clone_threshold} {
+            lassign [centroid $loads] x y
+            dict lappend gate_sinks $clock,[nearest_tap $x] $iterm
+            lappend bank_gates $inst
+            continue
+        }
+
+        # Loads by tap, with groups too small for a gate of their own joined
+        # to the largest group
+        set groups [dict create]
+        foreach load $loads {
+            lassign [$load getAvgXY] ok x y
+            dict lappend groups [nearest_tap $x] $load
+        }
+        set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+            [concat {*}[lmap {tap members} $groups {list $tap [llength $members]}]]] 0]
+        dict for {tap members} $groups {
+            if {$tap != $largest && [llength $members] < $clone_minimum} {
+                dict lappend groups $largest {*}$members
+                dict unset groups $tap
+            }
+        }
+
+        dict for {tap members} $groups {
+            if {$tap == $largest} {
+                set clone $inst
+                set clone_net $gated_net
+            } else {
+                set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_tap${tap}]
+                foreach pin {ENA SE} {
+                    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set clone_net [new_net [$clone getName]]
+                [$clone findITerm GCLK] connect $clone_net
+                foreach load $members {
+                    $load disconnect
+                    $load connect $clone_net
+                }
+                incr clones
+            }
+            lassign [centroid $members] x y
+            place_at $clone $x $y
+            dict lappend clone_sinks $clock,$tap [$clone findITerm CLK]
+            lappend bank_gates $clone
+        }
     }
 }
+# Two clones never share a point: run 13 lost the clock pins of exactly
+# those clones that stood on another clone's place
+set places [dict create]
+foreach gate $bank_gates {
+    lassign [$gate getLocation] x y
+    while {[dict exists $places $x,$y]} {
+        incr x [expr {$dbu / 2}]
+    }
+    $gate setLocation $x $y
+    dict set places $x,$y $gate
+}
+puts "clock_tree: [llength $bank_gates] bank gates, $clones of them clones"
+
+# ----------------------------------------------------------------------------
+# Tap gates
+# ----------------------------------------------------------------------------
 
 set tap_gates [dict create]
 set clock_nets {}
@@ -247,35 +366,46 @@ foreach clock $clocks {
         && [string match TIEHI* [[[$enable_driver getInst] getMaster] getName]]}]
 
     for {set tap 0} {$tap < $tap_count} {incr tap} {
-        if {![dict exists $sinks $clock,$tap]} {
-            continue
-        }
         lassign [lindex $taps $tap] x tap_net
-        set gate [odb::dbInst_create $block $gate_master u_clock_root.u_gate_${clock}.u_cell_tap${tap}]
-        place_at $gate $x [expr {$tap_y + $dbu}]
-        [$gate findITerm CLK] connect $tap_net
-        [$gate findITerm SE] connect $test_net
+        foreach kind {registers gates clones} suffix {"" _gates _clones} offset {1 3 5} {
+            set sink_dict [dict get [dict create registers $register_sinks gates $gate_sinks \
+                clones $clone_sinks] $kind]
+            if {![dict exists $sink_dict $clock,$tap]} {
+                continue
+            }
+            set name u_clock_root.u_gate_${clock}.u_cell_tap${tap}${suffix}
+            set gate [odb::dbInst_create $block $tap_master $name]
+            place_at $gate $x [expr {$tap_y + $offset * $dbu}]
+            [$gate findITerm CLK] connect $tap_net
+            [$gate findITerm SE] connect $test_net
 
-        # An always-enabled gate gets its own tie cell, so no tie net runs the
-        # length of the block
-        if {$tied} {
-            set tie [odb::dbInst_create $block $tie_master clock_tie_${clock}_tap${tap}]
-            place_at $tie $x [expr {$tap_y + 2 * $dbu}]
-            set tie_net [odb::dbNet_create $block clock_tie_${clock}_tap${tap}_net]
-            [$tie findITerm H] connect $tie_net
-            [$gate findITerm ENA] connect $tie_net
-        } else {
-            [$gate findITerm ENA] connect $enable_net
-        }
+            # An always-enabled gate gets its own tie cell, so no tie net runs
+            # the length of the block
+            if {$tied} {
+                set tie_name clock_tie_${clock}_tap${tap}${suffix}
+                set tie [odb::dbInst_create $block $tie_master $tie_name]
+                place_at $tie $x [expr {$tap_y + ($offset + 1) * $dbu}]
+                set tie_net [odb::dbNet_create $block ${tie_name}_net]
+                [$tie findITerm H] connect $tie_net
+                [$gate findITerm ENA] connect $tie_net
+            } else {
+                [$gate findITerm ENA] connect $enable_net
+            }
 
-        set gated_net [new_net clock_${clock}_tap${tap}]
-        [$gate findITerm GCLK] connect $gated_net
-        foreach iterm [dict get $sinks $clock,$tap] {
-            $iterm disconnect
-            $iterm connect $gated_net
+            set gated_net [new_net clock_${clock}_tap${tap}${suffix}]
+            [$gate findITerm GCLK] connect $gated_net
+            foreach iterm [dict get $sink_dict $clock,$tap] {
+                $iterm disconnect
+                $iterm connect $gated_net
+            }
+            dict set tap_gates $clock,$tap$suffix $gate
+
+            # A gate that feeds a few clones drives them straight, which saves
+            # the tree builder's root buffer on the late branch
+            if {$kind ne "clones" || [llength [dict get $sink_dict $clock,$tap]] > 4} {
+                lappend clock_nets [$gated_net getName]
+            }
         }
-        dict set tap_gates $clock,$tap $gate
-        lappend clock_nets [$gated_net getName]
     }
 
     # The root gate and its tie are left without loads
@@ -293,40 +423,30 @@ foreach clock $clocks {
     }
 }
 
+# The divider registers join the clk_fs register tree of their nearest tap,
+# so that their outputs meet no clock skew against the registers and tap
+# gates they feed. Clocked from the trunk, run 11 needed a chain of hold
+# buffers on the count that broke setup to the bank gates' enables.
 foreach iterm $divider_pins {
     lassign [$iterm getAvgXY] ok x y
-    set best NULL
-    set best_distance inf
-    dict for {key gate} $tap_gates {
-        if {[lindex [split $key ,] 0] ne "fs"} {
-            continue
-        }
-        lassign [$gate getLocation] gate_x gate_y
-        set distance [expr {abs($gate_x - $x)}]
-        if {$distance < $best_distance} {
-            set best $gate
-            set best_distance $distance
-        }
+    set tap [nearest_tap $x]
+    if {![dict exists $tap_gates fs,$tap]} {
+        error "clock_tree: no clk_fs register gate at tap $tap for [[$iterm getInst] getName]"
     }
-    $iterm connect [[$best findITerm GCLK] getNet]
+    $iterm connect [[[dict get $tap_gates fs,$tap] findITerm GCLK] getNet]
 }
 
-# Nets behind the bank clock gates get trees of their own
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match ICG* $name] || [string match u_clock_root.u_gate_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
+# Bank gates sized by fanout. Clones and gates of more than 48 sinks drive
+# a tree; the small ones drive their registers straight. Every clone gets a
+# tree, even a small one, so that the branches below a clone gate have one
+# depth.
+set clone_nets [lmap iterm [concat {*}[dict values $clone_sinks]] {[[$iterm getInst] findITerm GCLK] getNet}]
+foreach gate $bank_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks [llength [input_loads $net]]
+    $gate swapMaster [bank_gate_master $sinks]
+    if {$sinks > 48 || $net in $clone_nets} {
         lappend clock_nets [$net getName]
-    }
-}
-
-# Bank gates drive a tree root each, so they get the tap gates' size
-foreach inst [$block getInsts] {
-    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-        $inst swapMaster $gate_master
     }
 }
 
@@ -339,18 +459,22 @@ puts "clock_tree: [dict size $tap_gates] tap gates, [llength $clock_nets] clock 
 # The generated clocks move to the tap gates, whose names keep the root
 # gate's as a prefix
 read_sdc $::env(PROJECT_SDC)
-source $::env(PROJECT_FLOW_DIR)/flow_timing.tcl
+source $::env(PROJECT_FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
 
+# The SRAM clock pins stay with the tree builder. Hung by hand one level
+# below their tap gate (run 19) or on the nearest leaf net (run 22), the
+# align buffer's SRAMs came 70 to 120 ps off their address registers.
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis \
     -clk_nets [join $clock_nets " "] \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -balance_levels \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -358,7 +482,7 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Register and SRAM clock pins below a net, through tree buffers and bank
-# gates, as {iterm net} pairs with the leaf net that drives each
+# gates
 proc leaf_sinks {net} {
     set found {}
     set pending [list $net]
@@ -369,7 +493,7 @@ proc leaf_sinks {net} {
                 continue
             }
             if {![is_clock_cell [[$iterm getInst] getMaster]]} {
-                lappend found [list $iterm $current]
+                lappend found $iterm
                 continue
             }
             foreach output [[$iterm getInst] getITerms] {
@@ -389,69 +513,165 @@ proc pin_of {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# The mean of the registers, or of the SRAMs where a gate clocks SRAMs
+# alone. The tree builder gives the SRAMs a branch of their own, whose
+# arrival is left out of a mixed gate's mean.
 proc mean_arrival {gate} {
-    set total 0.0
-    set count 0
-    foreach pair [leaf_sinks [[$gate findITerm GCLK] getNet]] {
-        set pin [pin_of [lindex $pair 0]]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    set registers {}
+    set macros {}
+    foreach iterm [leaf_sinks [[$gate findITerm GCLK] getNet]] {
+        set arrival [get_property [pin_of $iterm] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             continue
         }
-        set total [expr {$total + $arrival}]
-        incr count
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macros $arrival
+        } else {
+            lappend registers $arrival
+        }
     }
-    if {$count == 0} {
+    set values [expr {[llength $registers] > 0 ? $registers : $macros}]
+    if {[llength $values] == 0} {
         error "clock_tree: no timed sink below [$gate getName]"
     }
-    return [expr {$total / $count}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Pads are chains of small buffers ahead of an early gate's clock pin, up to
-# the latest gate's mean. Each round measures again, so the delay of one pad
-# need not be known.
-set pad_master [master BUFx2_ASAP7_75t_L]
-set pad_step   16.0
-set pad_index  0
-for {set round 0} {$round < 4} {incr round} {
-    set means [dict create]
+# One delay cell ahead of each early gate's clock pin, padding it to the
+# latest gate of its own clock. The cell is sized again after each
+# measurement, because its delay depends on the slew at the tap and the
+# load of the gate, so a table chosen at one slew misses at another.
+# Cells and their delay in ps at SS into 4 fF from a 30 ps slew, about
+# 10 ps apart
+set delay_cells {
+    BUFx2_ASAP7_75t_SL    27
+    BUFx2_ASAP7_75t_L     33
+    BUFx2_ASAP7_75t_R     42
+    HB1xp67_ASAP7_75t_L   52
+    HB2xp67_ASAP7_75t_SL  54
+    HB2xp67_ASAP7_75t_L   65
+    HB1xp67_ASAP7_75t_R   67
+    HB3xp67_ASAP7_75t_L   78
+    HB2xp67_ASAP7_75t_R   83
+    HB3xp67_ASAP7_75t_R  101
+    HB4xp67_ASAP7_75t_R  120
+}
+set pad_sizes [llength [dict keys $delay_cells]]
+set pad_tolerance 8.0
+
+proc gate_clock {key} {
+    return [lindex [split $key ,] 0]
+}
+
+set means [dict create]
+dict for {key gate} $tap_gates {
+    dict set means $key [mean_arrival $gate]
+}
+
+# Each clock is padded to its latest gate. clk_div2 has few sinks and
+# meets clk_fs and clk_div4 on the reset and the buffer addresses, so it is
+# padded to the latest of all three.
+proc clock_targets {means pads {previous {}}} {
+    global clocks
+    set targets [dict create]
+    foreach clock $clocks {
+        set latest -1.0
+        dict for {key mean} $means {
+            if {[gate_clock $key] eq $clock && ![dict exists $pads $key]} {
+                set latest [expr {max($latest, $mean)}]
+            }
+        }
+        if {$latest < 0.0} {
+            set latest [dict get $previous $clock]
+        }
+        dict set targets $clock $latest
+    }
+    dict set targets div2 [tcl::mathfunc::max {*}[dict values $targets]]
+    return $targets
+}
+
+set targets [clock_targets $means {}]
+dict for {clock target} $targets {
+    puts [format "clock_tree: %-4s padded to %.1f ps" $clock $target]
+}
+
+# A gate's pad changes the load on its tap's wire, which moves the other
+# gates of the tap, so the target is taken afresh each round as the latest
+# mean of the gates still without a pad
+set pads [dict create]
+for {set round 0} {$round < 12} {incr round} {
+    if {$round > 0} {
+        set targets [clock_targets $means $pads $targets]
+    }
+    set changed 0
+    dict for {key gate} $tap_gates {
+        set gap [expr {[dict get $targets [gate_clock $key]] - [dict get $means $key]}]
+        if {abs($gap) <= $pad_tolerance} {
+            continue
+        }
+        if {![dict exists $pads $key]} {
+            if {$gap < [lindex $delay_cells 1]} {
+                continue
+            }
+            set clock_pin [$gate findITerm CLK]
+            set net [$clock_pin getNet]
+            lassign [$clock_pin getAvgXY] ok x y
+            $clock_pin disconnect
+            set name clock_pad_[string map {, _} $key]
+            set size 0
+            foreach {cell delay} $delay_cells {
+                if {$delay <= $gap} {
+                    set size [lsearch [dict keys $delay_cells] $cell]
+                }
+            }
+            set pad [odb::dbInst_create $block [master [lindex [dict keys $delay_cells] $size]] $name]
+            place_at $pad [expr {$x - 2 * $dbu}] $y
+            [$pad findITerm A] connect $net
+            set pad_net [new_net $name]
+            [$pad findITerm Y] connect $pad_net
+            $clock_pin connect $pad_net
+            dict set pads $key [list $pad $size]
+            incr changed
+            continue
+        }
+
+        # Sized one step up or down, or taken out when even the smallest
+        # cell is too slow
+        lassign [dict get $pads $key] pad size
+        set size [expr {$gap > 0 ? $size + 1 : $size - 1}]
+        if {$size >= $pad_sizes} {
+            continue
+        }
+        if {$size < 0} {
+            set clock_pin [$gate findITerm CLK]
+            set net [[$pad findITerm A] getNet]
+            set pad_net [$clock_pin getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_net
+            $clock_pin connect $net
+            dict unset pads $key
+        } else {
+            $pad swapMaster [master [lindex [dict keys $delay_cells] $size]]
+            dict set pads $key [list $pad $size]
+        }
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+    estimate_parasitics -placement
     dict for {key gate} $tap_gates {
         dict set means $key [mean_arrival $gate]
     }
-    if {$round == 0} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-        puts [format "clock_tree: padding to %.1f ps" $target]
-    }
-    set padded 0
-    dict for {key gate} $tap_gates {
-        set deficit [expr {$target - [dict get $means $key]}]
-        puts [format "clock_tree: round %d %-8s mean %6.1f ps, %6.1f ps early" \
-            $round $key [dict get $means $key] $deficit]
-        if {$deficit < 5.0} {
-            continue
-        }
-        set count [expr {max(1, int($deficit / $pad_step))}]
-        set clock_pin [$gate findITerm CLK]
-        set net [$clock_pin getNet]
-        lassign [$clock_pin getAvgXY] ok x y
-        $clock_pin disconnect
-        for {set step 0} {$step < $count} {incr step} {
-            set pad [odb::dbInst_create $block $pad_master clock_pad${pad_index}]
-            place_at $pad $x $y
-            [$pad findITerm A] connect $net
-            set net [new_net clock_pad${pad_index}]
-            [$pad findITerm Y] connect $net
-            incr pad_index
-        }
-        $clock_pin connect $net
-        incr padded
-    }
-    estimate_parasitics -placement
-    if {$padded == 0} {
-        break
-    }
 }
-puts "clock_tree: $pad_index pad buffers"
+
+dict for {key gate} $tap_gates {
+    set pad [expr {[dict exists $pads $key]
+        ? [[[lindex [dict get $pads $key] 0] getMaster] getName] : "none"}]
+    puts [format "clock_tree: %-14s mean %6.1f ps, pad %s" $key [dict get $means $key] $pad]
+}
+puts "clock_tree: [dict size $pads] pad cells"
 
 # ----------------------------------------------------------------------------
 # Legalisation and results
@@ -467,14 +687,11 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
-    lappend obstructions [$blockage getBBox]
-}
-set moved 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        set obstructions [lsearch -all -inline -not -exact $obstructions [$blockage getBBox]]
+    if {![$blockage isSoft]} {
+        lappend obstructions [$blockage getBBox]
     }
 }
+set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         continue
@@ -501,6 +718,17 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Every gate and clone must still have a driven clock
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
+        error "clock_tree: [$inst getName] has no driven clock"
+    }
+}
 
 estimate_parasitics -placement
 report_clock_skew -setup

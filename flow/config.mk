@@ -57,7 +57,7 @@ export CORE_AREA              = 1.08 1.08 312.12 77.22
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/flow_timing.tcl
+export PRE_FLOORPLAN_TCL      = $(PROJECT_DIR)/constraints/flow.sdc
 export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/floorplan.tcl
@@ -75,16 +75,20 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree stage is the project's own script, which reads these two
+# The tree stage and the ECO are the project's own scripts, which read
+# these
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/func.sdc
-export PROJECT_FLOW_DIR       = $(FLOW_DIR)
+export PROJECT_SHIFT_SDC      = $(PROJECT_DIR)/constraints/shift.sdc
+export PROJECT_FLOW_SDC       = $(PROJECT_DIR)/constraints/flow.sdc
 
 # Clock wires estimated on M5, where the trees are routed, and M8 and M9
 # given the extraction rules' resistance so that the drop analysis runs
 export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
 
-# The SRAM inputs need 55 ps of hold at every corner
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired before routing on estimated wires, so a small margin
+# stands for their difference to the extracted ones, and the ECO closes the
+# rest on the routed database. The SRAM inputs' own margin is in the SDC.
+export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -72,9 +72,9 @@ if {$parasitics ne "placement"} {
 
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
-source $project_dir/flow/flow_timing.tcl
+source $project_dir/constraints/flow.sdc
 
-# flow_timing.tcl frees scan_en for the flow's repair. These figures belong
+# flow.sdc frees scan_en for the flow's repair. These figures belong
 # to the functional mode, so it is held at 0 again.
 set_case_analysis 0 [get_ports scan_en]
 

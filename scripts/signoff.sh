@@ -8,27 +8,11 @@ cd "$(dirname "$0")/.."
 results=build/flow/results/asap7/nubrel_tae/base
 out=build/signoff
 
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL"
-    fi
-}
+source scripts/steps.sh
 
 # Only SIGNOFF PASS is signed off, so OPEN counts as a miss here
 signoff_verdict() {
-    signoff run signoff/nubrel_tae.toml --out "$out/nubrel_tae" | tee "$out/nubrel_tae.txt"
+    signoff run signoff/nubrel_tae.toml -j 8 --out "$out/nubrel_tae" | tee "$out/nubrel_tae.txt"
     tail -n 1 "$out/nubrel_tae.txt" | grep -q 'SIGNOFF PASS'
 }
 
@@ -38,12 +22,8 @@ step signoff      signoff_verdict
 step scan_shift   tests/scan/run.sh "$results/6_final.odb"
 step xcheck       tests/xcheck/run.sh "$results/6_final.odb"
 step divider      tests/divider/run.sh
+step divider_net  tests/divider/run.sh --netlist "$results/6_final.v"
 step physical     scripts/physical_checks.sh "$results/2_floorplan.odb" "$results/6_final.odb" \
                       "$results/6_final.spef" "$out/physical"
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+step_summary
