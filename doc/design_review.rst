@@ -76,3 +76,202 @@ databases, but the skew between registers on different branches still
 exceeds 80 ps: the bank clock gates add a gate and a tree level below the
 taps, and on run 11 the divider's registers were clocked ahead of the taps
 (runs/clock_tree_first.rst, runs/signoff_first.rst).
+
+3 Review of the clock tree change
+=================================
+
+After RTL freeze the clock tree stage and the constraints were changed:
+an SLVT clock path, up to three gates per clock at each tap, large bank
+gates cloned per tap, SRAM clocks taken early (later withdrawn, see
+CR-8), one sized pad cell per early gate, SRAM derates from the kit's
+corner ratios and scan_en timed in shift mode. The change was reviewed against the specification and the RTL
+before any run of it, so every row stays open until the tree stage, the
+routed run and sign-off have run on it. The table lists the cases.
+
+.. table:: Clock tree change
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-1   Every register must keep its RTL clock.   none      None needed. The divider registers see the  sign-off equiv, structure and        open
+          The cases worked: a clone takes its                 same edges through an always-enabled gate,  clocks checks, unclocked-sink check
+          original's ENA and SE nets, clones are              and every other sink keeps its own gate     of scripts/clock_report.tcl,
+          keyed by clock so none joins gates of               and clock                                   tests/scan/run.sh
+          two clocks, a gate under 128 sinks is
+          never split, and the six divider
+          registers move from the root to the
+          clk_fs register gate of their tap, whose
+          ENA is tied high
+   CR-2   A pad between the tap net and a clk_div2  none      None needed. A pad is a buffer on the       clock_report.tcl (sinks with none    open
+          or clk_div4 gate's CLK pin could cut the            clk_fs tap net, so the trace passes         or several clocks), sign-off clocks
+          path along which OpenSTA traces the                 through it (run 13 traced both clocks       check
+          divided clocks from the clk_fs port to              through BUFx2 pad chains). Each tap gate,
+          their GCLK definitions, or two clocks               pad and clone serves one clock, and the
+          could meet on one pin                               tap gates keep the u_cell prefix that
+                                                              func.sdc matches
+   CR-3   In run 13 four clones lost their CLK pin  moderate  Fail before the tree builder when two gate  tree stage's own clock-pin check,    open
+          where two clones stood on one point. A              CLK pins share a location, and make the     sign-off undriven check
+          clone gate with more than four clones               final check require a driver on each
+          still hands them to the tree builder as             gate's clock net
+          sinks, and no check keeps two clones off
+          one point. The stage's final check
+          catches a CLK pin without a net, but not
+          one on a net without a driver (sign-off
+          reported run 13's as undriven nets and
+          pins)
+   CR-4   The count registers now launch from the   none      None needed. Every capturing CLK pin        sign-off slack, clk_fs group at SS   open
+          clk_fs register leaves of one tap and               (trunk, pad, tap gate) precedes the         and FF. The divider simulation runs
+          reach the ENA pins of up to 48                      count's leaf by at least a tap gate and a   at zero delay on the tap 0 gates
+          divided-clock tap gates and of the                  local tree. Hold at FF is estimated at +20  only and does not cover it
+          count-decoded bank gates (Farrow capture            ps or more with the largest pad on the
+          and history, egress staging) across 311             capturing gate and none on the count's, so
+          um. An ENA that changes too early or too            no hold buffer lands on the count (the run
+          late passes or drops one divided pulse              11 fault). Setup is estimated at +400 ps
+          and breaks the phase contract                       at SS
+   CR-5   Each early gate gets one pad cell of at   moderate  Chain a second cell where the gap exceeds   stage printout of each gate's mean,  open
+          most 120 ps at SS (HB4xp67_ASAP7_75t_R).            the largest cell, and print each gate's     clock_report.tcl skew on the tree
+          A gate more than 128 ps under its                   remaining gap against the 8 ps tolerance    database
+          clock's target keeps the rest of its
+          gap, and the stage neither fails nor
+          reports it. Run 14's tap means spanned
+          271 to 460 ps
+   CR-6   The pads are RVT and LVT hold buffers on  minor     Use SLVT delay cells (BUFx2 and HB2xp67 in  clock_report.tcl at FF               open
+          an SLVT tree, sized at SS. From SS to FF            SLVT, chained), or leave the difference to  (information), sign-off hold at TT
+          their delay falls to 0.48 to 0.55 of its            hold repair at FF and state it              and FF
+          value, that of the SLVT buffers to 0.59
+          to 0.63, so a 120 ps pad leaves its gate
+          about 14 ps early at FF and 11 ps at TT
+   CR-7   On one bank-gate tap gate, gates of up    moderate  Hang gates with and without a tree on       clock_report.tcl skew within each    open
+          to 48 sinks drive their registers                   separate tap gates, or give every bank      clock, sign-off electrical check
+          straight and gates of 49 to 127 sinks               gate a tree of one depth. Check slew and
+          get a tree, so the latter's registers               load on the straight nets
+          arrive one or two buffer levels later
+          (about 25 to 50 ps at SS, estimated).
+          Padding moves only the tap gate's mean.
+          The straight nets reach neither the tree
+          builder nor repair_design
+   CR-8   The 80 ps skew target holds at both ends  serious   Measure on the tree database before         clock_report.tcl skew between        open
+          of every cross-ratio path, and the SRAMs            routing. Where a pair exceeds 80 ps, hang   clocks on the tree database
+          end the clk_div4-to-clk_div2 writes and             the SRAMs one level lower or pad their
+          start the clk_div2-to-clk_fs reads. Hung            branch to within the limit
+          on the first level below its tap gate,
+          an SRAM is early against the register
+          leaves by the remaining tree levels, and
+          against the Farrow capture registers by
+          their bank gate as well, before OCV.
+          clock_report.tcl counts macro pins, the
+          padding does not. Their load (25 fF per
+          pin and the climb to the north edge) is
+          added after the tree builder has
+          balanced that tree
+   CR-9   set_clock_uncertainty -hold 23 on the     serious   Remove the pin uncertainty and derate the   report_checks to an SRAM input at    open
+          macro clock pins replaces the clock's               macros' checks as in CR-10, or also set     SS listing the clock uncertainty,
+          own uncertainty there, so in OpenSTA                -setup on the same pins to the owning       sign-off slack
+          setup at the SRAM inputs carries none in            clock's figure
+          place of 56.5 ps (clk_div2), 113 ps
+          (clk_div4) or 300 ps (scan_clk). A
+          stated target is relaxed
+   CR-10  The macros' setup and hold times (50 ps,  moderate  Apply set_timing_derate -cell_check -early  report_checks to an SRAM input at    open
+          typical) are not derated, because                   1.47 -late 1.47 to the macro cells.         SS and FF, sign-off slack
+          -cell_delay reaches delays only. By the             OpenSTA scales a hold check by the early
+          kit's own ratio a 50 ps hold becomes                factor, so both must be above 1. The pin
+          about 70 ps at SS (the D-pin hold of                uncertainty of CR-9 can then go
+          DFFHQNx1 grows 1.39 times), while 8 + 15
+          ps of uncertainty covers 65 ps. Setup
+          stays at 50 ps at SS
+   CR-11  The comment's 59.8 ps is the TT rise,     minor     Take the bounding edge rounded outward,     none (constraint text)               open
+          87.8 and 42.3 ps are the SS and FF fall             1.50 late and 0.71 early (read data at 327
+          of DFFHQNx1_ASAP7_75t_R clock to QN at              and 155 ps), and correct the comment.
+          20 ps and 2 fF. 42.3 / 59.8 is 0.707,               Figures that rest on these derates are
+          not 0.72. The ratios are 1.452 and 0.724            estimates
+          for the rise, 1.491 and 0.718 for the
+          fall, and 1.41 to 1.59 and 0.67 to 0.73
+          over the whole table. A flip-flop stands
+          in for an SRAM that the kit gives at one
+          corner only
+   CR-12  Specification section 6 gives read data   serious   Derive the read budget again in             cross-ratio table                    open
+          240 ps after the clock (10% derate). At             specification section 6 and check the       (scripts/cross_ratio.tcl), sign-off
+          1.47 it is 320 ps, so the                           clk_div2-to-clk_fs group at SS on the tree  slack
+          clk_div2-to-clk_fs reads across the                 database before routing
+          strip, the requirements' own known risk,
+          lose 80 ps at SS. The early SRAM clock
+          gives back only its own offset. Run 14
+          met setup by 39.7 ps at SS on placement
+          parasitics
+   CR-13  Specification 3.3 and integration 1.2     moderate  Keep the change and state it with its       sign-off slack in shift mode, the    open
+          hold scan_en at 1 in shift mode, and                reason in both documents. A tap gate's CLK  ECO's shift step, tests/scan/run.sh
+          shift.sdc no longer does. Held at 1, SE             lies ahead of the mean that the scan_en
+          makes OpenSTA take the ICG's conditional            budget counts from, so SE hold at the
+          fall-only arc (when ENA + !ENA SE), so              gates has the local tree as margin. The D
+          no register behind a gate saw a rising              paths are new hold endpoints (run 13
+          scan_clk edge. Timed, scan_en adds SE               missed -2.8 ps at an ingress port, shift
+          checks at every gate and scan flop, and             TT)
+          the D paths in shift mode, ing_* and
+          div_sync among them at 0 ps minimum
+          delay
+   CR-14  Hold is required at SS and FF, and        serious   Keep a hold step at SS, judge functional    sign-off slack, hold at SS, TT and   open
+          sign-off judges SS, TT and FF. The ECO              hold and setup after the shift step, and    FF in both modes
+          now mends hold at FF only, with 2 ps,               keep about 10 ps of ECO margin until the
+          after 5 ps at FF in the tree stage.                 ECO has run to its end once (it has not on
+          Paths worse at SS or TT stay unrepaired:            any run so far)
+          SRAM reads (157 ps at every corner after
+          the early derate, while the early SRAM
+          clock's offset grows at SS) and inputs
+          at 0 ps minimum delay. The ECO also
+          times the wires it lays again by
+          estimate, moves cells in the shift step
+          after the functional hold step, and
+          judges no report after either
+   CR-15  clk_fs and scan_clk get a 30 ps input     moderate  Return to the driving cell, or put the 30   sign-off clocks check,               open
+          transition in place of                              ps limit into interface section 2 and the   clock_report.tcl insertion delay
+          BUFx2_ASAP7_75t_R. Interface section 2              sign-off configuration and mark the
+          and signoff/nubrel_tae.toml still drive             insertion figures as not comparable
+          every input by that buffer, so the flow
+          and sign-off model the clock root
+          differently, and no interface table
+          carries the 30 ps limit on the top.
+          Insertion delays lose the buffer's delay
+          against runs 8 to 14
+   CR-16  The documents still describe the earlier  moderate  Rewrite those sections for the new tree     none (documents)                     open
+          tree: specification 2.2 (count on the               and constraints
+          root), 3.3 (scan_en) and 6 (10% derate,
+          240 ps, 55 ps), and integration 1.2,
+          1.3, 1.5 (flow/flow_timing.tcl, now
+          constraints/flow.sdc) and 2.7 (BUFx12f
+          trunk, ICGx4, divider on the trunk,
+          SRAMs on their tap's tree, BUFx2
+          chains). DR-9's fix, one H-tree to eight
+          taps with the root gates cloned at each
+          tap, still holds
+   =====  ========================================  ========  ==========================================  ===================================  ========
+
+CR-3, CR-9 and CR-14 needed a change before a routed run was started. CR-5,
+CR-7, CR-8 and CR-12 are measured on the tree database with
+``scripts/clock_report.tcl`` and the cross-ratio table before routing.
+The estimates in CR-4 and CR-7 rest on kit delays at the stated slews and
+loads, not on a run.
+
+The following was changed before the routed run, and each row stays open
+until that run and its sign-off have judged it:
+
+* CR-3: two bank gates that share a point are moved apart by half a
+  micron before the tree builder, and the stage fails when any gate's
+  clock net has no driver.
+* CR-8: the SRAM clocks stay with the tree builder. Hung one level below
+  their tap gate (run 19) or on the nearest leaf net (run 22), the align
+  buffer's SRAMs came 70 to 120 ps off their address registers, and
+  clk_div2 to clk_fs and clk_div4 to clk_div2 missed 80 ps. With the
+  tree builder's own SRAM branch and clk_div2 padded to the latest clock
+  (run 23), every skew item of ``clock_report.tcl`` passes on the tree
+  database (worst 75.4 ps within clk_fs, 74.5 ps from clk_div2 to clk_fs).
+* CR-9, CR-10 and CR-11: the pin uncertainty is removed. The macros'
+  delays are derated 1.50 late and 0.71 early and their checks 1.50
+  (``set_timing_derate -cell_check``), so an SRAM input's hold check is
+  75 ps and its setup check 75 ps, with the clock's own uncertainty.
+* CR-14: the ECO's first step repairs hold at SS after setup. TT hold is
+  not repaired by the flow and is judged by sign-off only.
+* CR-15: the clocks keep the BUFx2 driving cell, because sign-off's sdc
+  check fails a clock input without one ("no set_driving_cell for both
+  edges, min and max" for clk_fs and scan_clk).
+* CR-16: the specification, interface and integration notes describe the
+  new tree.

@@ -1,183 +1,392 @@
 ..
    ===========================================================================
-   integration.rst : constraints, floorplan and flow of the block
+   integration.rst : pins, clocks, constraints and views for the top
    ===========================================================================
 
 =============================
 Nubrel-TAE: integration notes
 =============================
 
-1 Constraints
+1 Block
+=======
+
+Nubrel-TAE is one flat hard block in ASAP7 with ten SRAM macros. Its die is
+313.20 x 78.30 um (4:1) and its core runs from 1.08 to 312.12 um in x and
+from 1.08 to 77.22 um in y. Signals use M2 to M7 inside the block, and M8
+and M9 carry the supplies only. The block is placed between the fronthaul
+deframer to the north and the digital front end to the south.
+
+The block is not signed off. Every figure in this document names the run
+that it comes from, and the misses that stand are listed in section 10.
+
+2 Pins
+======
+
+2.1 Signal pins
+---------------
+
+Every signal pin is a 0.024 x 0.192 um rectangle at the die edge, on M5 on
+the north and south edges and on M4 on the west edge, centred on its
+layer's track grid. The east edge has no pins. The table gives the centre
+of each pin group, in um from the die origin, as placed in the current
+placement database (``3_place.odb``). The pin plan is fixed in
+``flow/pins.tcl`` and ``flow/geometry.tcl`` and does not move with the
+cells.
+
+.. table:: Signal pins
+
+   ======================  =====  =====  ===  =======================  ========
+   Ports                   Side   Layer  Dir  Position (um)            Clock
+   ======================  =====  =====  ===  =======================  ========
+   ``div_sync``            north  M5     in   x = 154.620              clk_fs
+   ``clk_fs``              north  M5     in   x = 156.588              clock
+   ``rst_n``               north  M5     in   x = 158.604              none
+   ``ing_iq[31:0]``        north  M5     in   x = 47.292 to 72.684     clk_div4
+   ``ing_valid[0]``,       north  M5     in   x = 73.500, 74.316       clk_div4
+   ``ing_ctrl[0]``
+   ``ing_iq[63:32]``       north  M5     in   x = 77.148 to 102.540    clk_div4
+   ``ing_valid[1]``,       north  M5     in   x = 103.356, 104.172     clk_div4
+   ``ing_ctrl[1]``
+   ``ing_time[31:0]``      north  M5     in   x = 119.388 to 143.676    clk_div4
+   ``ing_iq[95:64]``       north  M5     in   x = 209.388 to 234.780    clk_div4
+   ``ing_valid[2]``,       north  M5     in   x = 235.596, 236.412     clk_div4
+   ``ing_ctrl[2]``
+   ``ing_iq[127:96]``      north  M5     in   x = 239.244 to 264.636    clk_div4
+   ``ing_valid[3]``,       north  M5     in   x = 265.452, 266.268     clk_div4
+   ``ing_ctrl[3]``
+   ``egr_status[31:0]``    south  M5     out  x = 31.884 to 67.212     clk_div4
+   ``egr_status_valid``    south  M5     out  x = 68.316               clk_div4
+   ``egr_iq[31:0]``        south  M5     out  x = 94.428 to 123.852    clk_div4
+   ``egr_valid[0]``        south  M5     out  x = 124.812              clk_div4
+   ``egr_iq[63:32]``       south  M5     out  x = 125.772 to 155.196    clk_div4
+   ``egr_valid[1]``        south  M5     out  x = 156.108              clk_div4
+   ``egr_iq[95:64]``       south  M5     out  x = 157.068 to 186.492    clk_div4
+   ``egr_valid[2]``        south  M5     out  x = 187.452              clk_div4
+   ``egr_iq[127:96]``      south  M5     out  x = 188.412 to 217.836    clk_div4
+   ``egr_valid[3]``        south  M5     out  x = 218.748              clk_div4
+   ``scan_clk``            west   M4     in   y = 68.652               clock
+   ``scan_mode``           west   M4     in   y = 65.388               scan_clk
+   ``scan_en``             west   M4     in   y = 62.124               scan_clk
+   ``scan_in[7:0]``        west   M4     in   y = 12.924 to 58.812     scan_clk
+   ``scan_out[7:0]``       west   M4     out  y = 9.660 to 55.548      scan_clk
+   ======================  =====  =====  ===  =======================  ========
+
+North pins are centred at y = 78.204 um, south pins at y = 0.096 um and west
+pins at x = 0.096 um. Bits of a bus run in index order from west to east.
+The scan pins run from north to south in the order ``scan_clk``,
+``scan_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for each
+chain k, and section 6 gives their positions. In the functional mode the
+scan ports are bounded against clk_fs (section 4.3).
+
+2.2 Power pins
+--------------
+
+The supply pins are the block's M9 straps, 1.6 um wide, which run the full
+core height (y = 1.071 to 77.229 um). Each net has a pitch of 21.6 um, and
+the two nets alternate every 10.8 um. The table gives the first and last
+strap of each net by its west edge.
+
+.. table:: Power pins
+
+   ======  =====  =======  ==================  =================
+   Net     Layer  Straps   First strap (x um)  Last strap (x um)
+   ======  =====  =======  ==================  =================
+   VDD     M9     14       15.080              295.880
+   VSS     M9     15       4.280               306.680
+   ======  =====  =======  ==================  =================
+
+The top's grid must land on these straps.
+
+3 Clocks
+========
+
+3.1 Entry point and transition
+------------------------------
+
+clk_fs enters at the ``clk_fs`` pin in the middle of the north edge. The
+scan clock mux (AO22x2_ASAP7_75t_SL) stands directly below the pin, so the
+pin drives one mux input and the wire to it. ``scan_clk`` enters on the west
+edge and reaches the other input of the same mux. Both modes constrain every
+input, the two clocks included, with BUFx2_ASAP7_75t_R as the driving cell.
+Into the mux at the ``clk_fs`` pin this gives a transition of about 14 ps at
+SS, which is the transition the block is timed with. The top must deliver
+clk_fs at the pin with a transition of at most 14 ps at SS, because a slower
+edge adds insertion delay and mux delay that the block was not timed with.
+
+3.2 Insertion delay
+-------------------
+
+The three clocks share one distribution from the mux (specification
+section 2.4). The insertion delay is the mean arrival from the ``clk_fs`` pin
+to the block's register clock pins at SS. The top must balance its own
+clk_fs tree so that this arrival at the block lines up with the arrival at
+the neighbours' registers, since the port budgets of section 4.3 count from
+it. The table gives the figures measured so far, each with its run, stage
+and parasitics. The release run's routed and extracted figures replace the
+tree-stage row.
+
+.. table:: Insertion delay and skew at SS
+
+   ====================  ========  ========  ========  ===================  =============
+   Source                clk_fs    clk_div2  clk_div4  Skew within          Skew between
+   ====================  ========  ========  ========  ===================  =============
+   limit                 350       420       420       80                   80
+   run 13, routed,       467       472       455       93 (clk_fs),         86 to 96
+   extracted                                           120 (clk_div4)
+   run 18, tree stage,   330.1     300.9     328.4     80.9, 80.6, 73.3     47.5 to 87.8
+   placement parasitics
+   run 23, tree stage,   318.4     324.9     321.8     75.4, 64.5, 64.1     33.3 to 74.5
+   placement parasitics
+   release run           not yet   not yet   not yet   not yet              not yet
+   ====================  ========  ========  ========  ===================  =============
+
+All figures are in ps. Run 13's come from ``scripts/physical_checks.sh`` on
+its final database and SPEF, and runs 18 and 23 from ``scripts/clock_report.tcl``
+on their tree databases. Run 13 used the earlier tree (BUFx12f trunk, ICGx4
+tap gates, BUFx2 pad chains). Runs 18 and 23 use the present structure,
+run 23 with clk_div2 padded to the latest clock on the placement of the
+release constraints.
+
+3.3 clk_div4 phase contract
+---------------------------
+
+clk_div2 and clk_div4 are made in the block by gating clk_fs. Their rising
+edges coincide with clk_fs rising edges, and each is high for one clk_fs
+high phase. The block takes its divider phase from ``div_sync``
+(specification section 2.3). If E is the clk_fs edge at which the block
+samples ``div_sync`` high, clk_div4 rises at edge E + 1 and on every fourth
+edge after it. A pulse that finds the divider in phase changes nothing. A
+pulse that finds it out of phase holds the divider for 1 to 3 clk_fs cycles,
+so no divided period is ever shorter than nominal, sets ``PHASE_SLIP`` and
+resets the data path for 16 clk_div4 cycles.
+
+The top's ``div_sync`` distribution must guarantee the following:
+
+* the pulse is exactly one clk_fs cycle wide and is launched by a clk_fs
+  register of the top
+* every block samples the same pulse on the same clk_fs edge E, so the
+  pulse must reach each block's pin within the 420 ps budget against that
+  block's mean clk_fs arrival, and change no earlier than that arrival for
+  the launching edge (minimum delay 0 ps)
+* the neighbours' dividers follow the same contract, rising at E + 1
+* the first pulse is sent while ``rst_n`` is low, and later pulses only
+  where a phase change and its 16-cycle data-path reset are acceptable
+
+No check of the block can confirm the top's side of this contract, which
+stays open until the top's divider distribution is built (section 10).
+
+4 Constraints
 =============
 
-1.1 Clocks
+4.1 Clocks
 ----------
 
-The block is constrained in two modes, each with its own SDC file. Times
-are in ps and loads in fF, as the ASAP7 Liberty files give them. The table
-lists the clocks with their setup and hold uncertainty.
+The block is constrained in two modes, each with its own SDC file, in ps
+and fF. The table lists the clocks with their setup and hold uncertainty.
 
 .. table:: Clocks
 
-   ========  =====  =========================================  ======  =====  ====
-   Clock     Mode   Source                                     Period  Setup  Hold
-   ========  =====  =========================================  ======  =====  ====
-   clk_fs    func   port ``clk_fs``                            941     28     8
-   clk_div2  func   ``u_clock_root.u_gate_div2.u_cell*/GCLK``  1882    56.5   8
-   clk_div4  func   ``u_clock_root.u_gate_div4.u_cell*/GCLK``  3764    113    8
-   scan_clk  shift  port ``scan_clk``                          10000   300    8
-   ========  =====  =========================================  ======  =====  ====
+   ========  =====  ===========================================  ======  =====  ====
+   Clock     Mode   Source                                       Period  Setup  Hold
+   ========  =====  ===========================================  ======  =====  ====
+   clk_fs    func   port ``clk_fs``                              941     28     8
+   clk_div2  func   ``u_clock_root.u_gate_div2.u_cell*/GCLK``    1882    56.5   8
+   clk_div4  func   ``u_clock_root.u_gate_div4.u_cell*/GCLK``    3764    113    8
+   scan_clk  shift  port ``scan_clk``                            10000   300    8
+   ========  =====  ===========================================  ======  =====  ====
 
-The divided clocks are generated clocks with master clk_fs and source
-``clk_fs``, with edges {1 2 5} and {1 2 9}. Each is high for one clk_fs high
-phase and rises with clk_fs. They are declared on the output of each root
-gate, which is an ICGx1 and no register, because the tree builder stops on a
-generated clock at a divider register's own output. The clock-tree stage may
-clone the gates at the taps of the clk_fs tree. A clone must keep the gate's
-instance name as a prefix (``u_clock_root.u_gate_div2.u_cell_tap3``), so
-that the pattern above also declares the clock on it when the SDC is read
-again after the tree.
+The divided clocks are generated clocks with master clk_fs, source port
+``clk_fs`` and edges {1 2 5} and {1 2 9}. In the RTL each is declared on the
+output of one ICGx1 root gate. The tree stage replaces every root gate by
+gates at the taps whose names keep the root gate's name as a prefix
+(``u_clock_root.u_gate_div2.u_cell_tap3_clones``, for example), so the same
+pattern declares the clock on every one of them when the SDC is read again
+after the tree. Every path between clk_fs, clk_div2 and clk_div4 is timed as
+a single-period transfer, with the capturing clock's setup uncertainty.
+There is no multicycle path, false path or clock group between them. The
+clocks are propagated once ``::clock_tree_built`` is set.
 
-Every path between clk_fs, clk_div2 and clk_div4 is timed as a single-period
-transfer. There is no multicycle path, false path or clock group between
-them. Setup uncertainty is 3% of each period, and the capturing clock's
-value applies to a path between two clocks. The clocks are propagated once
-``::clock_tree_built`` is set.
-
-1.2 Mode and derates
---------------------
+4.2 Modes and derates
+---------------------
 
 Case analysis sets the mode, as the table shows.
 
 .. table:: Case analysis
 
-   ======  =============  ===========
+   ======  =============  ================================
    Mode    ``scan_mode``  ``scan_en``
-   ======  =============  ===========
+   ======  =============  ================================
    func    0              0
-   shift   1              1
-   ======  =============  ===========
+   shift   1              timed against scan_clk, not held
+   ======  =============  ================================
 
-Cell and net delays are derated by 0.95 early and 1.05 late in both modes.
-The SRAM macros have a typical view only, so their cell delays are derated by
-0.90 and 1.10 instead (``set_timing_derate -cell_delay`` on the library cells
-``fakeram7_256x34`` and ``fakeram_256x64``).
+In shift mode ``scan_en`` is timed with the scan ports' budget, because it
+drives the select of every scan flip-flop and the test enable of every clock
+gate. Held at 1, it made OpenSTA take the clock gates' conditional
+fall-only arc, and no register behind a gate saw a rising scan_clk edge.
 
-1.3 Ports
----------
+Cells and nets are derated by 0.95 early and 1.05 late in both modes. The
+SRAM macros have a typical view only, so they are derated by the kit's own
+ratio between corners instead. Their delays take 0.71 early and 1.50 late,
+and their setup and hold checks 1.50. Specification section 6 derives the
+ratios.
 
-Every input is driven by BUFx2_ASAP7_75t_R and every output carries 5 fF.
-Port budgets count from the mean arrival of the named clock at the block's
-registers. Both SDC files source ``/opt/signoff/sdc.tcl`` after the clocks,
-case analysis and loads, and take the clock through ``at_mean_arrival``,
-which gives the plain clock before the tree and adds a reference pin near
-the mean after it. The table gives the budgets.
+4.3 Port budgets
+----------------
 
-.. table:: Port budgets
+Every input is driven by BUFx2_ASAP7_75t_R (section 3.1), and every output
+carries 5 fF. Port budgets count from the mean arrival of the named
+clock at the block's registers, which the SDC takes through
+``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``. Minimum delays are 0 ps.
+The table gives the budgets and the worst slack measured at each port group.
+Slack comes from sign-off of the named run, and no group has yet been
+judged on the present tree.
 
-   ==================================  =====  ========  ======  ======
-   Ports                               Mode   Clock     Max     Min
-   ==================================  =====  ========  ======  ======
-   ``ing_*`` inputs                    func   clk_div4  1700    0
-   ``egr_*`` outputs                   func   clk_div4  1510    0
-   ``div_sync`` input                  func   clk_fs    420     0
-   ``scan_in`` inputs                  func   clk_fs    100     0
-   ``scan_out`` outputs                func   clk_fs    100     0
-   ``scan_in``, ``scan_en``,           shift  scan_clk  2000    0
+.. table:: Port budgets and slack
+
+   ====================================  =====  ========  ====  ===========================================
+   Ports                                 Mode   Clock     Max   Worst slack
+                                                          (ps)
+   ====================================  =====  ========  ====  ===========================================
+   ``ing_*`` inputs                      func   clk_div4  1700  release run
+   ``egr_*`` outputs                     func   clk_div4  1510  release run
+   ``div_sync`` input                    func   clk_fs    420   setup -295 ps at SS through 20 hold
+                                                                buffers (run 13, before its ECO)
+   ``scan_in`` inputs                    func   clk_fs    100   release run
+   ``scan_out`` outputs                  func   clk_fs    100   release run
+   ``scan_in``, ``scan_en``,             shift  scan_clk  2000  release run
    ``scan_mode`` inputs
-   ``scan_out`` outputs                shift  scan_clk  2000    0
-   ``ing_*``, ``div_sync`` inputs      shift  scan_clk  2000    0
-   ``egr_*`` outputs                   shift  scan_clk  2000    0
-   ==================================  =====  ========  ======  ======
+   ``scan_out`` outputs                  shift  scan_clk  2000  release run
+   ``ing_*``, ``div_sync`` inputs        shift  scan_clk  2000  hold -2.8 ps at TT at an ingress port
+                                                                (run 13, before its ECO)
+   ``egr_*`` outputs                     shift  scan_clk  2000  release run
+   ``rst_n`` input                       both   none      3764  release run
+   ====================================  =====  ========  ====  ===========================================
 
-The chain ends are static in functional mode and the functional ports are
-idle in shift mode. Each still gets a budget, so that no port is left
-unbounded in either mode. The specification's limits give only the
-functional budgets of ``ing_*``, ``egr_*`` and ``div_sync``, so the sign-off
-configuration must add the others from this table, and the driver and load
-of every port.
+The chain ends are static in the functional mode and the functional ports
+are idle in shift mode. Each still gets a budget so that no port is left
+unbounded. The specification's limits give only the functional budgets of
+``ing_*``, ``egr_*`` and ``div_sync``, and the sign-off configuration
+(``signoff/nubrel_tae.toml``) adds the others, the driver and the load.
 
-1.4 Exceptions
+4.4 Exceptions
 --------------
 
 ``rst_n`` is asynchronous and enters a two-register synchroniser on clk_div4
 (``u_reset_sync.u_rst_sync``). Its path to the first stage is bounded by
-``set_max_delay 3764 -ignore_clock_latency``, one clk_div4 period, and has
-no hold check (``set_false_path -hold``). The same pair stands in both modes.
-These are the only timing exceptions. Each exception, case analysis and
-generated clock has a comment right above it in the SDC.
+``set_max_delay 3764 -ignore_clock_latency``, one clk_div4 period, and has no
+hold check (``set_false_path -hold``). The same pair stands in both modes.
+These are the only timing exceptions.
 
-1.5 Use in the flow
--------------------
+4.5 Flow additions
+------------------
 
-The flow reads ``constraints/func.sdc`` and then ``flow/flow_timing.tcl``,
-which makes two changes for the flow alone.
+The flow reads ``constraints/flow.sdc`` after either mode's file. Sign-off
+never reads it. It makes two changes, each of which widens what the flow
+times:
 
-* OpenSTA passes no rising edge through an ICG cell whose ENA is tied high,
-  because it then takes the cell's conditional fall-only arc. The registers
-  behind ``u_gate_fs`` would be untimed. The ENA pin of every gate with a
-  tied-high enable is therefore set to an unknown value (``set_logic_dc``).
-* ``scan_en`` is left free, so that the scan chains are timed and
-  hold-repaired with the functional paths. Sign-off holds it in each mode.
+* The ENA pin of every clock gate whose enable is tied high is set to an
+  unknown value (``set_logic_dc``). With ENA tied high, OpenSTA takes the
+  gate's conditional fall-only arc and leaves the registers behind it
+  untimed.
+* ``scan_en`` is left free in the functional mode, so that the chains' SI
+  paths are timed and hold-repaired together with the functional paths.
 
-The flow writes its own SDC after the floorplan, so later stages inherit both
-changes. A stage that reads ``constraints/func.sdc`` again, as the clock-tree
-stage does once the tree is built, must source ``flow/flow_timing.tcl``
-after it.
+The hold margins of the flow are given in specification section 2.6.
 
-2 Floorplan
+5 Reset
+=======
+
+``rst_n`` is active low and asynchronous, and is the only reset input. It
+is synchronised by two registers on clk_div4, and every reset inside the
+block is synchronous. The reset reaches the ports within four clk_div4
+cycles of the edge that first samples ``rst_n`` low. The first ingress word
+accepted after reset is the one captured at the third clk_div4 edge after
+the edge that first samples ``rst_n`` high. Every clock domain leaves reset
+on the same clk_fs edge, which is a clk_div4 edge. The divider has no reset,
+so the top must send ``div_sync`` before it releases ``rst_n``.
+
+6 Scan chains
+=============
+
+Every flip-flop is a scan flip-flop (SDFHx1 to SDFHx3). The flow stitches
+eight chains by clock and location after global placement and orders each
+chain again by leaf clock net after the clock tree, keeping its ends and
+length. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain holds
+the registers of one functional clock, and all chains shift on scan_clk
+with ``scan_mode`` and ``scan_en`` at 1. The flip-flops have an inverting
+output only, so the data inverts at every stage. The table gives the chains
+of run 13, whose lengths the current placement repeats, with the pin
+positions of section 2.1.
+
+.. table:: Scan chains
+
+   =====  ========  ======  =====================  ======================
+   Chain  Clock     Length  ``scan_in`` y (um)     ``scan_out`` y (um)
+   =====  ========  ======  =====================  ======================
+   0      clk_fs    915     58.812                 55.548
+   1      clk_fs    915     52.284                 48.972
+   2      clk_fs    916     45.708                 42.444
+   3      clk_fs    915     39.132                 35.868
+   4      clk_fs    916     32.604                 29.292
+   5      clk_div2  73      26.028                 22.764
+   6      clk_div4  1132    19.500                 16.188
+   7      clk_div4  1133    12.924                 9.660
+   total            6915
+   =====  ========  ======  =====================  ======================
+
+No chain ends on a stage of the reset synchroniser. The order of every
+chain is written to ``scan_chains.txt`` in the flow's reports, one header
+line per chain (``chain 5 clk_div2 73``) followed by its flip-flops from the
+``scan_in`` end, and the first and last names there are the chain's end
+registers. The scan shift simulation (``make scan``) reads that file.
+
+7 Power
+=======
+
+7.1 Grid
+--------
+
+The grid runs from follow-pin rails on M1 and M2 through straps on M5 to M9.
+The M9 straps are the supply pins of section 2.2. The table gives the
+straps, in um.
+
+.. table:: Power grid
+
+   =====  =====  =====  ======  =============================================
+   Layer  Width  Pitch  Offset  Connection
+   =====  =====  =====  ======  =============================================
+   M1     0.018  0.54   0       follow-pin rails
+   M2     0.018  0.54   0       follow-pin rails
+   M5     0.12   5.4    0.30    to M2, and to the macros' M4 supply bars
+   M6     0.288  5.4    0.513   to M5
+   M7     0.544  10.8   2.0     to M6, cut pitch 0.078
+   M8     1.6    10.8   2.0     to M7
+   M9     1.6    21.6   4.0     to M8, cut pitch 0.114, block pins
+   =====  =====  =====  ======  =============================================
+
+The generated V6 and V8 arrays stand closer than the DRC deck allows, so
+their cut pitch is set in ``flow/pdn.tcl``.
+
+7.2 Power and IR drop
+---------------------
+
+Power is computed at SS from the activity of the testbench's workload run,
+with 3 mW for each alignment macro and 2 mW for each capture macro. The
+static drop is measured from the M9 pins and its limit is 3% of the supply
+on each rail. The block is one flat level, but on the chip its drop adds to
+that of the top's grid, so the share of the chip's limit that the block
+uses is its own measured drop against 3%. The grid was planned for under
+2%, which leaves at least 1% to the top. No run has yet given either
+figure, because the workload failed on the final netlist of run 13
+(section 10). Both are measured by the release run.
+
+8 Keep-outs
 ===========
 
-2.1 Outline
------------
-
-The outline is 4:1, width to height, with a core margin m = 1.08 um (four
-rows) on every side. Standard cells and macros fill 54% of the core at the
-start, by the synthesised area A (cells and macros, ``Chip area`` in the
-synthesis report, with the macros at their Liberty area). The die height H
-follows from
-
-   (4H - 2m)(H - 2m) = A / 0.54
-
-and the core is then rounded to whole rows of 0.27 um and whole sites of
-0.054 um. The table gives the outline for the synthesis of the frozen RTL
-at LAGS = 3.
-
-.. table:: Outline
-
-   ================================  ===================
-   Figure                            Value
-   ================================  ===================
-   synthesised area A                12,819 um2
-   core, A / 0.54                    23,739 um2
-   die                               313.20 x 78.30 um
-   die area                          24,523.56 um2
-   core                              311.04 x 76.14 um
-   core rows                         282
-   starting utilization              54.1%
-   ================================  ===================
-
-The outline was first derived from a synthesised area of 12,798 um2. The
-frozen RTL adds 21 um2 (the tracker's update registers), which moves the
-starting utilization by 0.1 point, so the outline stands. The floorplan
-check allows 54 +/- 3% at the start and at most 70% with the
-placed cells, taps and macros.
-
-2.2 Macro rows
---------------
-
-The ten macros stand in one band flush with the north core edge, 42 um tall,
-which leaves about 33 um of rows below them. Each panel's two alignment macros
-face each other across a channel: the even macro on the west is mirrored
-(MY), so its pins, which are all on the left edge on M4, face east, and the
-odd macro on the east is unrotated (R0). Two pairs stand back to back with a
-2 um gap, so a group of four is 57.72 um wide. The groups are centred at 0.24
-and 0.76 of the core width, within the planned bands of 0.14 to 0.34 and
-0.66 to 0.86. The capture pair, built the same way from the reference (MY)
-and test (R0) macros, is flush with the east core edge. Where the east group
-would leave a gap narrower than 14 um plus two halos before the capture pair,
-it backs onto the capture pair instead, which is the case at this outline.
-The table gives the columns.
+The ten macros stand in one band flush with the north core edge, 42 um
+tall. The table gives their columns. The placement is derived in
+specification section 8.
 
 .. table:: Macro columns
 
@@ -196,16 +405,9 @@ The table gives the columns.
    ``u_capture.u_sram_test.u_macro``                      256x64       295.40 to 312.12   R0
    =====================================================  ===========  =================  ======
 
-The Farrow engine takes the full height between the groups (x = 0.35 to 0.65
-of the width, 109.9 to 203.3 um). The farthest alignment macro pins lie
-about 55 um from the engine's edge, within the 100 um that the clk_div2 to
-clk_fs read path allows.
-
-2.3 Channels and keep-outs
---------------------------
-
-Each facing pair has a 10 um channel that carries the macro pins' routes
-south. The table lists the keep-outs.
+The floorplan sets the keep-outs below (``flow/floorplan.tcl``), and the
+floorplan check (``scripts/check_floorplan.tcl``) holds the placed block to
+them.
 
 .. table:: Keep-outs
 
@@ -213,145 +415,144 @@ south. The table lists the keep-outs.
    Keep-out                    Kind    Extent
    ==========================  ======  ===================================================
    macro halo                  hard    1.08 um around each macro, up to the core edge
-   channel                     hard    between the facing macros, from 1.08 um below them
-                                       to the core edge
+   channel                     hard    between the facing macros of a pair, from 1.08 um
+                                       below them to the core edge
    channel mouth               soft    4 um below the channel halo, across the pair
    row cut                     rows    no row within 1.08 um of a macro, none narrower
                                        than 14 um
    ==========================  ======  ===================================================
 
-The channels are kept free of cells so that the pin routes meet no
-obstruction. The soft mouths keep the placer from packing the channel exits,
-and leave room for the hold buffers that the macro inputs need (about five
-an input). Rows narrower than 14 um would hold cells out of a tap cell's
-reach, so the tap cell step removes them. Tap cells stand 25 um apart.
+The abstract (section 9) covers every layer that the block occupies with
+an obstruction, M8 and M9 included, so the top routes no signal over the
+block.
 
-2.4 Pin edges
--------------
+9 Hand-off views
+================
 
-Pins are placed by group on the edges that face the neighbours, on M5 on the
-north and south edges and on M4 on the west edge, each on its layer's track
-grid. The table gives the edges.
+``make handoff`` writes the views of the final database into
+``build/handoff`` and reads each one back with the tool that uses it. The
+table lists the views.
 
-.. table:: Pin edges
+.. table:: Hand-off views
 
-   ======================================  =====  ==============================================
-   Ports                                   Edge   Place
-   ======================================  =====  ==============================================
-   ``div_sync``, ``clk_fs``, ``rst_n``     north  within 3 um of the centre, in that order
-   ``ing_iq``, ``ing_valid``,              north  lane p over panel p's macro pair, bits in
-   ``ing_ctrl`` of lane p                         order, then valid and ctrl
-   ``ing_time``                            north  x = 0.38 to 0.46 of the width
-   ``egr_iq``, ``egr_valid``               south  lanes 0 to 3 in order over x = 0.30 to 0.70
-   ``egr_status``, ``egr_status_valid``    south  x = 0.10 to 0.22, below the configuration logic
-   ``scan_*``                              west   from 8 um below the top to 8 um above the
-                                                  bottom
-   ======================================  =====  ==============================================
+   ===============================  ==============================================================
+   File                             Contents
+   ===============================  ==============================================================
+   ``nubrel_tae.gds``               layout, the routed block merged with the kit's cell layouts
+   ``nubrel_tae.lef``               abstract, pins and obstructions of every occupied layer
+   ``nubrel_tae_ss.lib``            timing model at SS
+   ``nubrel_tae_ff.lib``            timing model at FF
+   ``nubrel_tae.v``                 netlist
+   ``nubrel_tae_lvs.v``             netlist with supply connections, for LVS at the top
+   ``nubrel_tae.spef``              parasitics, one extraction for both corners
+   ``nubrel_tae_func_ss.sdc``,      functional mode with every port budget as a number,
+   ``nubrel_tae_func_ff.sdc``       at SS and FF
+   ``nubrel_tae_shift_ss.sdc``,     shift mode, at SS and FF
+   ``nubrel_tae_shift_ff.sdc``
+   ``nubrel_tae_model_ss.sdc``,     constraints that go with the timing models
+   ``nubrel_tae_model_ff.sdc``
+   ===============================  ==============================================================
 
-2.5 Power grid
---------------
+The kit's extraction rules hold one process model, so one SPEF serves the
+slow and the fast corner. The hand-off SDC files carry the mean clock
+arrival of the final database as plain numbers in place of the
+``at_mean_arrival`` calls of the committed files. The read-back passes when
+the netlist with the SPEF and each hand-off SDC gives the flat slack of
+the database at every port to 0.01 ps, the timing model gives it to 1 ps,
+the GDS and the abstract agree, and the LVS netlist links against the kit.
+``make handoff-cases`` runs the read-back on the bad inputs listed in
+``tests/cases/handoff_cases.txt``, each of which must fail. No run has yet
+written the views from a signed-off database.
 
-Signals route on M2 to M7. M8 and M9 carry only the supplies, and the M9
-straps are the block's supply pins, where the top's grid lands. The table
-gives the straps.
+10 Open misses
+==============
 
-.. table:: Power grid
+The table lists every miss that stands in ``signoff/pending`` and the README,
+with its figure and run. Run 13 is the latest routed run. Its tree left four
+cloned bank gates without a driven clock pin, so 459 registers took no
+clock, and many of its misses follow from that fault. The present tree
+stage is built to avoid it and has not yet been routed. The table will be
+refreshed after the release run.
 
-   =====  =========  ===========  ========  ============================================
-   Layer  Width      Pitch        Offset    Connection
-   =====  =========  ===========  ========  ============================================
-   M1     0.018      0.54         0         follow-pin rails
-   M2     0.018      0.54         0         follow-pin rails
-   M5     0.12       5.4          0.30      to M2, and to the macros' M4 supply bars
-   M6     0.288      5.4          0.513     to M5
-   M7     0.544      10.8         2.0       to M6, cut pitch 0.078
-   M8     1.6        10.8         2.0       to M7
-   M9     1.6        21.6         4.0       to M8, cut pitch 0.114, block pins
-   =====  =========  ===========  ========  ============================================
+.. table:: Open misses
 
-The generated V6 and V8 arrays stand closer than the DRC deck allows, so
-their cut pitch is set by hand.
+   ============================  ====================================================================
+   Item                          Figure
+   ============================  ====================================================================
+   setup, SS                     -295 ps at ``div_sync`` through 20 hold buffers (run 13, before
+                                 its ECO), -107 ps (run 11)
+   hold, FF and shift            -9.6 ps at SRAM address pins (FF), -2.8 ps at an ingress port
+                                 (shift, TT) (run 13, before its ECO)
+   insertion delay, SS           467, 472 and 455 ps against 350 and 420 ps (run 13, extracted)
+   skew, SS                      93 ps within clk_fs, 120 ps within clk_div4, 86 to 96 ps between
+                                 clocks, against 80 ps (run 13, extracted)
+   electrical                    34 pins over the 320 ps slew limit at SS, worst 376 ps, and four
+                                 ``scan_out`` ports without a port buffer (run 13, before its ECO)
+   gate-level simulation         workload fails on the final netlist (run 13, 459 unclocked
+                                 registers)
+   equivalence                   459 of 6,920 registers' clocks differ from the synthesised
+                                 netlist (run 13)
+   RTL against netlist           154 registers' clocks differ from the RTL and 778 registers' next
+                                 states differ in random runs (run 13)
+   structure                     four undriven clock pins of bank-gate clones (run 13)
+   crossings                     459 registers take no clock (run 13)
+   constrained endpoints         459 register clock pins without a clock, 1,015 endpoints
+                                 unconstrained (run 13)
+   power                         no figure, workload fails on the final netlist (run 13)
+   static IR drop                no figure, workload fails on the final netlist (run 13)
+   scan shift                    chains 2, 5, 6 and 7 shift, 0, 1, 3 and 4 give unknown bits
+                                 (run 13's final netlist)
+   cross-ratio table             every group positive at SS and FF, but the paths of the 459
+                                 unclocked registers are missing (run 13)
+   sign-off record               not written, because no run has passed the checks it records
+   ECO                           no ECO has yet run to its end on any run
+   clk_div4 phase contract       stated by the block, to be confirmed by the top's divider
+                                 distribution
+   ============================  ====================================================================
 
-2.6 Scan chains
----------------
+11 Flow
+=======
 
-Every flip-flop is swapped for its scan twin after the floorplan (DFFHQNx1
-to x3 to SDFHx1 to x3 of the same threshold flavour). Both have an inverting
-output only, so each chain inverts at every stage. The scan enable of each
-flip-flop joins ``scan_en``. After global placement the flip-flops are
-stitched into eight chains. Each clock gets at least one chain, and each
-further chain goes to the clock whose chains are longest, so the chains of
-one clock differ by at most one flip-flop. A clock's flip-flops are cut into
-vertical slices of equal count and each slice is walked as a serpentine. No
-chain ends on a stage of the reset synchroniser. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``, with the clk_fs chains first, then
-clk_div2 and clk_div4. The order of every chain is written to
-``scan_chains.txt`` in the flow's reports.
-
-2.7 Clock trees
----------------
-
-The three clocks share one distribution. The clock-tree stage
-(``flow/clock_tree.tcl``) moves the root mux to the clk_fs pin at the north
-edge centre and builds an H-tree of BUFx12f buffers from it: a trunk down to
-the centre of the H, a quarter of the core height up, then three levels of
-equal spans to eight taps at 1/16, 3/16 and so on to 15/16 of the core
-width. At each tap the three root gates are cloned (ICGx4, named
-``u_clock_root.u_gate_fs.u_cell_tap3`` and so on) wherever that tap's column
-has sinks of the gate's clock, and every sink moves to the gate of its
-nearest tap. The clones share the divider's enable nets, and each clone of
-the always-enabled clk_fs gate gets its own tie cell. The divider's own
-registers hang on the trunk. The bank clock gates are resized to ICGx4
-because each drives the root of a local tree.
-
-The tree builder then builds the local trees from the tap-gate nets and the
-bank-gate nets, given as its list of clock nets, so the H-tree is not
-buffered again. The SRAMs stay on their tap's tree, since an SRAM clocked
-early only eases the 55 ps of hold at its inputs. The stage then measures
-the mean arrival of every tap gate's sinks at SS and pads each earlier gate
-with a chain of BUFx2 cells at its clock pin, up to the latest gate's mean.
-
-Repair follows in sessions with one corner loaded: setup at SS, then hold
-at FF. With both corners in one session, OpenSTA gives a divided clock the
-slow corner's latency up to its tap gate at the fast corner too, and hold
-repair then chases misses that do not exist. For the same reason the flow's
-repair after global routing is off.
-
-2.8 Flow stages
----------------
-
-The flow is OpenROAD-flow-scripts with the settings in ``flow/config.mk``
-and the hooks in ``flow/``. Make targets run each stage, and a stage runs
-again only when the content of its inputs changes. Every stage saves its
-database. The table lists the targets.
+The block is built by OpenROAD-flow-scripts with the settings in
+``flow/config.mk`` and the project's hooks in ``flow/``. Each stage runs
+again only when the content of its inputs changes, and every stage saves
+its database. The table lists the make targets of the flow.
 
 .. table:: Flow targets
 
-   ====================  =========================================================
+   ====================  ==================================================================
    Target                Result
-   ====================  =========================================================
+   ====================  ==================================================================
    ``synth``             synthesised netlist, at LAGS given on the command line
    ``floorplan``         outline, pins, scan flip-flops, macros, taps, power grid
    ``global-place``      timing-driven global placement with stitched chains
    ``place``             resized and legal placement
-   ``cts``               H-tree, tap gates, local trees, setup and hold repair
+   ``cts-tree``          clock tree (``flow/clock_tree.tcl``) alone
+   ``cts``               clock tree, scan reorder, setup repair at SS, hold repair at FF
    ``global-route``      global routing on M2 to M7, antenna repair
    ``route``             detailed routing, antenna repair, filler cells
+   ``eco``               setup, slew and hold at SS with output port buffers, hold at FF in
+                         the functional mode, hold at FF in shift mode
    ``final``             metal fill, extraction, final netlist, GDS
-   ``place-report``      setup per clock pair at the slow corner, area, pictures
-   ``check-floorplan``   the placed block held to the rules of this section
-   ====================  =========================================================
+   ``handoff``           the views of section 9 and their read-back
+   ``place-report``      setup per clock pair at SS, area, pictures
+   ``check-floorplan``   the placed block held to the floorplan rules
+   ====================  ==================================================================
+
+Every repair step loads one corner in a session of its own. With both
+corners in one session, OpenSTA gives a divided clock the slow corner's
+latency up to its tap gate at the fast corner too, and hold repair then
+chases misses that do not exist. For the same reason the flow's own repair
+after global routing is off. Each ECO step extracts the routed wires with
+the sign-off rules, and a step that changes no cell skips the router.
 
 The flow runs on eight threads, so that runs repeat exactly. Synthesis maps
-at the slow corner without the stock adder map. Each unit under the top is
-mapped by ABC on its own and the netlist is flattened afterwards, because
-ABC relaxes every path of a module to the longest one in it. Mapped as one
-module, the Farrow engine's final adders were relaxed to the depth of the
-clk_div4 logic. Synthesis maps with LVT and RVT cells only, and SLVT is left
-to timing repair, which spends it where slack is short, to keep SLVT under
-28% of the cells. DFFHQx4 is kept out of synthesis because it has no scan
-twin. Placement and repair see the slow and the fast corner, with the
-macros' typical view in both.
+at SS without the stock adder map, and each unit under the top is mapped by
+ABC on its own and flattened afterwards, because ABC relaxes every path of a
+module to the longest one in it. Synthesis maps with LVT and RVT cells only.
+SLVT is left to timing repair, which spends it where slack is short, and to
+the clock path, to keep SLVT under 28% of the cells. DFFHQx4 is kept out of
+synthesis because it has no scan twin.
 
 ``tests/cases/floorplan_bad.mk`` holds flow settings that the floorplan check
 must reject (a 3:1 die and signals up to M9). It is run by pointing

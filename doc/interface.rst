@@ -40,6 +40,30 @@ complement.
 2 Timing
 ========
 
+2.1 Clock inputs
+----------------
+
+The block has two clock inputs, which reach one clock mux at the ``clk_fs``
+pin. clk_div2 and clk_div4 are made in the block from clk_fs. The table
+gives what the top must deliver at each clock pin.
+
+.. table:: Clock inputs
+
+   ==========  ===========  ==========  ==============================  =========================
+   Port        Frequency    Mode        Transition at SS                Insertion delay in block
+   ==========  ===========  ==========  ==============================  =========================
+   clk_fs      1.0625 GHz   func        about 14 ps (BUFx2_ASAP7_75t_R  at most 350 ps (clk_fs),
+                                        into the root mux)              420 ps (divided clocks)
+   scan_clk    100 MHz      shift       as driven by BUFx2_ASAP7_75t_R  not balanced
+   ==========  ===========  ==========  ==============================  =========================
+
+The top balances its clk_fs tree to the block's insertion delay, which the
+integration notes give by run. scan_clk is asynchronous to clk_fs and is
+used in shift mode only.
+
+2.2 Port timing
+---------------
+
 The ingress and egress ports are synchronous to clk_div4, whose phase the
 block takes from div_sync (specification, section 2.3). Budgets count from
 the mean clock arrival at the block's registers. The neighbours' clk_div4 is
@@ -58,7 +82,13 @@ balanced to the block's by the top. Minimum delays are 0 ns.
    rst_n                         none        3.764 ns          maximum delay to the synchroniser
    ============================  ==========  ================  =========
 
-Every input is driven by BUFx2_ASAP7_75t_R and every output carries 5 fF.
+In shift mode ``scan_en`` is timed against scan_clk like the other scan
+inputs, because it drives the scan select of every flip-flop and the test
+enable of every clock gate, and it must change within its budget. Only
+``scan_mode`` is held, at 1.
+
+Every input, ``clk_fs`` and ``scan_clk`` included, is driven by
+BUFx2_ASAP7_75t_R, and every output carries 5 fF.
 
 3 Data lanes
 ============

@@ -33,6 +33,7 @@ The table lists the main figures. Each is derived in the section named.
    Figure                              Value                   Section
    ==================================  ======================  =========
    clk_fs period                       941 ps                  2
+   Clock insertion budget, clk_fs      330 ps                  2.5
    Samples per clk_div4 cycle          4 (one per panel)       4
    Latency at zero programmed delay    9 clk_div4 cycles       4.6
    Integer correction range            0 to 510 samples        5.1
@@ -42,6 +43,7 @@ The table lists the main figures. Each is derived in the section named.
    Cells after synthesis               65,656                  5.4
    Longest refresh interval            3,453 cycles            5.7
    SRAM macros                         10                      6
+   Die                                 313.20 x 78.30 um       8.1
    ==================================  ======================  =========
 
 2 Clocks and divider
@@ -70,15 +72,23 @@ or macro uses a falling edge.
 --------------
 
 A clock mux selects ``scan_clk`` when ``scan_mode`` is 1 and ``clk_fs``
-otherwise. Its output is the clock root. Three integrated clock gates of one
-kind are driven by the root. The first is always enabled and gives the clk_fs
-that every clk_fs register uses. The second and third give clk_div2 and
-clk_div4. Each gate's test enable is ``scan_en``, so in shift mode every
-register shifts on scan_clk through its functional tree.
+otherwise. Its output is the clock root. In the RTL three integrated clock
+gates are driven by the root. The first is always enabled and gives the
+clk_fs that every clk_fs register uses. The second and third give clk_div2
+and clk_div4. Each gate's test enable is ``scan_en``, so in shift mode every
+register shifts on scan_clk through its functional tree. In the layout each
+of the three gates is replaced by gates at the taps of the clock tree, which
+keep its name as a prefix and share its enable and test enable
+(section 2.4).
 
-A 2-bit counter ``count`` on the root advances by one every cycle, except
-while it holds (section 2.3). The gate enables are decoded from counts that
-are never held.
+A 2-bit counter ``count`` advances by one every cycle, except while it holds
+(section 2.3). In the RTL it is clocked by the clock root. In the layout the
+divider's registers hang on the clk_fs register tree of their nearest tap,
+so they launch the gate enables with the same clock arrival as the
+registers and tap gates that those enables reach. Clocked straight from the
+trunk, ahead of every tap, the count needed a chain of hold buffers that
+then missed setup at the bank gates' enables. The gate enables are decoded
+from counts that are never held.
 
 .. table:: Gate enables
 
@@ -100,8 +110,8 @@ alignment buffers, and the second (slots 2 and 3) is the read slot.
 -----------------------
 
 ``div_sync`` is a pulse of one clk_fs cycle that the top sends to every block.
-It is registered on the root clock. Let E be the root edge at which it is
-sampled high. The counter agrees with the pulse when ``count`` equals 0 after
+It is registered on clk_fs. Let E be the clk_fs edge at which it is sampled
+high. The counter agrees with the pulse when ``count`` equals 0 after
 edge E, and clk_div4 then rises at edge E + 1. The phase contract at the
 boundary is therefore this: clk_div4 rises on the clk_fs edge that follows the
 edge sampling div_sync by one edge, and every fourth edge after it. The
@@ -119,6 +129,188 @@ the resynchronisation reset of the data path (section 3.2).
 
 The divider has no reset. It runs from power-up and through reset, and the
 top sends div_sync before it releases ``rst_n``.
+
+2.4 Clock distribution
+----------------------
+
+The three clocks share one distribution, so that only the last stages
+below a tap differ between any two registers. The structure is built by
+``flow/clock_tree.tcl`` after placement. Every cell on the clock path, from
+the root mux to the last tree buffer, is SLVT. At SS into 20 fF an
+ICGx8DC_ASAP7_75t_SL gate takes about 25 ps, against about 65 ps for the
+ICGx4 gate of the earlier tree, and a gated register passes two gates.
+
+The root mux (AO22x2_ASAP7_75t_SL) is moved to the ``clk_fs`` pin in the
+middle of the north edge, and the buffers that placement repair put on
+either side of it are removed. A trunk of BUFx16f_ASAP7_75t_SL buffers runs
+from it to eight taps in four levels:
+
+1. a root buffer beside the mux
+2. a centre buffer at the middle of the core width, a quarter of the core
+   height up
+3. two buffers at the quarter points of the width
+4. four buffers at the eighth points, each of which drives the two taps
+   beside it
+
+The taps lie at x = 1/16, 3/16 and so on to 15/16 of the core width, on the
+row a quarter of the core height up. With the core of section 8
+(311.04 x 76.14 um) the taps are 38.88 um apart, and no register is more
+than 19.44 um in x from its tap. The tap row lies at y = 20.1 um, near the
+middle of the 33 um of rows below the macro band, and about 14 um south of
+the macro halos. The path from the mux to every tap is the same length,
+about 57 um down to the centre and 77.8, 38.9 and 19.4 um across, so the
+trunk adds no skew between taps beyond their load. Each trunk buffer drives
+two branches. A quarter buffer that drove its four taps directly gave the
+far taps 100 ps of slew, which made the tap gates and their pads slow and
+uneven, so the eighth level is kept.
+
+At each tap, each of clk_fs, clk_div2 and clk_div4 that has sinks there
+gets up to three ICGx8DC_ASAP7_75t_SL gates, as the table shows. Every
+register or SRAM goes to the tap nearest to it in x, and every bank gate to
+the tap nearest to the centre of its sinks. The tap gates take the enable and
+test enable of the RTL gate that they replace. Each always-enabled clk_fs
+tap gate has its own tie cell, so no tie net runs the length of the block.
+
+.. table:: Tap gates
+
+   ======================================================  ==========================================
+   Gate (clock fs, div2 or div4, tap k from 0 to 7)        Loads
+   ======================================================  ==========================================
+   ``u_clock_root.u_gate_<clock>.u_cell_tap<k>``           registers and SRAM clock pins of the tap
+   ``u_clock_root.u_gate_<clock>.u_cell_tap<k>_gates``     bank gates of fewer than 128 sinks
+   ``u_clock_root.u_gate_<clock>.u_cell_tap<k>_clones``    clones of bank gates of 128 sinks or more
+   ======================================================  ==========================================
+
+Registers, small bank gates and clones are kept on separate tap gates, so
+that the tree builder never balances ungated registers against a gated
+branch, and the clones, whose branches are two levels deeper, never share a
+gate with the small bank gates. A bank gate of 128 sinks or more is cloned
+at each tap of its sinks. A group of fewer than 16 sinks joins the largest
+group rather than take a clone of its own, and every clone is placed at the
+centre of its own sinks. Each clone keeps the enable and test enable of its
+original. Bank gates are sized by the sinks that they drive, as the table
+shows.
+
+.. table:: Bank gate sizes
+
+   =============  ========================  ======================
+   Sinks          Cell                      Loads driven
+   =============  ========================  ======================
+   up to 24       ICGx5p33DC_ASAP7_75t_SL   registers directly
+   25 to 48       ICGx6p67DC_ASAP7_75t_SL   registers directly
+   49 and more    ICGx8DC_ASAP7_75t_SL      a local tree
+   any clone      as above                  a local tree
+   =============  ========================  ======================
+
+The local trees are built by TritonCTS from the tap-gate nets and the
+bank-gate nets that drive a tree, given as its list of clock nets, so the
+trunk is not buffered again. It uses BUFx4f, BUFx8 and BUFx12f of the SLVT
+flavour, BUFx12f at each root, sink clustering and balanced levels. A tap
+gate that feeds four clones or fewer drives them directly.
+
+The SRAM clock pins stay sinks of their tap's register gate, and the tree
+builder gives them a branch of their own. Hung by hand on the register
+trees instead, one level above the leaves (run 19) or on the nearest leaf
+net (run 22), the align buffer's SRAMs arrived 70 to 120 ps away from
+their address registers, because their pins lie at the north edge at the
+end of a long climb. The mean arrivals of section 2.5 count the registers,
+or the SRAMs where a gate clocks SRAMs alone.
+
+The stage then pads the early tap gates. The mean arrival of each tap
+gate's registers is measured at SS on placement parasitics. A gate at
+least 27 ps earlier than its target, the delay of the smallest cell, gets
+one delay cell on its clock pin. The cells are BUFx2 and HB1xp67 to HB4xp67
+of the kit in the SLVT, LVT and RVT flavours, about 10 ps apart from 27 to
+120 ps at SS. Each pad is sized again, one step at a time, in up to 12
+rounds until its gate lies within 8 ps of the target, because a pad changes
+the load on its tap's wire and moves the other gates of the tap. A gate
+less than 27 ps early is left without a pad. Each clock is padded to its
+latest gate. clk_div2 is padded to the latest gate of all three clocks,
+because it has few sinks and meets clk_fs and clk_div4 on the reset and the
+buffer addresses. One cell closes a gap of at most 128 ps (the largest pad
+and the tolerance), and a larger gap stays open.
+
+2.5 Insertion delay and skew budgets
+------------------------------------
+
+The targets apply at SS with 5% OCV (0.95 early, 1.05 late). Insertion
+delay from the ``clk_fs`` pin is at most 350 ps on clk_fs and 420 ps on the
+divided clocks. Skew is at most 80 ps within each clock and between the
+clocks at both ends of every cross-ratio path. The table splits the
+insertion delay of the latest register, which passes a tap gate and a bank
+gate. The trunk figure is about 35 to 40 ps a level at SS with its wire.
+
+.. table:: Insertion delay budget at SS
+
+   ===============================================  ===========
+   Stage                                            Delay (ps)
+   ===============================================  ===========
+   port, wire and root mux                          30
+   trunk, four BUFx16f levels and 193 um of wire    150
+   tap gate                                         25
+   bank gate                                        25
+   local tree, two or three levels and leaf wire    100
+   total, latest register                           330
+   ===============================================  ===========
+
+The latest clk_fs register thus leaves 20 ps against the 350 ps limit, and
+every earlier gate is padded up to it. Registers without a bank gate reach
+about 305 ps before their pad. The divided clocks have 90 ps in hand, which
+pays for padding clk_div2 to the latest of the three clocks.
+
+The skew budget follows from the same split. Two registers on taps in
+opposite halves of the block share only the mux, the root buffer and the
+centre buffer, about 90 ps, so about 240 ps is uncommon and OCV costs
+0.10 x 240 = 24 ps there. Two registers on one tap gate share all but the
+local tree, and OCV costs 10 to 13 ps. The pads bring every padded tap
+gate's mean within 8 ps of its target, so two padded taps differ by up to
+16 ps. That leaves 40 ps for the spread of a local tree, or 20 ps either
+side of its tap's mean, as the table shows. A gate left without a pad may
+lie up to 27 ps early, and its excess over 8 ps comes out of the local-tree
+share.
+
+.. table:: Skew budget at SS
+
+   ===============================================  ===========
+   Share                                            Skew (ps)
+   ===============================================  ===========
+   OCV on the uncommon path, opposite halves        24
+   tap means, two gates within 8 ps of the target   16
+   spread of the local trees                        40
+   total                                            80
+   ===============================================  ===========
+
+Between two clocks the same budget holds, because every clock takes the
+same trunk and its own gates at the same taps. clk_div2 is padded to the
+latest of the three clocks, because it meets clk_fs and clk_div4 at the
+reset and at the SRAM ends of the clk_div4-to-clk_div2 writes and the
+clk_div2-to-clk_fs reads.
+
+2.6 Hold margins
+----------------
+
+Hold is closed with the margins in the table, each over the one before it.
+
+.. table:: Hold margins
+
+   ==================================  =======  ===============================================
+   Margin                              Value    Set in
+   ==================================  =======  ===============================================
+   hold uncertainty, every clock       8 ps     ``constraints/func.sdc``, ``shift.sdc``
+   repair before routing, at FF        5 ps     ``HOLD_SLACK_MARGIN``, ``flow/config.mk``
+   repair on the routed wires          2 ps     ``FLOW_ECO_MARGIN``, ``flow.mk``
+   SRAM input hold check               75 ps    macro check derate 1.50 on 50 ps (section 6)
+   ==================================  =======  ===============================================
+
+The 8 ps uncertainty is the required hold margin and is judged by sign-off
+at every corner. The 5 ps before routing stands for the difference between
+the estimated wires of placement and the extracted wires. It is kept small
+because the ECO closes the rest on the routed database, and a larger margin
+at FF strings hold buffers on port inputs that then miss setup at SS (20
+buffers on ``div_sync`` in run 13, with 15 ps). The ECO extracts the routed
+wires with the same rules as sign-off, so its 2 ps covers rounding only.
+No ECO has yet run to its end, so whether 2 ps is enough is not yet known
+(``doc/design_review.rst``, CR-14).
 
 3 Reset and modes
 =================
@@ -161,12 +353,24 @@ Two modes are signed off.
 
 .. table:: Modes
 
-   ======  ======================  ===========================  ====================
-   Mode    Constraints             Case analysis                Clocks
-   ======  ======================  ===========================  ====================
-   func    constraints/func.sdc    scan_mode = 0, scan_en = 0   clk_fs, clk_div2, clk_div4
-   shift   constraints/shift.sdc   scan_mode = 1, scan_en = 1   scan_clk
-   ======  ======================  ===========================  ====================
+   ======  ======================  ===============  ==========================
+   Mode    Constraints             Case analysis    Clocks
+   ======  ======================  ===============  ==========================
+   func    constraints/func.sdc    scan_mode = 0,   clk_fs, clk_div2, clk_div4
+                                   scan_en = 0
+   shift   constraints/shift.sdc   scan_mode = 1    scan_clk
+   ======  ======================  ===============  ==========================
+
+In shift mode ``scan_en`` is not held by case analysis. It is timed against
+scan_clk with the scan ports' budget of 2 ns, because it drives the select
+of every scan flip-flop and the test enable of every clock gate. Held at 1,
+it made OpenSTA take the clock gates' conditional fall-only arc, so no
+register behind a gate saw a rising scan_clk edge. Timing it adds a test
+enable check at every gate and scan flip-flop, and the D paths of shift
+mode, the ingress ports and ``div_sync`` among them at 0 ps minimum delay.
+A tap gate's clock pin lies ahead of the mean arrival that the ``scan_en``
+budget counts from, so the local tree below the gate is the hold margin of
+``scan_en`` at the gates.
 
 4 Data path
 ===========
@@ -563,8 +767,42 @@ Ten macros from the ASAP7 platform are used, each behind a wrapper.
    capture window     fakeram_256x64    2      16.72 x 42.0  clk_div4  two samples
    =================  ================  =====  ============  ========  ====================
 
-The macros have typical Liberty only, so sign-off derates them by 10%. Read
-data then arrives 240 ps after the clock, and the inputs need 55 ps of hold.
+The macros have a typical Liberty view only (0.7 V, 25 C), so both modes
+derate them by the kit's own ratio between corners. The ratios are taken
+from DFFHQNx1_ASAP7_75t_R clock to QN at 20 ps slew into 2 fF, whose delay
+is 59.8 and 58.9 ps at TT (rise and fall), 86.9 and 87.8 ps at SS and 43.3
+and 42.3 ps at FF. That gives 1.45 to 1.49 late and 0.72 early, rounded
+outward to 1.50 and 0.71. A flip-flop stands in for an SRAM here, so the
+figures below that rest on these derates are estimates. The table gives
+the figures of both macro views before and after the derates. They hold at
+every corner, because the view is the same.
+
+.. table:: SRAM timing
+
+   =============================  ===========  ========  ==========
+   Figure                         Typical      Derate    Timed (ps)
+   =============================  ===========  ========  ==========
+   read data after clock, late    218 ps       1.50      327
+   read data after clock, early   218 ps       0.71      155
+   input setup                    50 ps        1.50      75
+   input hold                     50 ps        1.50      75
+   =============================  ===========  ========  ==========
+
+OpenSTA scales a hold check by the early factor, so the check derate is
+1.50 both early and late. With the 8 ps hold uncertainty the SRAM inputs
+need 83 ps of hold.
+
+The clk_div2-to-clk_fs reads are the tightest transfer. The read data
+leaves the macro 327 ps after its clock at SS and must reach the panel
+history registers by the next clk_fs edge. Of the 941 ps period, 28 ps
+go to the setup uncertainty and up to 80 ps to skew, which leaves about
+506 ps for the wire from the macro pins to the engine, its repeaters and the
+capture register's setup. The farthest alignment macro pins lie about 55 um
+from the engine's edge (section 8). The group is checked at SS on the tree
+database with the cross-ratio table before routing, and by sign-off on the
+routed block. The writes, clk_div4 to clk_div2, have one clk_div2 period
+(1882 ps) less 56.5 ps of uncertainty and the 75 ps setup.
+
 For IR analysis each alignment macro draws 3 mW and each capture macro 2 mW.
 
 7 Unit partition
@@ -599,3 +837,90 @@ Register banks with an enable are clock-gated through ``clock_gate`` with
 ``scan_en`` on the test enable. Every register has a synchronous reset or
 none. The scan ports stand in the RTL, with ``scan_out`` tied low, and the
 flow inserts and stitches the chains.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is 4:1, width to height, with a core margin m = 1.08 um (four
+rows) on every side. Standard cells and macros fill 54% of the core at the
+start, by the synthesised area A (cells and macros, ``Chip area`` in the
+synthesis report, with the macros at their Liberty area). The die height H
+follows from
+
+   (4H - 2m)(H - 2m) = A / 0.54
+
+and the core is then rounded to whole rows of 0.27 um and whole sites of
+0.054 um. The table gives the outline for the synthesis of the frozen RTL
+at LAGS = 3.
+
+.. table:: Outline
+
+   ================================  ===================
+   Figure                            Value
+   ================================  ===================
+   synthesised area A                12,819 um2
+   core, A / 0.54                    23,739 um2
+   die                               313.20 x 78.30 um
+   die area                          24,523.56 um2
+   core                              311.04 x 76.14 um
+   core rows                         282
+   starting utilization              54.1%
+   ================================  ===================
+
+The outline was first derived from a synthesised area of 12,798 um2. The
+frozen RTL adds 21 um2 (the tracker's update registers), which moves the
+starting utilization by 0.1 point, so the outline stands. The floorplan
+check allows 54 +/- 3% at the start and at most 70% with the placed cells,
+taps and macros.
+
+8.2 Regions
+-----------
+
+Regions follow the data flow from the ingress on the north edge to the
+egress on the south edge. The Farrow engine takes the full height in the
+centre (x = 0.35 to 0.65 of the width, 109.9 to 203.3 um), with the
+alignment macros on both sides of it. The clock root, ``div_sync`` and
+``rst_n`` stand at the middle of the north edge, the configuration logic
+and tracker at the west end, and the capture unit and correlator at the
+east end.
+
+The ten macros stand in one band flush with the north core edge, 42 um
+tall, which leaves about 33 um of rows below them. Each panel's two
+alignment macros face each other across a 10 um channel. The even macro on
+the west is mirrored (MY), so its pins, which are all on the left edge on
+M4, face east, and the odd macro on the east is unrotated (R0). Two pairs
+stand back to back with a 2 um gap, so a group of four is 57.72 um wide.
+The groups are centred at 0.24 and 0.76 of the core width. The capture
+pair, built the same way from the reference (MY) and test (R0) macros, is
+flush with the east core edge. Where the east group would leave a gap
+narrower than 14 um plus two halos before the capture pair, it backs onto
+the capture pair instead, which is the case at this outline. The farthest
+alignment macro pins then lie about 55 um from the engine's edge, well
+within the read budget of section 6. The columns are listed in the
+integration notes, section 8.
+
+The channels carry the macro pins' routes south and are kept free of cells
+by hard blockages, so the pin routes meet no obstruction. Soft mouths, 4 um
+deep below each channel, keep the placer from packing the channel exits and
+leave room for the hold buffers of the macro inputs. Rows narrower than
+14 um would hold cells out of a tap cell's reach, so they are removed. Tap
+cells stand 25 um apart.
+
+8.3 Pins and clock row
+----------------------
+
+Pins are placed by group on the edges that face the neighbours: ingress,
+``clk_fs``, ``div_sync`` and ``rst_n`` on the north edge, egress on the south
+edge and scan on the west edge. North and south pins are on M5 and west
+pins on M4, each on its layer's track grid. Each ingress lane lies over its
+own panel's macro pair, the timestamp at x = 0.38 to 0.46 of the width, the
+egress lanes in order over x = 0.30 to 0.70 and the status bus at x = 0.10
+to 0.22, below the configuration logic. ``div_sync``, ``clk_fs`` and
+``rst_n`` lie within 3 um of the north edge centre, in that order.
+
+The clock tree's tap row (section 2.4) runs a quarter of the core height up,
+at y = 20.1 um, in the rows south of the macro band, so no tap lands on a
+macro or in a channel mouth.

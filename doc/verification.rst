@@ -291,3 +291,93 @@ The testbench does not check the following:
   minimum periods, which other simulations cover
 * the sos bit of a history entry read from a word never written since
   power-up
+
+7 Divider simulation
+====================
+
+The divider result of the clock deliverables is a simulation of its own,
+``tests/divider/run.sh``. ``make divider`` runs it on the RTL, and
+``make divider-final`` on the final netlist (``DIVIDER_NETLIST=FILE`` names
+another netlist and leaves the flow alone). The runs and their expected
+verdicts are listed in ``tests/cases/divider_runs.txt``.
+
+The testbench ``divider_top_tb`` holds the whole block. A deframer model
+launches a valid word on every lane at each neighbour clk_div4 edge. A first
+div_sync pulse is sent during reset, ``rst_n`` rises 24 clk_div4 cycles
+later, and ten pulses follow during traffic. Each comes 30 to 50 clk_div4
+cycles after the one before, plus an offset of 0 to 3 clk_fs cycles against
+the neighbour's count, and every offset is drawn at least once. The schedule
+and the data come from a fixed generator seeded by ``+seed=N``, so the RTL
+and a netlist see the same pulses.
+
+The neighbour divider in ``tests/divider/neighbour_divider.sv`` is written
+from the phase contract of specification section 2.3 alone. For a pulse
+sampled at edge E, the block's clk_div4 may rise at E + 1 only together with
+the neighbour's, and from E + 5 up to the next pulse it must rise on exactly
+the neighbour's edges. From the first pulse on, no divided clock may show a
+period, high phase or low phase shorter than the nominal values below,
+measured in picoseconds.
+
+.. table:: Nominal divided clock
+
+   ========  ===========  ===============  ==============
+   Clock     Period (ps)  High phase (ps)  Low phase (ps)
+   ========  ===========  ===============  ==============
+   clk_div2  1882         470              1412
+   clk_div4  3764         470              3294
+   ========  ===========  ===============  ==============
+
+On the RTL the testbench runs in Verilator, because Icarus cannot read the
+coefficient package, and the divided clocks are taken at
+``u_clock_root.div2_clk`` and ``div4_clk``. On a netlist it runs in Icarus
+with zero delay and the kit models of ``tests/cell_models.sh``, whose
+timescale lines are cut to the first so that flip-flops keep 1 ps of output
+delay. The divided clocks are then taken at the GCLK output of the first
+``u_gate_div2.u_cell*`` and ``u_gate_div4.u_cell*`` instance in the netlist
+(the tap 0 clones in run 13). The divider has no reset, so the testbench
+deposits a start count, in a netlist through the D pins of the divider
+registers over the first four edges.
+
+Every pulse prints its sampling edge, offset, first clk_div4 edge, clk_div4
+edges on neighbour edges and the range of both periods. A run passes with
+``DIVIDER PASS 10 of 10 pulses``, and a clock error, fewer than ten judged
+pulses or a time-out fails it. Two runs must fail after judging all ten
+pulses: a neighbour one edge late (``+neighbour_lag=2``), and
+``tests/cases/clock_root_reload.sv``, a divider that reloads its count on
+div_sync, which meets the contract but cuts periods short. The script also
+runs ``divider_tb``, the clock root alone in Icarus, which checks the holds
+and the slip request for each start count.
+
+The egress lanes are counted but not compared, the other taps of the cloned
+gates are not measured, and no gate delay is simulated. The results are in
+``runs/divider_result.rst``.
+
+8 Scan-chain reorder check
+==========================
+
+After the clock tree, ``flow/scan_reorder.tcl`` orders each of the eight
+scan chains again by leaf clock net, keeping its ends and its length. It
+then walks every chain from ``scan_in[k]`` through buffers and inverters and
+checks the result before it writes a database. The step fails with
+FLW-0936, and writes neither the database nor ``scan_chains.txt``, when any
+of the following holds:
+
+* a chain ends anywhere but at its own ``scan_out[k]``
+* a chain has more or fewer flip-flops than before, or an order other than
+  the planned one
+* the nets at the two ends of a chain (the ports, the first flip-flop's SI
+  and the last flip-flop's QN) differ from the stitched ones
+* an SI pin is driven by anything but the QN of the flip-flop before it,
+  or by ``scan_in[k]`` for the first flip-flop
+* the chains hold fewer or more than all the scan flip-flops of the block
+* any scan flip-flop has an unconnected SI pin
+
+Up to 20 failures are printed as ``scan_reorder: FAIL`` lines. The bad
+input is ``tests/cases/scan_reorder_open_si.tcl``, which the step sources
+after the relink when ``REORDER_CASE`` names it. It disconnects the SI pin
+of the fifth flip-flop of chain 2. Run on a tree database, the step stops
+with FLW-0936 after five failed checks: chain 2 ends after four flip-flops,
+has 4 flip-flops instead of 916, one SI is driven by an open input and is
+open, and 6,003 of 6,915 scan flip-flops remain on the chains. A passing
+step prints, for each chain, the links across leaf clock nets and the link
+wire before and after the reorder.
