@@ -4,7 +4,7 @@
 
 # Like the tree stage's repair, each step loads one corner, with parasitics
 # extracted from the routed wires: setup and hold at SS, hold at FF in the
-# functional mode, hold at FF in shift mode. A step that changes no cell
+# functional mode, hold at SS in shift mode. A step that changes no cell
 # skips the router.
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -65,6 +65,15 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the reset is an asynchronous input from the top, synchronised on clk_div4"
 
+# In shift mode scan_en is timed rather than held, so the synchroniser's
+# first stage also loads rst_n on scan_clk, through its scan mux
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["rst_n"]
+modes    = ["shift"]
+gated_by = ["scan_en"]
+reason   = "the reset is an asynchronous input from the top; in shift mode the synchroniser's first stage samples it on scan_clk through its scan mux"
+
 # Power
 [power]
 mode     = "func"
