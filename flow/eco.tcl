@@ -13,8 +13,14 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 
+# flow.sdc goes in ahead of the mode's SDC as well. Its tied gate enables
+# let the clk_fs registers be timed, and the SDC takes its port budgets
+# from their mean arrival while it is read. Read after it alone, clk_fs's
+# ports counted from the ideal edge, 250 to 400 ps early, which made the
+# tree stage's hold repair string buffers on div_sync and scan_in.
 set step $::env(ECO_STEP)
 set ::clock_tree_built 1
+source $::env(PROJECT_FLOW_SDC)
 if {$step eq "shift"} {
     read_sdc $::env(PROJECT_SHIFT_SDC)
 } else {

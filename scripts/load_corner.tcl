@@ -70,7 +70,10 @@ if {$parasitics ne "placement"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# flow.sdc first too, so that the SDC's port budgets count from the timed
+# clk_fs registers (flow/eco.tcl says why)
 set ::clock_tree_built 1
+source $project_dir/constraints/flow.sdc
 read_sdc $project_dir/constraints/func.sdc
 source $project_dir/constraints/flow.sdc
 
