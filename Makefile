@@ -56,6 +56,18 @@ physical-cases: final
 	scripts/physical_checks.sh --cases $(FINAL)/2_floorplan.odb $(FINAL)/6_final.odb \
 		$(FINAL)/6_final.spef build/signoff/physical_cases
 
+# Hand-off views of the final database and their read-back. HANDOFF_RESULTS
+# given on the command line names another results folder, without the flow.
+.PHONY: handoff handoff-cases
+HANDOFF_RESULTS = $(FINAL)
+
+handoff: $(if $(filter command line,$(origin HANDOFF_RESULTS)),,final)
+	scripts/handoff.sh $(HANDOFF_RESULTS) build/handoff
+
+# The read-back on its bad inputs, each of which must fail
+handoff-cases:
+	scripts/handoff.sh --cases build/handoff
+
 # Sign-off: the flow to GDS, the sign-off command and the project's checks
 signoff: final
 	scripts/signoff.sh
