@@ -98,8 +98,11 @@ $(FLOW_STAMPS)/eco_setup.sum: $(FLOW_STAMPS)/route.sum FORCE
 $(FLOW_STAMPS)/eco_hold.sum: $(FLOW_STAMPS)/eco_setup.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
-$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_hold.sum FORCE
+$(FLOW_STAMPS)/eco_shift.sum: $(FLOW_STAMPS)/eco_hold.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_shift.sum FORCE
+	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -166,13 +169,14 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# The ECO steps on the routed wires: setup, slew and hold at SS, hold at FF
-# in the functional mode, then hold in shift mode at SS. The functional step
+# The ECO: repair steps on the routed database (setup, slew and hold at SS,
+# hold at FF in the functional mode, then hold in shift mode at SS), and a
+# route step that lays every signal wire again. The functional step
 # also times the chains (flow.sdc frees scan_en), so the shift step is left
 # with scan_en itself. On run 14's route its misses at the SE pins were
 # -42 ps at SS and -35 ps at TT, while the worst shift-mode miss at FF was
-# an SRAM address, which the functional step covers. The last result takes
-# the place of the routed database.
+# an SRAM address, which the functional step covers. The route step's
+# result takes the place of the routed database.
 $(FLOW_STAMPS)/eco_setup.done: $(FLOW_STAMPS)/eco_setup.sum $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_4_*
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
@@ -189,13 +193,20 @@ $(FLOW_STAMPS)/eco_hold.done: $(FLOW_STAMPS)/eco_hold.sum $(FLOW_STAMPS)/eco_set
 	test -s $(FLOW_RESULTS)/5_5_eco_hold.odb
 	cp $< $@
 
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_hold.done
+$(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_hold.done
 	rm -f $(FLOW_RESULTS)/5_6_*
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
 		ECO_STEP=shift ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
 		ECO_INPUT=5_5_eco_hold.odb ECO_OUTPUT=5_6_eco_shift.odb
 	test -s $(FLOW_RESULTS)/5_6_eco_shift.odb
-	cp $(FLOW_RESULTS)/5_6_eco_shift.odb $(FLOW_RESULTS)/5_route.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_shift.done
+	rm -f $(FLOW_RESULTS)/5_7_*
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_route \
+		ECO_STEP=route ECO_INPUT=5_6_eco_shift.odb ECO_OUTPUT=5_7_eco_route.odb
+	test -s $(FLOW_RESULTS)/5_7_eco_route.odb
+	cp $(FLOW_RESULTS)/5_7_eco_route.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco.done

@@ -2,10 +2,16 @@
 # eco.tcl : one-corner timing repair on the routed database
 # ============================================================================
 
-# Like the tree stage's repair, each step loads one corner, with parasitics
-# extracted from the routed wires: setup and hold at SS, hold at FF in the
-# functional mode, hold at SS in shift mode. A step that changes no cell
-# skips the router.
+# Like the tree stage's repair, each repair step loads one corner, with
+# parasitics extracted from the routed wires: setup and hold at SS, hold at
+# FF in the functional mode, hold at SS in shift mode. A repair step takes
+# up the wires of the nets it touches and leaves them unrouted, and the
+# route step lays every signal wire again from a new global route.
+#
+# The detailed router cannot finish a few nets on a routed database here:
+# run 24's first ECO round, with 71 nets taken up and the rest left routed,
+# had the router lay every net again over its old wires (1,677,517
+# violations after its first pass), so the round was stopped.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -39,23 +45,68 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
-# Repair
+# Route
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+
+if {$step eq "route"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    remove_fillers
+    puts "eco: wires of $cleared nets taken up"
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt \
+        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+        if {![check_antennas]} {
+            break
+        }
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "eco: route step, after"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
 if {$step eq "setup"} {
 
     # Output ports driven straight by a register get a buffer. The scan
@@ -131,15 +182,9 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
-# On run 11's routed database the incremental global router stopped with
-# congestion (GRT-0116) for 59 touched nets, so the congestion is allowed
-# and left to the detailed router
-global_route -end_incremental -allow_congestion
-if {$changed > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${step}_drc.rpt -verbose 1
-}
-
-filler_placement $::env(FILL_CELLS)
+# The nets that a later step leaves without wires get no extracted load
+# there, which reads their delay short: pessimistic for hold, and for
+# setup a few ps on the repaired paths, which the route step settles
 global_connect
 check_placement
 
@@ -147,8 +192,7 @@ check_placement
 # Results
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: $step step, after"
+puts "eco: $step step, after (touched nets unextracted)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
