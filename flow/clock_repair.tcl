@@ -13,7 +13,10 @@ read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 
+# flow.sdc goes in ahead of the SDC as well, so that the SDC's port budgets
+# count from the timed clk_fs registers (flow/eco.tcl says why)
 set ::clock_tree_built 1
+source $::env(PROJECT_FLOW_SDC)
 read_sdc $::env(PROJECT_SDC)
 source $::env(PROJECT_FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)

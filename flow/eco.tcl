@@ -35,8 +35,18 @@ if {$step eq "shift"} {
 source $::env(PROJECT_FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The extracted parasitics reach the timer only through a SPEF, as in the
+# flow's final report. Run 24's ECO timed without them (div_sync read
+# +5 ps where sign-off found -142 ps).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_for_timing {} {
+    set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+extract_for_timing
 
 puts "eco: $step step, before"
 report_worst_slack -max
@@ -82,7 +92,7 @@ if {$step eq "route"} {
     global_connect
     check_placement
 
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_for_timing
     puts "eco: route step, after"
     report_worst_slack -max
     report_worst_slack -min
