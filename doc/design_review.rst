@@ -70,12 +70,13 @@ The clk_div4 phase contract of SR-3 is stated by the block. The top's divider
 distribution must follow it, and the neighbour model in the testbench is
 written to it.
 
-DR-9 stays open. The shared H-tree with cloned tap gates is built and the
+DR-9 stays open. The shared H-tree with gates at each tap is built and the
 skew script (``scripts/clock_report.tcl``) runs on the tree and routed
-databases, but the skew between registers on different branches still
-exceeds 80 ps: the bank clock gates add a gate and a tree level below the
-taps, and on run 11 the divider's registers were clocked ahead of the taps
-(runs/clock_tree_first.rst, runs/signoff_first.rst).
+databases. On release run 24, routed and extracted, the insertion targets
+are met (307, 334 and 327 ps) and the skew within each clock passes, but
+two of the between-clock items exceed 80 ps at the align buffers' SRAM
+clock pins (85.9 ps from clk_div2 to clk_fs, 87.5 ps from clk_div4 to
+clk_div2; runs/release.rst).
 
 3 Review of the clock tree change
 =================================
@@ -93,7 +94,7 @@ routed run and sign-off have run on it. The table lists the cases.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   CR-1   Every register must keep its RTL clock.   none      None needed. The divider registers see the  sign-off equiv, structure and        open
+   CR-1   Every register must keep its RTL clock.   none      None needed. The divider registers see the  sign-off equiv, structure and        closed
           The cases worked: a clone takes its                 same edges through an always-enabled gate,  clocks checks, unclocked-sink check
           original's ENA and SE nets, clones are              and every other sink keeps its own gate     of scripts/clock_report.tcl,
           keyed by clock so none joins gates of               and clock                                   tests/scan/run.sh
@@ -109,7 +110,7 @@ routed run and sign-off have run on it. The table lists the cases.
           their GCLK definitions, or two clocks               pad and clone serves one clock, and the
           could meet on one pin                               tap gates keep the u_cell prefix that
                                                               func.sdc matches
-   CR-3   In run 13 four clones lost their CLK pin  moderate  Fail before the tree builder when two gate  tree stage's own clock-pin check,    open
+   CR-3   In run 13 four clones lost their CLK pin  moderate  Fail before the tree builder when two gate  tree stage's own clock-pin check,    closed
           where two clones stood on one point. A              CLK pins share a location, and make the     sign-off undriven check
           clone gate with more than four clones               final check require a driver on each
           still hands them to the tree builder as             gate's clock net
@@ -119,7 +120,7 @@ routed run and sign-off have run on it. The table lists the cases.
           one on a net without a driver (sign-off
           reported run 13's as undriven nets and
           pins)
-   CR-4   The count registers now launch from the   none      None needed. Every capturing CLK pin        sign-off slack, clk_fs group at SS   open
+   CR-4   The count registers now launch from the   none      None needed. Every capturing CLK pin        sign-off slack, clk_fs group at SS   closed
           clk_fs register leaves of one tap and               (trunk, pad, tap gate) precedes the         and FF. The divider simulation runs
           reach the ENA pins of up to 48                      count's leaf by at least a tap gate and a   at zero delay on the tap 0 gates
           divided-clock tap gates and of the                  local tree. Hold at FF is estimated at +20  only and does not cover it
@@ -164,14 +165,14 @@ routed run and sign-off have run on it. The table lists the cases.
           pin and the climb to the north edge) is
           added after the tree builder has
           balanced that tree
-   CR-9   set_clock_uncertainty -hold 23 on the     serious   Remove the pin uncertainty and derate the   report_checks to an SRAM input at    open
+   CR-9   set_clock_uncertainty -hold 23 on the     serious   Remove the pin uncertainty and derate the   report_checks to an SRAM input at    closed
           macro clock pins replaces the clock's               macros' checks as in CR-10, or also set     SS listing the clock uncertainty,
           own uncertainty there, so in OpenSTA                -setup on the same pins to the owning       sign-off slack
           setup at the SRAM inputs carries none in            clock's figure
           place of 56.5 ps (clk_div2), 113 ps
           (clk_div4) or 300 ps (scan_clk). A
           stated target is relaxed
-   CR-10  The macros' setup and hold times (50 ps,  moderate  Apply set_timing_derate -cell_check -early  report_checks to an SRAM input at    open
+   CR-10  The macros' setup and hold times (50 ps,  moderate  Apply set_timing_derate -cell_check -early  report_checks to an SRAM input at    closed
           typical) are not derated, because                   1.47 -late 1.47 to the macro cells.         SS and FF, sign-off slack
           -cell_delay reaches delays only. By the             OpenSTA scales a hold check by the early
           kit's own ratio a 50 ps hold becomes                factor, so both must be above 1. The pin
@@ -179,7 +180,7 @@ routed run and sign-off have run on it. The table lists the cases.
           DFFHQNx1 grows 1.39 times), while 8 + 15
           ps of uncertainty covers 65 ps. Setup
           stays at 50 ps at SS
-   CR-11  The comment's 59.8 ps is the TT rise,     minor     Take the bounding edge rounded outward,     none (constraint text)               open
+   CR-11  The comment's 59.8 ps is the TT rise,     minor     Take the bounding edge rounded outward,     none (constraint text)               closed
           87.8 and 42.3 ps are the SS and FF fall             1.50 late and 0.71 early (read data at 327
           of DFFHQNx1_ASAP7_75t_R clock to QN at              and 155 ps), and correct the comment.
           20 ps and 2 fF. 42.3 / 59.8 is 0.707,               Figures that rest on these derates are
@@ -189,7 +190,7 @@ routed run and sign-off have run on it. The table lists the cases.
           over the whole table. A flip-flop stands
           in for an SRAM that the kit gives at one
           corner only
-   CR-12  Specification section 6 gives read data   serious   Derive the read budget again in             cross-ratio table                    open
+   CR-12  Specification section 6 gives read data   serious   Derive the read budget again in             cross-ratio table                    closed
           240 ps after the clock (10% derate). At             specification section 6 and check the       (scripts/cross_ratio.tcl), sign-off
           1.47 it is 320 ps, so the                           clk_div2-to-clk_fs group at SS on the tree  slack
           clk_div2-to-clk_fs reads across the                 database before routing
@@ -222,7 +223,7 @@ routed run and sign-off have run on it. The table lists the cases.
           estimate, moves cells in the shift step
           after the functional hold step, and
           judges no report after either
-   CR-15  clk_fs and scan_clk get a 30 ps input     moderate  Return to the driving cell, or put the 30   sign-off clocks check,               open
+   CR-15  clk_fs and scan_clk get a 30 ps input     moderate  Return to the driving cell, or put the 30   sign-off clocks check,               closed
           transition in place of                              ps limit into interface section 2 and the   clock_report.tcl insertion delay
           BUFx2_ASAP7_75t_R. Interface section 2              sign-off configuration and mark the
           and signoff/nubrel_tae.toml still drive             insertion figures as not comparable
@@ -232,7 +233,7 @@ routed run and sign-off have run on it. The table lists the cases.
           carries the 30 ps limit on the top.
           Insertion delays lose the buffer's delay
           against runs 8 to 14
-   CR-16  The documents still describe the earlier  moderate  Rewrite those sections for the new tree     none (documents)                     open
+   CR-16  The documents still describe the earlier  moderate  Rewrite those sections for the new tree     none (documents)                     closed
           tree: specification 2.2 (count on the               and constraints
           root), 3.3 (scan_en) and 6 (10% derate,
           240 ps, 55 ps), and integration 1.2,
@@ -275,3 +276,12 @@ until that run and its sign-off have judged it:
   edges, min and max" for clk_fs and scan_clk).
 * CR-16: the specification, interface and integration notes describe the
   new tree.
+
+Run 24 (runs/release.rst) closed the rows it covers: structure, equiv and
+gatesim pass (CR-1, CR-3), no setup or hold miss lies on the divider's
+enables or the SRAM reads (CR-4, CR-12), the SRAM checks are derated and
+the sdc check passes with the driving cell on every input (CR-9 to CR-11,
+CR-15). CR-7 is confirmed: the small gates' direct nets give 86.8 ps of
+clock slew at TT against 60 ps. CR-13 and CR-14 stay open with run 24's
+shift-mode hold misses at the scan_en SE pins (-32.3 ps), which its ECO
+did not see because it timed without wire parasitics.

@@ -121,9 +121,10 @@ section 2.4). The insertion delay is the mean arrival from the ``clk_fs`` pin
 to the block's register clock pins at SS. The top must balance its own
 clk_fs tree so that this arrival at the block lines up with the arrival at
 the neighbours' registers, since the port budgets of section 4.3 count from
-it. The table gives the figures measured so far, each with its run, stage
-and parasitics. The release run's routed and extracted figures replace the
-tree-stage row.
+it. On run 24, routed and extracted at SS, the mean arrivals are 288.9 ps
+(clk_fs), 316.2 ps (clk_div2) and 299.1 ps (clk_div4). The table gives the
+worst sink of each clock, measured so far, each with its run, stage and
+parasitics.
 
 .. table:: Insertion delay and skew at SS
 
@@ -137,15 +138,18 @@ tree-stage row.
    placement parasitics
    run 23, tree stage,   318.4     324.9     321.8     75.4, 64.5, 64.1     33.3 to 74.5
    placement parasitics
-   release run           not yet   not yet   not yet   not yet              not yet
+   run 24, routed,       307.4     333.9     327.4     74.4, 71.8, 75.1     56.0 to 87.5
+   extracted (release)
    ====================  ========  ========  ========  ===================  =============
 
-All figures are in ps. Run 13's come from ``scripts/physical_checks.sh`` on
-its final database and SPEF, and runs 18 and 23 from ``scripts/clock_report.tcl``
+All figures are in ps. Runs 13 and 24 come from ``scripts/physical_checks.sh``
+on their final database and SPEF, and runs 18 and 23 from ``scripts/clock_report.tcl``
 on their tree databases. Run 13 used the earlier tree (BUFx12f trunk, ICGx4
 tap gates, BUFx2 pad chains). Runs 18 and 23 use the present structure,
-run 23 with clk_div2 padded to the latest clock on the placement of the
-release constraints.
+run 23 and the release run 24 with clk_div2 padded to the latest clock.
+Run 24 misses 80 ps only between clk_div2 and the other clocks at the
+align buffers' SRAMs (85.9 ps from clk_div2 to clk_fs, 87.5 ps from
+clk_div4 to clk_div2).
 
 3.3 clk_div4 phase contract
 ---------------------------
@@ -238,30 +242,33 @@ Every input is driven by BUFx2_ASAP7_75t_R (section 3.1), and every output
 carries 5 fF. Port budgets count from the mean arrival of the named
 clock at the block's registers, which the SDC takes through
 ``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``. Minimum delays are 0 ps.
-The table gives the budgets and the worst slack measured at each port group.
-Slack comes from sign-off of the named run, and no group has yet been
-judged on the present tree.
+The table gives the budgets and the worst slack measured at each port group
+on run 24's final database by the hand-off's flat timing (``make
+handoff``), with each port budget counted from the mean clock arrival of
+all registers of its clock. Sign-off counts from one reference register
+near that mean, so its figures differ by a few ps (div_sync: -95.9 ps at
+SS in sign-off, -72.8 ps here).
 
-.. table:: Port budgets and slack
+.. table:: Port budgets and slack, run 24
 
-   ====================================  =====  ========  ====  ===========================================
-   Ports                                 Mode   Clock     Max   Worst slack
+   ====================================  =====  ========  ====  ==========================================
+   Ports                                 Mode   Clock     Max   Worst slack, setup SS / hold FF (ps)
                                                           (ps)
-   ====================================  =====  ========  ====  ===========================================
-   ``ing_*`` inputs                      func   clk_div4  1700  release run
-   ``egr_*`` outputs                     func   clk_div4  1510  release run
-   ``div_sync`` input                    func   clk_fs    420   setup -295 ps at SS through 20 hold
-                                                                buffers (run 13, before its ECO)
-   ``scan_in`` inputs                    func   clk_fs    100   release run
-   ``scan_out`` outputs                  func   clk_fs    100   release run
-   ``scan_in``, ``scan_en``,             shift  scan_clk  2000  release run
-   ``scan_mode`` inputs
-   ``scan_out`` outputs                  shift  scan_clk  2000  release run
-   ``ing_*``, ``div_sync`` inputs        shift  scan_clk  2000  hold -2.8 ps at TT at an ingress port
-                                                                (run 13, before its ECO)
-   ``egr_*`` outputs                     shift  scan_clk  2000  release run
-   ``rst_n`` input                       both   none      3764  release run
-   ====================================  =====  ========  ====  ===========================================
+   ====================================  =====  ========  ====  ==========================================
+   ``ing_*`` inputs                      func   clk_div4  1700  +1655.1 / +7.1
+   ``egr_*`` outputs                     func   clk_div4  1510  +1875.8 / +29.4
+   ``div_sync`` input                    func   clk_fs    420   -72.8 / +191.8 (16 hold buffers of the
+                                                                tree stage's repair)
+   ``scan_in`` inputs                    func   clk_fs    100   +131.5 / +187.2
+   ``scan_out`` outputs                  func   clk_fs    100   +563.0 / +55.3
+   ``ing_*``, ``div_sync`` inputs        shift  scan_clk  2000  +7124.3 / +0.6
+   ``scan_in`` inputs                    shift  scan_clk  2000  +7081.9 / +184.5
+   ``scan_en`` input                     shift  scan_clk  2000  +4225.0 / -10.2 (sign-off: -32.3 at SS
+                                                                at the SE pins)
+   ``scan_out`` outputs                  shift  scan_clk  2000  +7445.6 / +50.0
+   ``egr_*`` outputs                     shift  scan_clk  2000  +7422.7 / +27.8
+   ``rst_n`` input                       both   none      3764  +3701.8 (set_max_delay)
+   ====================================  =====  ========  ====  ==========================================
 
 The chain ends are static in the functional mode and the functional ports
 are idle in shift mode. Each still gets a budget so that no port is left
@@ -376,10 +383,24 @@ with 3 mW for each alignment macro and 2 mW for each capture macro. The
 static drop is measured from the M9 pins and its limit is 3% of the supply
 on each rail. The block is one flat level, but on the chip its drop adds to
 that of the top's grid, so the share of the chip's limit that the block
-uses is its own measured drop against 3%. The grid was planned for under
-2%, which leaves at least 1% to the top. No run has yet given either
-figure, because the workload failed on the final netlist of run 13
-(section 10). Both are measured by the release run.
+uses is its own measured drop against 3%.
+
+.. table:: Power and IR drop, run 24 (sign-off)
+
+   ==============================  ==========
+   Figure                          Value
+   ==============================  ==========
+   total power                     64.9 mW
+   of it, the SRAM macros          42.4 mW
+   of it, the clock network        6.2 mW
+   leakage                         2.0 mW
+   worst static drop               6.37 mV
+   share of the 3% limit           1.01%
+   ==============================  ==========
+
+The block uses about a third of the chip's 3% budget, which leaves about
+2% to the top's grid. The macros' power comes from their Liberty and the
+stated figures alone, so the power and the drop are estimates.
 
 8 Keep-outs
 ===========
@@ -467,48 +488,31 @@ written the views from a signed-off database.
 10 Open misses
 ==============
 
-The table lists every miss that stands in ``signoff/pending`` and the README,
-with its figure and run. Run 13 is the latest routed run. Its tree left four
-cloned bank gates without a driven clock pin, so 459 registers took no
-clock, and many of its misses follow from that fault. The present tree
-stage is built to avoid it and has not yet been routed. The table will be
-refreshed after the release run.
+The table lists every miss that stands in ``signoff/pending`` and the
+README after the release run, run 24 (runs/release.rst), with its figure.
 
 .. table:: Open misses
 
-   ============================  ====================================================================
-   Item                          Figure
-   ============================  ====================================================================
-   setup, SS                     -295 ps at ``div_sync`` through 20 hold buffers (run 13, before
-                                 its ECO), -107 ps (run 11)
-   hold, FF and shift            -9.6 ps at SRAM address pins (FF), -2.8 ps at an ingress port
-                                 (shift, TT) (run 13, before its ECO)
-   insertion delay, SS           467, 472 and 455 ps against 350 and 420 ps (run 13, extracted)
-   skew, SS                      93 ps within clk_fs, 120 ps within clk_div4, 86 to 96 ps between
-                                 clocks, against 80 ps (run 13, extracted)
-   electrical                    34 pins over the 320 ps slew limit at SS, worst 376 ps, and four
-                                 ``scan_out`` ports without a port buffer (run 13, before its ECO)
-   gate-level simulation         workload fails on the final netlist (run 13, 459 unclocked
-                                 registers)
-   equivalence                   459 of 6,920 registers' clocks differ from the synthesised
-                                 netlist (run 13)
-   RTL against netlist           154 registers' clocks differ from the RTL and 778 registers' next
-                                 states differ in random runs (run 13)
-   structure                     four undriven clock pins of bank-gate clones (run 13)
-   crossings                     459 registers take no clock (run 13)
-   constrained endpoints         459 register clock pins without a clock, 1,015 endpoints
-                                 unconstrained (run 13)
-   power                         no figure, workload fails on the final netlist (run 13)
-   static IR drop                no figure, workload fails on the final netlist (run 13)
-   scan shift                    chains 2, 5, 6 and 7 shift, 0, 1, 3 and 4 give unknown bits
-                                 (run 13's final netlist)
-   cross-ratio table             every group positive at SS and FF, but the paths of the 459
-                                 unclocked registers are missing (run 13)
-   sign-off record               not written, because no run has passed the checks it records
-   ECO                           no ECO has yet run to its end on any run
-   clk_div4 phase contract       stated by the block, to be confirmed by the top's divider
-                                 distribution
-   ============================  ====================================================================
+   ==========================  ======================================================================
+   Item                        Figure and cause
+   ==========================  ======================================================================
+   routing, drc, lvs           fail after the ECO's route step (16,489 M2 min-area, 17,831
+                               V1.M2.EN.2, 5 M2 shapes missing from the GDS); the route before the
+                               ECO passes; cause not found
+   setup, SS                   -95.9 ps at div_sync, through 16 hold buffers of the tree stage's
+                               repair, which counted the port budget from the ideal clk_fs edge
+   hold, FF and shift mode     -6.7 ps at FF (30 endpoints), -32.3 ps at the scan_en SE pins in
+                               shift mode, left by an ECO that timed without wire parasitics
+   slew                        6 clock-gate SE pins over 320 ps at SS (worst 344 ps)
+   clock slew, TT              86.8 ps against 60 ps at 283 register clock pins behind small bank
+                               gates that drive their registers without a tree
+   rtl                         618 Farrow carry-save registers' next states differ from the RTL
+   record                      not written, no run has passed
+   ==========================  ======================================================================
+
+The fixes of the div_sync budget and of the ECO's parasitics are in the
+flow at the head of the repository and have not been run.
+
 
 11 Flow
 =======

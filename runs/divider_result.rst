@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   divider_result.rst : divider simulation on the RTL and run 13
+   divider_result.rst : divider simulation, RTL and runs 13 and 24
    ===========================================================================
 
 =========================================
@@ -106,9 +106,9 @@ clk_fs edge, 1000 ps after the edge that clocked them.
 ``tests/cell_models.sh`` gives each flip-flop output a delay of ``#1`` under
 a leading ``timescale 1ps/1ps``, but the kit files that follow carry about
 200 ``timescale 1ns/10ps`` lines of their own. The delay was therefore
-1 ns, longer than the clk_fs period. The divider script now keeps only the
-first timescale line of each model file in its own copy, and checks that
-1 ps holds.
+1 ns, longer than the clk_fs period. ``tests/cell_models.sh`` now keeps
+only its own timescale line and fails if another is left, so every user of
+the models gets the 1 ps delay.
 
 .. table:: Run 13 netlist, ``+seed=2``
 
@@ -120,12 +120,30 @@ first timescale line of each model file in its own copy, and checks that
    shortest clk_div4 period (ps)   941          3764
    ==============================  ===========  ==========
 
-The same models serve the scan shift simulation and the four-state check,
-and they still carry the 1 ns delay. The scan shift runs at 10 ns, where
-1 ns is shorter than the period. The four-state check runs at clk_fs, so
-its registers see the same delay, and it has not been run again with 1 ps.
+The same models serve the scan shift simulation and the four-state check.
+Both ran with the corrected models on the release run (section 4).
 
-4 Not checked
+4 Release run 24
+================
+
+``scripts/signoff.sh`` ran both benches on run 24: ``tests/divider/run.sh``
+on the RTL (11 runs, 0 unexpected, 42 s) and with ``--netlist`` on its
+final netlist (3 runs, 0 unexpected, 242 s). The four-state check and the
+scan shift passed on the same netlist with the corrected models. The
+netlist run at seed 2:
+
+::
+
+   divider netlist: seed 2, start count 2, start phase 0, neighbour lag 1
+   pulse  1  edge  228  offset 2  first clk_div4  E+5  on neighbour edges 35 of 35  clk_div4 3764 to 5646 ps  clk_div2 1882 to 3764 ps  faults 0  pass
+   pulse  5  edge  869  offset 0  first clk_div4  E+1  on neighbour edges 30 of 30  clk_div4 3764 to 3764 ps  clk_div2 1882 to 1882 ps  faults 0  pass
+   pulse  7  edge 1144  offset 3  first clk_div4  E+5  on neighbour edges 39 of 39  clk_div4 3764 to 6587 ps  clk_div2 1882 to 4705 ps  faults 0  pass
+   traffic: 440 ingress words sent, 176 block clk_div4 cycles with every egress lane valid, 0 with an unknown valid
+   DIVIDER PASS 10 of 10 pulses
+
+Unlike run 13's netlist, every egress lane comes out valid in traffic.
+
+5 Not checked
 =============
 
 The simulation is zero-delay, so it shows the logic of the divider and its

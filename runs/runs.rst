@@ -16,34 +16,37 @@ all corners at sign-off. Area is standard-cell area without the macros
 (4,405 um2). Runs 4 to 6 use the trial outline of 300 x 75 um, runs 7 and
 later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10, 12 and
 15 to 23 were judged at the tree stage only, by their clock figures
-(runs/clock_tree_second.rst).
+(runs/clock_tree_second.rst). Run 14 was later routed and judged by sign-off
+before its ECO (runs/signoff_run14.rst). Run 24 is the release run; its
+DRC column fails after the ECO's route step and passes before it.
 
 .. table:: Runs
 
-   ===  ==========  ====  ======  ========  ========  ====  ========  ===  ===========  =====================
-   Run  Stage       LAGS  Cells   WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area um2     Record
-   ===  ==========  ====  ======  ========  ========  ====  ========  ===  ===========  =====================
-   1    synthesis   3     65,656                                           8,393        synthesis_lags.rst
-   2    synthesis   5     74,894                                           9,498        synthesis_lags.rst
-   3    synthesis   7     84,353                                           10,641       synthesis_lags.rst
-   4    placement   5     68,946  -105.4    -1,133.1                       9,527        placement_first.rst
-   5    placement   5     72,664  +163.0    0                              9,979        placement_first.rst
-   6    placement   3     64,113  +161.3    0                              8,910        placement_first.rst
-   7    placement   3     63,649  +151.5    0                              8,875        placement_first.rst
-   8    clock tree  3             +84.2     0         +12   0                           clock_tree_first.rst
-   9    clock tree  3                                                                   clock_tree_first.rst
-   10   clock tree  3                                                                   clock_tree_first.rst
-   11   GDS         3     70,247  -107      -2,583    -149  0         0    9,525     s  ignoff_first.rst
-   12   clock tree  3                                                                   clock_tree_first.rst
-   13   GDS         3     69,641  -295                -9.6  0         0                 signoff_first.rst
-   14   clock tree  3             +39.7     0         +14   0                           clock_tree_first.rst
-   15   clock tree  3                                                                   clock_tree_second.rst
-   16   clock tree  3                                                                   clock_tree_second.rst
-   17   clock tree  3                                                                   clock_tree_second.rst
-   18   clock tree  3                                                                   clock_tree_second.rst
-   19   clock tree  3                                                                   clock_tree_second.rst
-   20   clock tree  3                                                                   clock_tree_second.rst
-   21   clock tree  3                                                                   clock_tree_second.rst
-   22   clock tree  3                                                                   clock_tree_second.rst
-   23   clock tree  3                                                                   clock_tree_second.rst
-   ===  ==========  ====  ======  ========  ========  ====  ========  ===  ===========  =====================
+   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
+   Run  Stage       LAGS  Cells   WNS (ps)  TNS (ps)  Hold  Overflow  DRC   Area um2     Record
+   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
+   1    synthesis   3     65,656                                            8,393        synthesis_lags.rst
+   2    synthesis   5     74,894                                            9,498        synthesis_lags.rst
+   3    synthesis   7     84,353                                            10,641       synthesis_lags.rst
+   4    placement   5     68,946  -105.4    -1,133.1                        9,527        placement_first.rst
+   5    placement   5     72,664  +163.0    0                               9,979        placement_first.rst
+   6    placement   3     64,113  +161.3    0                               8,910        placement_first.rst
+   7    placement   3     63,649  +151.5    0                               8,875        placement_first.rst
+   8    clock tree  3             +84.2     0         +12   0                            clock_tree_first.rst
+   9    clock tree  3                                                                    clock_tree_first.rst
+   10   clock tree  3                                                                    clock_tree_first.rst
+   11   GDS         3     70,247  -107      -2,583    -149  0         0     9,525     s  ignoff_first.rst
+   12   clock tree  3                                                                    clock_tree_first.rst
+   13   GDS         3     69,641  -295                -9.6  0         0                  signoff_first.rst
+   14   clock tree  3             +39.7     0         +14   0                            clock_tree_first.rst
+   15   clock tree  3                                                                    clock_tree_second.rst
+   16   clock tree  3                                                                    clock_tree_second.rst
+   17   clock tree  3                                                                    clock_tree_second.rst
+   18   clock tree  3                                                                    clock_tree_second.rst
+   19   clock tree  3                                                                    clock_tree_second.rst
+   20   clock tree  3                                                                    clock_tree_second.rst
+   21   clock tree  3                                                                    clock_tree_second.rst
+   22   clock tree  3                                                                    clock_tree_second.rst
+   23   clock tree  3                                                                    clock_tree_second.rst
+   24   GDS         3     67,745  -95.9     -95.9     -32   0         fail  9,362        release.rst
+   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
