@@ -145,8 +145,10 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement, `signoff run --early` on the globally
 placed database, the floorplan check and the four-state simulation of the
 synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean
-clone of commit 0a16f12 it passed 8 of 8 steps in 19 minutes.
+checks run beside the flow in two lanes (14 threads at most). On clean
+clones of commits 0a16f12 and 3b0a09e it passed 8 of 8 steps in 19
+minutes; the commits after 3b0a09e change only documents, run records and
+`signoff/pending`.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
