@@ -53,7 +53,7 @@ SRAM ends of the align buffers.
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
 | Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | run 24, sign-off | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 24, sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed | run 24, sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | run 24, sign-off | met |
 | Gate-level bench, equivalence, structure | pass | pass | run 24, sign-off | met |
 | Register next states against the RTL | every register | 618 of 7,239 differ (Farrow carry-save registers) | runs 14 and 24, sign-off | open |
 | Setup, SS with OCV | slack not negative | -95.9 ps at div_sync (1 endpoint) | run 24, sign-off | open |
@@ -66,7 +66,7 @@ SRAM ends of the align buffers.
 | Cross-ratio table | six groups, SS and FF | every group positive at SS and FF (SRAM paths estimated) | run 24 (runs/cross_ratio_run24.rst) | met |
 | SLVT share | at most 28% of cells | 1.8% of 67,745 cells | run 24, final database | met |
 | Power with the bench's workload | reported | 64.9 mW | run 24, sign-off | met |
-| Static IR drop | 3% per rail | within | run 24, sign-off | met |
+| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | run 24, sign-off | met |
 | Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
 | Planned size | about 50,000 cells | 65,795 synthesised | run 24 | corrected in the specification |
 | Scan shift | every chain shifts | 8 of 8 chains shift, 6,915 flip-flops | run 24, final netlist | met |
