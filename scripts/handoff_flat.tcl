@@ -12,14 +12,7 @@ require_env {HANDOFF_DB HANDOFF_SPEF HANDOFF_STEP HANDOFF_CORNER HANDOFF_SDC HAN
 require_files [list $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)]
 
 set corner $::env(HANDOFF_CORNER)
-switch -- $corner {
-    slow    { set label ss }
-    fast    { set label ff }
-    default { fail inputs "HANDOFF_CORNER is $corner, slow or fast expected" }
-}
-set library_variable [string toupper $corner]_LIB_FILES
-require_env $library_variable
-
+lassign [corner_libraries $corner] label library_variable
 set_thread_count 2
 
 foreach library $::env($library_variable) {

@@ -45,6 +45,18 @@ proc require_env {names} {
     }
 }
 
+# The label and the flow's Liberty list of a corner
+proc corner_libraries {corner} {
+    switch -- $corner {
+        slow    { set label ss }
+        fast    { set label ff }
+        default { fail inputs "HANDOFF_CORNER is $corner, slow or fast expected" }
+    }
+    set library_variable [string toupper $corner]_LIB_FILES
+    require_env $library_variable
+    return [list $label $library_variable]
+}
+
 proc require_files {paths} {
     foreach path $paths {
         if {![file readable $path]} {

@@ -18,14 +18,7 @@ set work   $::env(HANDOFF_WORK)
 if {$mode ni {func shift}} {
     fail inputs "HANDOFF_MODE is $mode, func or shift expected"
 }
-switch -- $corner {
-    slow    { set label ss }
-    fast    { set label ff }
-    default { fail inputs "HANDOFF_CORNER is $corner, slow or fast expected" }
-}
-set library_variable [string toupper $corner]_LIB_FILES
-require_env $library_variable
-
+lassign [corner_libraries $corner] label library_variable
 set_thread_count 2
 
 # ----------------------------------------------------------------------------
