@@ -18,6 +18,18 @@ set units [tee -q -s result.string select -list-mod $::env(DESIGN_NAME)/c:* %M]
 setattr -mod -set keep_hierarchy 1 {*}$units
 
 # ----------------------------------------------------------------------------
+# Farrow carry-save words
+# ----------------------------------------------------------------------------
+
+# The group_sum and group_carry arrays come from the frontend as memories.
+# In the coarse pass opt_mem drops a carry's constant LSB lane and
+# opt_mem_widen packs the words into one, so the mapped flops took names
+# one bit and one word away from the RTL's and the rtl check failed. The
+# arrays are mapped to flops here, word by word as written.
+memory_collect {farrow_subfilter$*}
+memory_map {farrow_subfilter$*}
+
+# ----------------------------------------------------------------------------
 # Coarse and fine synthesis
 # ----------------------------------------------------------------------------
 
