@@ -13,12 +13,8 @@ read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 
-# flow.sdc goes in ahead of the SDC as well, so that the SDC's port budgets
-# count from the timed clk_fs registers (flow/eco.tcl says why)
-set ::clock_tree_built 1
-source $::env(PROJECT_FLOW_SDC)
-read_sdc $::env(PROJECT_SDC)
-source $::env(PROJECT_FLOW_SDC)
+source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
+::nubrel::read_mode func
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -42,13 +42,10 @@ read_spef $::env(HANDOFF_SPEF)
 # ----------------------------------------------------------------------------
 
 # flow.sdc lets the rising edge through the always-enabled clock gates,
-# which the top's timer needs in either mode, and goes in ahead of the SDC
-# as well, so that the SDC's reference registers are timed. In the
-# functional mode it also frees scan_en, which is held at 0 again.
-set ::clock_tree_built 1
-source $project_dir/constraints/flow.sdc
-read_sdc $project_dir/constraints/$mode.sdc
-source $project_dir/constraints/flow.sdc
+# which the top's timer needs in either mode (constraints/read_mode.tcl).
+# In the functional mode it also frees scan_en, which is held at 0 again.
+source $project_dir/constraints/read_mode.tcl
+::nubrel::read_mode $mode
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }

@@ -70,12 +70,8 @@ if {$parasitics ne "placement"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# flow.sdc first too, so that the SDC's port budgets count from the timed
-# clk_fs registers (flow/eco.tcl says why)
-set ::clock_tree_built 1
-source $project_dir/constraints/flow.sdc
-read_sdc $project_dir/constraints/func.sdc
-source $project_dir/constraints/flow.sdc
+source $project_dir/constraints/read_mode.tcl
+::nubrel::read_mode func
 
 # flow.sdc frees scan_en for the flow's repair. These figures belong
 # to the functional mode, so it is held at 0 again.
