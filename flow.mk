@@ -53,13 +53,21 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc flow.sdc)
 FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl parasitics.tcl)
 FLOW_REORDER_INPUTS   = $(FLOW_ROOT)/flow/scan_reorder.tcl
-FLOW_REPAIR_INPUTS    = $(FLOW_ROOT)/flow/clock_repair.tcl
-FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl constraints/shift.sdc)
+FLOW_REPAIR_INPUTS    = $(addprefix $(FLOW_ROOT)/,flow/clock_repair.tcl constraints/read_mode.tcl)
+FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc)
 
 # Hold margin of the ECO on the routed wires, over the SDC's uncertainty.
 # The ECO times with the same extraction rules as sign-off, so it needs no
 # more than a few ps against rounding.
 FLOW_ECO_MARGIN       = 2
+
+# Parasitics of a routed database for the ECO step that follows, in a
+# session that writes only the SPEF (flow/extract.tcl says why)
+define flow_extract
+	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=$(2)_extract \
+		EXTRACT_INPUT=$(1) EXTRACT_SPEF=$(2).spef
+	test -s $(FLOW_RESULTS)/$(2).spef
+endef
 
 define flow_fingerprint
 	@mkdir -p $(FLOW_STAMPS)
@@ -170,8 +178,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	cp $< $@
 
 # The ECO: repair steps on the routed database (setup, slew and hold at SS,
-# hold at FF in the functional mode, then hold in shift mode at SS), and a
-# route step that lays every signal wire again. The functional step
+# hold at FF in the functional mode, then hold in shift mode at SS), each
+# timed on a SPEF extracted from its input, and a route step that lays
+# every signal wire again. The functional step
 # also times the chains (flow.sdc frees scan_en), so the shift step is left
 # with scan_en itself. On run 14's route its misses at the SE pins were
 # -42 ps at SS and -35 ps at TT, while the worst shift-mode miss at FF was
@@ -179,24 +188,27 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 # result takes the place of the routed database.
 $(FLOW_STAMPS)/eco_setup.done: $(FLOW_STAMPS)/eco_setup.sum $(FLOW_STAMPS)/route.done
 	rm -f $(FLOW_RESULTS)/5_4_*
+	$(call flow_extract,5_3_fillcell.odb,5_4_eco_setup)
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
-		ECO_STEP=setup ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_STEP=setup ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_4_eco_setup.spef \
 		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
 	test -s $(FLOW_RESULTS)/5_4_eco_setup.odb
 	cp $< $@
 
 $(FLOW_STAMPS)/eco_hold.done: $(FLOW_STAMPS)/eco_hold.sum $(FLOW_STAMPS)/eco_setup.done
 	rm -f $(FLOW_RESULTS)/5_5_*
+	$(call flow_extract,5_4_eco_setup.odb,5_5_eco_hold)
 	$(FLOW_RUN) CORNER=BC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-		ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_5_eco_hold.spef \
 		ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
 	test -s $(FLOW_RESULTS)/5_5_eco_hold.odb
 	cp $< $@
 
 $(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_hold.done
 	rm -f $(FLOW_RESULTS)/5_6_*
+	$(call flow_extract,5_5_eco_hold.odb,5_6_eco_shift)
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
-		ECO_STEP=shift ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) \
+		ECO_STEP=shift ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_6_eco_shift.spef \
 		ECO_INPUT=5_5_eco_hold.odb ECO_OUTPUT=5_6_eco_shift.odb
 	test -s $(FLOW_RESULTS)/5_6_eco_shift.odb
 	cp $< $@

@@ -8,58 +8,32 @@
 # up the wires of the nets it touches and leaves them unrouted, and the
 # route step lays every signal wire again from a new global route.
 #
-# The detailed router cannot finish a few nets on a routed database here:
-# run 24's first ECO round, with 71 nets taken up and the rest left routed,
-# had the router lay every net again over its old wires (1,677,517
-# violations after its first pass), so the round was stopped.
+# The extraction runs in a session of its own (flow/extract.tcl), which
+# writes a SPEF and never the database: extract_parasitics drops the
+# router's patch shapes from the wires it reads, and run 24's ECO, which
+# extracted and then wrote its database, failed the routing, DRC and LVS
+# checks for it. No session here extracts.
+#
+# The first ECO round of run 24, with 71 nets taken up and the rest left
+# routed, had the router lay every net again over its old wires (1,677,517
+# violations after its first pass) and was stopped. Its input had passed
+# through such an extraction, so every routed net had lost its patches.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
-
-# flow.sdc goes in ahead of the mode's SDC as well. Its tied gate enables
-# let the clk_fs registers be timed, and the SDC takes its port budgets
-# from their mean arrival while it is read. Read after it alone, clk_fs's
-# ports counted from the ideal edge, 250 to 400 ps early, which made the
-# tree stage's hold repair string buffers on div_sync and scan_in.
-set step $::env(ECO_STEP)
-set ::clock_tree_built 1
-source $::env(PROJECT_FLOW_SDC)
-if {$step eq "shift"} {
-    read_sdc $::env(PROJECT_SHIFT_SDC)
-} else {
-    read_sdc $::env(PROJECT_SDC)
-}
-source $::env(PROJECT_FLOW_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# The extracted parasitics reach the timer only through a SPEF, as in the
-# flow's final report. Run 24's ECO timed without them (div_sync read
-# +5 ps where sign-off found -142 ps).
-define_process_corner -ext_model_index 0 X
-proc extract_for_timing {} {
-    set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-}
-extract_for_timing
-
-puts "eco: $step step, before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-
+# The layers and adjustment of the flow's own global route (the platform's
+# FASTROUTE_TCL, as the floorplan stage reads it), so that clock nets stay
+# on M4 and above as in the first route
+set step $::env(ECO_STEP)
 if {$step eq "route"} {
     set cleared 0
     foreach net [$block getNets] {
@@ -71,7 +45,7 @@ if {$step eq "route"} {
     remove_fillers
     puts "eco: wires of $cleared nets taken up"
 
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    source $::env(FASTROUTE_TCL)
     pin_access
     global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt \
         -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
@@ -87,21 +61,36 @@ if {$step eq "route"} {
         detailed_route {*}$route_args
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    if {![design_is_routed]} {
+        error "eco: the route step left nets unrouted"
+    }
 
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
 
-    extract_for_timing
-    puts "eco: route step, after"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-
     write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     exit
 }
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
+if {$step eq "shift"} {
+    ::nubrel::read_mode shift
+} else {
+    ::nubrel::read_mode func
+}
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+
+puts "eco: $step step, before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
 # Repair
