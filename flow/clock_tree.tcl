@@ -436,16 +436,19 @@ foreach iterm $divider_pins {
     $iterm connect [[[dict get $tap_gates fs,$tap] findITerm GCLK] getNet]
 }
 
-# Bank gates sized by fanout. Clones and gates of more than 48 sinks drive
+# Bank gates sized by fanout. Clones and gates of more than 16 sinks drive
 # a tree; the small ones drive their registers straight. Every clone gets a
 # tree, even a small one, so that the branches below a clone gate have one
-# depth.
+# depth. Run 24 gave trees to gates of more than 48 sinks only, and the
+# ICGx6p67DC gates of 32 and 34 registers (reply queue entries, egress held
+# words; 38 to 54 um across) drove them at 61 to 87 ps of slew at TT, over
+# the 60 ps limit; those of 21 registers came to 40 to 57 ps.
 set clone_nets [lmap iterm [concat {*}[dict values $clone_sinks]] {[[$iterm getInst] findITerm GCLK] getNet}]
 foreach gate $bank_gates {
     set net [[$gate findITerm GCLK] getNet]
     set sinks [llength [input_loads $net]]
     $gate swapMaster [bank_gate_master $sinks]
-    if {$sinks > 48 || $net in $clone_nets} {
+    if {$sinks > 16 || $net in $clone_nets} {
         lappend clock_nets [$net getName]
     }
 }
@@ -568,9 +571,14 @@ dict for {key gate} $tap_gates {
     dict set means $key [mean_arrival $gate]
 }
 
-# Each clock is padded to its latest gate. clk_div2 has few sinks and
-# meets clk_fs and clk_div4 on the reset and the buffer addresses, so it is
-# padded to the latest of all three.
+# Each clock is padded to its latest gate, and clk_div2 to clk_fs's target
+# at least. clk_div2 has few sinks, and most of its crossings are the align
+# buffers' SRAM reads into clk_fs capture registers. Its SRAM clock pins
+# came 18 to 35 ps after the mean of its sinks (runs 24 and 25), at the
+# ends of the tap trees. Padded to the latest of all three clocks (run 24,
+# and run 25, where the figure of the first round stayed once every clk_div2
+# gate had a pad), they missed the 80 ps skew limit against the early clk_fs
+# capture registers by 6 to 16 ps.
 proc clock_targets {means pads {previous {}}} {
     global clocks
     set targets [dict create]
@@ -582,11 +590,11 @@ proc clock_targets {means pads {previous {}}} {
             }
         }
         if {$latest < 0.0} {
-            set latest [dict get $previous $clock]
+            set latest [expr {$clock eq "div2" ? 0.0 : [dict get $previous $clock]}]
         }
         dict set targets $clock $latest
     }
-    dict set targets div2 [tcl::mathfunc::max {*}[dict values $targets]]
+    dict set targets div2 [expr {max([dict get $targets div2], [dict get $targets fs])}]
     return $targets
 }
 
