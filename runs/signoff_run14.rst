@@ -70,6 +70,16 @@ same sum. That reading rests on the pattern of names and on the passing
 gate-level bench; the stages have not been traced gate by gate. The fix belongs in synthesis (the carry-save
 registers kept as written) and is not made in this pass.
 
+Later tracing (commit 0fc869f) corrected that reading. The differences
+are in all four subfilters, and no register was reshaped. The frontend
+reads ``group_sum`` and ``group_carry`` as memories, and in the coarse
+pass ``opt_mem`` dropped the carry's constant bit 0 and ``opt_mem_widen``
+packed the words into one. The flops then carried names one bit and one
+word away from the RTL's (the netlist's ``group_carry[0][10]`` held the
+RTL's ``group_carry[0][11]``), and the check paired the wrong registers.
+Synthesis now maps those arrays to flops word by word ahead of the coarse
+pass, and the rtl check passes on the synthesised netlist.
+
 The crossing is new with the timed scan_en: in shift mode the reset
 synchroniser's first stage loads ``rst_n`` on scan_clk through its scan
 mux. It is listed in ``signoff/nubrel_tae.toml`` for the shift mode.
