@@ -119,3 +119,46 @@ early gate padded at SS is about 10 ps early at FF (doc/design_review.rst,
 CR-6). Not checked here: slew on the small gates' direct nets, which the
 tree builder does not repair, and which sign-off's electrical check judges
 on the routed run.
+
+4 Third pass
+============
+
+Run 24, routed and extracted, left two kinds of clock miss. Bank gates of
+32 and 34 registers (reply queue entries, egress held words) drove their
+registers without a tree at up to 86.8 ps of slew at TT against 60 ps, and
+the align buffers' SRAM clock pins met clk_fs and clk_div4 registers 85.9
+and 87.5 ps apart. A reading of run 24's TT parasitics gave the gates'
+figures:
+
+::
+
+   slew  sinks  span um  net
+   86.8     34     40.5  u_egress.g_held[1].held_clk       ICGx6p67DC_ASAP7_75t_SL
+   85.0     32     46.5  u_config_regs.u_reply_queue.g_entry[15].entry_clk
+   56.6     21     52.3  g_buffer[0].u_align_buffer.target_clk  ICGx5p33DC_ASAP7_75t_SL
+
+Gates of more than 16 sinks now drive a tree (commit 6fbbc05), and
+clk_div4's insertion at placement rose from 322 ps (run 23) to 336 ps
+(run 26), within its 420 ps limit. clk_div2's target was the latest of the three
+clocks. In run 25 that target stayed at its first round's value (345 ps)
+once every clk_div2 gate had a pad, and the gates settled at 341 to
+352 ps against 284 to 311 ps for clk_fs. Recomputed each round (run 25b)
+it followed clk_div4 to about 332 ps, and the clock report failed
+div2 to fs at 95.5 ps, from an SRAM clock pin 35 ps after clk_div2's mean
+to an early clk_fs capture register. Padded to clk_fs's target (run 26),
+clk_div2's gates settled at 295 to 310 ps and every item passed.
+
+.. table:: Tree stage at SS, placement parasitics (ps), synthesis of commit 86bdb50
+
+   ====  =================  ==========================  ==================  ==================
+   Run   Insertion          Skew within                 Worst between       Failing items
+         fs / div2 / div4   fs / div2 / div4            clocks
+   ====  =================  ==========================  ==================  ==================
+   25b   318 / 344 / 336    73.1 / 72.5 / 64.2          95.5 div2-fs        1
+   26    318 / 322 / 336    73.3 / 64.9 / 64.2          76.9 fs-div4        none
+   ====  =================  ==========================  ==================  ==================
+
+Run 26's closest item is clk_fs to clk_div4 at 76.9 ps (egress staging
+registers into egr_iq), which leaves 3.1 ps for routing. Run 27 is the
+routed and extracted result of the same tree on the new synthesis
+(runs/release.rst).

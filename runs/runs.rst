@@ -35,7 +35,7 @@ DRC column fails after the ECO's route step and passes before it.
    8    clock tree  3             +84.2     0         +12   0                            clock_tree_first.rst
    9    clock tree  3                                                                    clock_tree_first.rst
    10   clock tree  3                                                                    clock_tree_first.rst
-   11   GDS         3     70,247  -107      -2,583    -149  0         0     9,525     s  ignoff_first.rst
+   11   GDS         3     70,247  -107      -2,583    -149  0         0     9,525        signoff_first.rst
    12   clock tree  3                                                                    clock_tree_first.rst
    13   GDS         3     69,641  -295                -9.6  0         0                  signoff_first.rst
    14   clock tree  3             +39.7     0         +14   0                            clock_tree_first.rst
