@@ -179,8 +179,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 
 # The ECO: repair steps on the routed database (setup, slew and hold at SS,
 # hold at FF in the functional mode, then hold in shift mode at SS), each
-# timed on a SPEF extracted from its input, and a route step that lays
-# every signal wire again. The functional step
+# timed on a SPEF extracted from its input, and a route step that lays the
+# nets the repairs took up and keeps every other wire. The functional step
 # also times the chains (flow.sdc frees scan_en), so the shift step is left
 # with scan_en itself. On run 14's route its misses at the SE pins were
 # -42 ps at SS and -35 ps at TT, while the worst shift-mode miss at FF was

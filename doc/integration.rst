@@ -561,7 +561,7 @@ its database. The table lists the make targets of the flow.
    ``global-route``      global routing on M2 to M7, antenna repair
    ``route``             detailed routing, antenna repair, filler cells
    ``eco``               setup, slew and hold at SS with output port buffers, hold at FF in
-                         the functional mode, hold at FF in shift mode
+                         the functional mode, hold at SS in shift mode, a new route
    ``final``             metal fill, extraction, final netlist, GDS
    ``handoff``           the views of section 9 and their read-back
    ``place-report``      setup per clock pair at SS, area, pictures
@@ -572,8 +572,12 @@ Every repair step loads one corner in a session of its own. With both
 corners in one session, OpenSTA gives a divided clock the slow corner's
 latency up to its tap gate at the fast corner too, and hold repair then
 chases misses that do not exist. For the same reason the flow's own repair
-after global routing is off. Each ECO step extracts the routed wires with
-the sign-off rules, and a step that changes no cell skips the router.
+after global routing is off. Each ECO repair step times on a SPEF that
+``flow/extract.tcl`` extracts from the step's input with the sign-off rules,
+in a session that writes no database. Extraction drops the detailed
+router's patch shapes from the wires it reads, and a database written
+after it fails sign-off's routing, DRC and LVS checks (run 24). The ECO's
+route step then lays every signal wire again from a new global route.
 
 The flow runs on eight threads, so that runs repeat exactly. Synthesis maps
 at SS without the stock adder map, and each unit under the top is mapped by
@@ -581,7 +585,10 @@ ABC on its own and flattened afterwards, because ABC relaxes every path of a
 module to the longest one in it. Synthesis maps with LVT and RVT cells only.
 SLVT is left to timing repair, which spends it where slack is short, and to
 the clock path, to keep SLVT under 28% of the cells. DFFHQx4 is kept out of
-synthesis because it has no scan twin.
+synthesis because it has no scan twin. The Farrow subfilters' carry-save
+arrays are mapped to flip-flops ahead of the coarse pass, because the
+memory passes would otherwise drop the carry's constant bit and pack the
+words, and the flops would no longer carry the RTL's register names.
 
 ``tests/cases/floorplan_bad.mk`` holds flow settings that the floorplan check
 must reject (a 3:1 die and signals up to M9). It is run by pointing

@@ -6,18 +6,17 @@
 # parasitics extracted from the routed wires: setup and hold at SS, hold at
 # FF in the functional mode, hold at SS in shift mode. A repair step takes
 # up the wires of the nets it touches and leaves them unrouted, and the
-# route step lays every signal wire again from a new global route.
+# route step lays those nets and keeps every other wire.
 #
 # The extraction runs in a session of its own (flow/extract.tcl), which
 # writes a SPEF and never the database: extract_parasitics drops the
 # router's patch shapes from the wires it reads, and run 24's ECO, which
 # extracted and then wrote its database, failed the routing, DRC and LVS
-# checks for it. No session here extracts.
-#
-# The first ECO round of run 24, with 71 nets taken up and the rest left
-# routed, had the router lay every net again over its old wires (1,677,517
-# violations after its first pass) and was stopped. Its input had passed
-# through such an extraction, so every routed net had lost its patches.
+# checks for it. No session here extracts. Run 24's first ECO round, whose
+# input had lost its patches so, had the router lay every net again over
+# its old wires (1,677,517 violations after its first pass). On run 24's
+# pre-ECO route with its patches, a round of 515 nets routed the first 20%
+# of the die without a violation.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -30,25 +29,32 @@ set block [ord::get_db_block]
 # Route
 # ----------------------------------------------------------------------------
 
-# The layers and adjustment of the flow's own global route (the platform's
-# FASTROUTE_TCL, as the floorplan stage reads it), so that clock nets stay
-# on M4 and above as in the first route
+# The route step lays only the nets that the repair steps left without
+# wires, and keeps every other wire, so that the repaired timing holds. The
+# repair steps ran in sessions of their own, so the incremental global
+# router learns of each such net by having its pins connected again. The
+# layers and adjustment are the flow's own (the platform's FASTROUTE_TCL,
+# as the floorplan stage reads it), with clock nets on M4 and above.
 set step $::env(ECO_STEP)
 if {$step eq "route"} {
-    set cleared 0
+    set unrouted {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && $pins > 1} {
+            lappend unrouted $net
         }
     }
-    remove_fillers
-    puts "eco: wires of $cleared nets taken up"
+    puts "eco: [llength $unrouted] nets to route"
 
     source $::env(FASTROUTE_TCL)
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt \
-        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+    global_route -start_incremental
+    foreach net $unrouted {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1]
