@@ -57,9 +57,10 @@ FLOW_REPAIR_INPUTS    = $(addprefix $(FLOW_ROOT)/,flow/clock_repair.tcl constrai
 FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc)
 
 # Hold margin of the ECO on the routed wires, over the SDC's uncertainty.
-# The ECO times with the same extraction rules as sign-off, so it needs no
-# more than a few ps against rounding.
-FLOW_ECO_MARGIN       = 2
+# The ECO times with the same extraction rules as sign-off, but its route
+# step lays every wire again, so the margin also covers the change of each
+# hold path's wires. How far they move has not been measured yet.
+FLOW_ECO_MARGIN       = 5
 
 # Parasitics of a routed database for the ECO step that follows, in a
 # session that writes only the SPEF (flow/extract.tcl says why)
@@ -179,8 +180,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 
 # The ECO: repair steps on the routed database (setup, slew and hold at SS,
 # hold at FF in the functional mode, then hold in shift mode at SS), each
-# timed on a SPEF extracted from its input, and a route step that lays the
-# nets the repairs took up and keeps every other wire. The functional step
+# timed on a SPEF extracted from its input, and a route step that lays
+# every signal wire again. The functional step
 # also times the chains (flow.sdc frees scan_en), so the shift step is left
 # with scan_en itself. On run 14's route its misses at the SE pins were
 # -42 ps at SS and -35 ps at TT, while the worst shift-mode miss at FF was

@@ -6,17 +6,20 @@
 # parasitics extracted from the routed wires: setup and hold at SS, hold at
 # FF in the functional mode, hold at SS in shift mode. A repair step takes
 # up the wires of the nets it touches and leaves them unrouted, and the
-# route step lays those nets and keeps every other wire.
+# route step lays every signal wire again from a new global route.
 #
 # The extraction runs in a session of its own (flow/extract.tcl), which
 # writes a SPEF and never the database: extract_parasitics drops the
 # router's patch shapes from the wires it reads, and run 24's ECO, which
 # extracted and then wrote its database, failed the routing, DRC and LVS
-# checks for it. No session here extracts. Run 24's first ECO round, whose
-# input had lost its patches so, had the router lay every net again over
-# its old wires (1,677,517 violations after its first pass). On run 24's
-# pre-ECO route with its patches, a round of 515 nets routed the first 20%
-# of the die without a violation.
+# checks for it. No session here extracts.
+#
+# A route step that lays only the nets the repairs took up and keeps every
+# other wire stopped in run 27 after 37 minutes, in the router's third
+# pass, with DRT-1231 (no access point) on the SE pin of a scan flop whose
+# net and neighbours the repairs had not touched. Every wire is therefore
+# laid again, and the repairs keep a margin for the new wires (FLOW_ECO_MARGIN
+# in flow.mk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,32 +32,25 @@ set block [ord::get_db_block]
 # Route
 # ----------------------------------------------------------------------------
 
-# The route step lays only the nets that the repair steps left without
-# wires, and keeps every other wire, so that the repaired timing holds. The
-# repair steps ran in sessions of their own, so the incremental global
-# router learns of each such net by having its pins connected again. The
-# layers and adjustment are the flow's own (the platform's FASTROUTE_TCL,
-# as the floorplan stage reads it), with clock nets on M4 and above.
+# The layers and adjustment of the flow's own global route (the platform's
+# FASTROUTE_TCL, as the floorplan stage reads it), so that clock nets stay
+# on M4 and above as in the first route
 set step $::env(ECO_STEP)
 if {$step eq "route"} {
-    set unrouted {}
+    set cleared 0
     foreach net [$block getNets] {
-        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && $pins > 1} {
-            lappend unrouted $net
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    puts "eco: [llength $unrouted] nets to route"
+    remove_fillers
+    puts "eco: wires of $cleared nets taken up"
 
     source $::env(FASTROUTE_TCL)
-    global_route -start_incremental
-    foreach net $unrouted {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt \
+        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1]
