@@ -36,7 +36,7 @@ passes. A closed row's tests pass on the RTL of the commit that closed it.
           still marked valid                                  valid follows the window centre
    DR-8   The macro row and engine cannot share     serious   Engine in the full-height centre, macros    first placement run, floorplan       closed
           the centre of the outline                           in two groups of four beside it             check
-   DR-9   A clk_div4 trunk along the strip breaks   serious   One clk_fs H-tree to eight taps with the    skew and insertion script on the     open
+   DR-9   A clk_div4 trunk along the strip breaks   serious   One clk_fs H-tree to eight taps with the    skew and insertion script on the     closed
           the skew targets                                    root gates cloned at each tap               clock-tree database
    DR-10  The sizing rule can pick 7 lags to        moderate  Rule kept, per-lag estimate corrected, no   first synthesis, cell counts in      closed
           approach a cell count                               logic added to reach a size                 runs/
@@ -70,13 +70,14 @@ The clk_div4 phase contract of SR-3 is stated by the block. The top's divider
 distribution must follow it, and the neighbour model in the testbench is
 written to it.
 
-DR-9 stays open. The shared H-tree with gates at each tap is built and the
+DR-9 is closed. The shared H-tree with gates at each tap is built and the
 skew script (``scripts/clock_report.tcl``) runs on the tree and routed
-databases. On release run 24, routed and extracted, the insertion targets
-are met (307, 334 and 327 ps) and the skew within each clock passes, but
-two of the between-clock items exceed 80 ps at the align buffers' SRAM
-clock pins (85.9 ps from clk_div2 to clk_fs, 87.5 ps from clk_div4 to
-clk_div2; runs/release.rst).
+databases. Release run 24 missed two between-clock items at the align
+buffers' SRAM clock pins (85.9 and 87.5 ps; runs/release_run24.rst). With
+clk_div2 padded to the clk_fs target, release run 27, routed and
+extracted, meets every item: insertion 295.5, 313.2 and 318.4 ps, skew
+61.1 to 66.7 ps within each clock and 42.6 to 64.9 ps between them
+(runs/release.rst).
 
 3 Review of the clock tree change
 =================================
@@ -142,7 +143,7 @@ routed run and sign-off have run on it. The table lists the cases.
           value, that of the SLVT buffers to 0.59
           to 0.63, so a 120 ps pad leaves its gate
           about 14 ps early at FF and 11 ps at TT
-   CR-7   On one bank-gate tap gate, gates of up    moderate  Hang gates with and without a tree on       clock_report.tcl skew within each    open
+   CR-7   On one bank-gate tap gate, gates of up    moderate  Hang gates with and without a tree on       clock_report.tcl skew within each    closed
           to 48 sinks drive their registers                   separate tap gates, or give every bank      clock, sign-off electrical check
           straight and gates of 49 to 127 sinks               gate a tree of one depth. Check slew and
           get a tree, so the latter's registers               load on the straight nets
@@ -151,7 +152,7 @@ routed run and sign-off have run on it. The table lists the cases.
           Padding moves only the tap gate's mean.
           The straight nets reach neither the tree
           builder nor repair_design
-   CR-8   The 80 ps skew target holds at both ends  serious   Measure on the tree database before         clock_report.tcl skew between        open
+   CR-8   The 80 ps skew target holds at both ends  serious   Measure on the tree database before         clock_report.tcl skew between        closed
           of every cross-ratio path, and the SRAMs            routing. Where a pair exceeds 80 ps, hang   clocks on the tree database
           end the clk_div4-to-clk_div2 writes and             the SRAMs one level lower or pad their
           start the clk_div2-to-clk_fs reads. Hung            branch to within the limit
@@ -277,7 +278,7 @@ until that run and its sign-off have judged it:
 * CR-16: the specification, interface and integration notes describe the
   new tree.
 
-Run 24 (runs/release.rst) closed the rows it covers: structure, equiv and
+Run 24 (runs/release_run24.rst) closed the rows it covers: structure, equiv and
 gatesim pass (CR-1, CR-3), no setup or hold miss lies on the divider's
 enables or the SRAM reads (CR-4, CR-12), the SRAM checks are derated and
 the sdc check passes with the driving cell on every input (CR-9 to CR-11,
@@ -285,3 +286,16 @@ CR-15). CR-7 is confirmed: the small gates' direct nets give 86.8 ps of
 clock slew at TT against 60 ps. CR-13 and CR-14 stay open with run 24's
 shift-mode hold misses at the scan_en SE pins (-32.3 ps), which its ECO
 did not see because it timed without wire parasitics.
+
+Run 27 (runs/release.rst) judged the rows that run 24 left open. CR-7 is
+closed: every bank gate of more than 16 sinks drives a local tree, and the
+clock slew at TT is 34.1 ps at worst against 60 ps. CR-8 is measured again
+with clk_div2 padded to the clk_fs target and closed: the project's clock
+report on run 27's final database and SPEF passes every item (60.6 ps from
+clk_div2 to clk_fs, 64.9 ps from clk_div4 to clk_div2), and so DR-9 is
+closed too. CR-13 and CR-14
+stay open: the ECO now times on extracted wires and closes hold at SS and
+FF in the functional mode and at SS in shift mode, but its route step lays
+every wire again, and sign-off finds -2.0 ps at FF in the functional mode
+(one SRAM address) and -16.9 ps at FF in shift mode at 89 ingress port
+registers, which no ECO step repairs.

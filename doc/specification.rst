@@ -189,15 +189,18 @@ at each tap of its sinks. A group of fewer than 16 sinks joins the largest
 group rather than take a clone of its own, and every clone is placed at the
 centre of its own sinks. Each clone keeps the enable and test enable of its
 original. Bank gates are sized by the sinks that they drive, as the table
-shows.
+shows. Gates of 21 to 34 registers that drove them directly reached 40 to
+87 ps of clock slew at TT in run 24, against the 60 ps limit, so every gate
+of more than 16 sinks drives a local tree.
 
 .. table:: Bank gate sizes
 
    =============  ========================  ======================
    Sinks          Cell                      Loads driven
    =============  ========================  ======================
-   up to 24       ICGx5p33DC_ASAP7_75t_SL   registers directly
-   25 to 48       ICGx6p67DC_ASAP7_75t_SL   registers directly
+   up to 16       ICGx5p33DC_ASAP7_75t_SL   registers directly
+   17 to 24       ICGx5p33DC_ASAP7_75t_SL   a local tree
+   25 to 48       ICGx6p67DC_ASAP7_75t_SL   a local tree
    49 and more    ICGx8DC_ASAP7_75t_SL      a local tree
    any clone      as above                  a local tree
    =============  ========================  ======================
@@ -225,9 +228,12 @@ of the kit in the SLVT, LVT and RVT flavours, about 10 ps apart from 27 to
 rounds until its gate lies within 8 ps of the target, because a pad changes
 the load on its tap's wire and moves the other gates of the tap. A gate
 less than 27 ps early is left without a pad. Each clock is padded to its
-latest gate. clk_div2 is padded to the latest gate of all three clocks,
-because it has few sinks and meets clk_fs and clk_div4 on the reset and the
-buffer addresses. One cell closes a gap of at most 128 ps (the largest pad
+latest gate, and clk_div2 to the clk_fs target at least. clk_div2 has few
+sinks, and most of its crossings are the align buffers' SRAM reads into
+clk_fs capture registers. Its SRAM clock pins arrive 18 to 35 ps after the
+mean of its gates, so clk_div2 padded to the latest of the three clocks
+missed the 80 ps skew limit against early clk_fs capture registers (runs
+24 and 25). One cell closes a gap of at most 128 ps (the largest pad
 and the tolerance), and a larger gap stays open.
 
 2.5 Insertion delay and skew budgets
@@ -256,7 +262,7 @@ gate. The trunk figure is about 35 to 40 ps a level at SS with its wire.
 The latest clk_fs register thus leaves 20 ps against the 350 ps limit, and
 every earlier gate is padded up to it. Registers without a bank gate reach
 about 305 ps before their pad. The divided clocks have 90 ps in hand, which
-pays for padding clk_div2 to the latest of the three clocks.
+pays for the gated clk_div4 branches with a bank gate and a local tree.
 
 The skew budget follows from the same split. Two registers on taps in
 opposite halves of the block share only the mux, the root buffer and the
@@ -282,9 +288,9 @@ share.
 
 Between two clocks the same budget holds, because every clock takes the
 same trunk and its own gates at the same taps. clk_div2 is padded to the
-latest of the three clocks, because it meets clk_fs and clk_div4 at the
-reset and at the SRAM ends of the clk_div4-to-clk_div2 writes and the
-clk_div2-to-clk_fs reads.
+clk_fs target, because its SRAM clock pins, late within clk_div2, start the
+clk_div2-to-clk_fs reads and end the clk_div4-to-clk_div2 writes, and the
+clk_fs capture registers are the earlier of the two neighbours.
 
 2.6 Hold margins
 ----------------
@@ -298,7 +304,7 @@ Hold is closed with the margins in the table, each over the one before it.
    ==================================  =======  ===============================================
    hold uncertainty, every clock       8 ps     ``constraints/func.sdc``, ``shift.sdc``
    repair before routing, at FF        5 ps     ``HOLD_SLACK_MARGIN``, ``flow/config.mk``
-   repair on the routed wires          2 ps     ``FLOW_ECO_MARGIN``, ``flow.mk``
+   repair on the routed wires          5 ps     ``FLOW_ECO_MARGIN``, ``flow.mk``
    SRAM input hold check               75 ps    macro check derate 1.50 on 50 ps (section 6)
    ==================================  =======  ===============================================
 
@@ -308,9 +314,9 @@ the estimated wires of placement and the extracted wires. It is kept small
 because the ECO closes the rest on the routed database, and a larger margin
 at FF strings hold buffers on port inputs that then miss setup at SS (20
 buffers on ``div_sync`` in run 13, with 15 ps). The ECO extracts the routed
-wires with the same rules as sign-off, so its 2 ps covers rounding only.
-No ECO has yet run to its end, so whether 2 ps is enough is not yet known
-(``doc/design_review.rst``, CR-14).
+wires with the same rules as sign-off. Its route step then lays every
+signal wire again, so its 5 ps covers rounding and the change of each hold
+path's wires (``doc/design_review.rst``, CR-14).
 
 3 Reset and modes
 =================

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : release run 24, sign-off and hand-off
+   release_run24.rst : release run 24, sign-off and hand-off
    ===========================================================================
 
 =========================================

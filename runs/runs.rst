@@ -48,5 +48,8 @@ DRC column fails after the ECO's route step and passes before it.
    21   clock tree  3                                                                    clock_tree_second.rst
    22   clock tree  3                                                                    clock_tree_second.rst
    23   clock tree  3                                                                    clock_tree_second.rst
-   24   GDS         3     67,745  -95.9     -95.9     -32   0         fail  9,362        release.rst
+   24   GDS         3     67,745  -95.9     -95.9     -32   0         fail  9,362        release_run24.rst
+   25   clock tree  3                                                                    clock_tree_second.rst
+   26   clock tree  3                                                                    clock_tree_second.rst
+   27   GDS         3     67,936  +111.9    0         -17   0         1     9,415        release.rst
    ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
