@@ -11,9 +11,9 @@ is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
 own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
 apply, because there is no hierarchy of hardened blocks.
 
-![Routed layout, run 24](runs/routed_layout.png)
+![Routed layout, run 27](runs/routed_layout.png)
 
-The picture is the routed block of run 24 (M1 to M7; the supply straps on
+The picture is the routed block of run 27 (M1 to M7; the supply straps on
 M5 to M7 show as the regular grid): the Farrow engine in the full-height
 centre, the eight alignment macros in two groups of four at the north edge,
 and the two capture macros at the east end.
@@ -22,84 +22,79 @@ and the two capture macros at the east end.
 
 The block is **not signed off**. The RTL is frozen at commit b3e0f90 and
 the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both of
-which the locked limits now hold. Run 24 is the release run of this
-repository, made from a clean checkout on 8 threads: the flow through
-routing at commit 8da038d, then the ECO, `make signoff` and `make handoff`
-at commit c1cc3d2, with the earlier stages' fingerprints unchanged
-(runs/release.rst). Its sign-off verdict is
-SIGNOFF FAIL: 21 checks pass, routing, DRC and LVS fail, and rtl, slack,
-clocks, electrical and record stay open. Every miss stands in
-`signoff/pending` with its figure and cause. The same run's routed
-database before its ECO passes routing, DRC and LVS (SIGNOFF OPEN, 24
-checks pass): the ECO's new route step broke the layout, and its repair
-steps timed without wire parasitics, which left the div_sync setup and
-the scan_en hold misses in place. Both ECO faults are described in
-runs/release.rst. The second has its fix at the head of this repository,
-not yet run. The first has no cause found yet.
+which the locked limits hold. Run 27 is the release run of this
+repository, made from a clean checkout on 8 threads (runs/release.rst):
+the flow through routing from commit 6fbbc05, the ECO, `make signoff` and
+`make handoff` from fa316ae, whose stage fingerprints show the earlier
+stages' inputs unchanged. The sign-off run of `make signoff` ended
+SIGNOFF FAIL on run 24's pending rows alone (routing, LVS and clocks
+passed under them). Run again with the pending rows of 62b1f9e, it ended
+SIGNOFF FAIL: 25 checks pass, one DRC marker fails, and
+slack, electrical and record stay open. A further run with the DRC row
+(commit 03c4f04, build/signoff/nubrel_tae_verdict2) ended SIGNOFF OPEN:
+25 checks pass, and drc, slack, electrical and record are open. Every miss stands in `signoff/pending` with
+its figure and cause.
 
-The clock tree was rebuilt in this pass (runs/clock_tree_second.rst): SLVT
-cells on the whole clock path, a trunk through quarter and eighth points,
-three gates per clock at each tap and the large bank gates cloned per tap.
-On placement parasitics it met every insertion and skew target (run 23).
-Routed and extracted, run 24 meets the insertion targets (307, 334 and
-327 ps against 350 and 420 ps, from 467, 472 and 455 ps in run 13) and
-seven of the nine skew items; the two misses (86 and 88 ps) lie at the
-SRAM ends of the align buffers.
+Against run 24, the rtl, routing, LVS and clocks checks now pass. The rtl
+differences came from synthesis's memory passes, which renamed the Farrow
+carry-save flops, and the routing, DRC and LVS faults from an ECO that
+extracted its parasitics and then wrote its database, which drops the
+router's patch shapes. The clock tree meets every insertion and skew
+target routed and extracted (295.5, 313.2 and 318.4 ps; skew 61.1 to
+66.7 ps within and 42.6 to 64.9 ps between the clocks). What is left is
+hold in shift mode at TT and FF and one hold path at FF, 25 slew misses
+(the worst at an output port buffer that the ECO placed and timed without
+its input wire), and one DRC marker: the ECO repairs on the first route's
+wires and then lays every wire again, and it repairs shift mode at SS
+only.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | bench workload | met |
-| Ingress to egress latency, zero delay | at most 12 cycles | 9 | bench workload | met |
-| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | bench workload | met |
-| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | run 24, sign-off | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 24, sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | run 24, sign-off | met |
-| Gate-level bench, equivalence, structure | pass | pass | run 24, sign-off | met |
-| Register next states against the RTL | every register | 618 of 7,239 differ (Farrow carry-save registers) | runs 14 and 24, sign-off | open |
-| Setup, SS with OCV | slack not negative | -95.9 ps at div_sync (1 endpoint) | run 24, sign-off | open |
-| Hold, SS, TT, FF, both modes | slack not negative | -6.7 ps FF (30 endpoints), -32.3 ps shift at the scan_en SE pins | run 24, sign-off | open |
-| Slew and ports | 320 ps, a buffer at every output | 6 clock-gate SE pins over at SS (worst 344 ps); ports buffered | run 24, sign-off | open |
-| Clock slew, TT | 60 ps | 86.8 ps at 283 register clock pins | run 24, sign-off | open |
-| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 307.4, 333.9, 327.4 ps (worst sink) | run 24, extracted | met |
-| Skew within and between clocks, SS | 80 ps | 74.4, 71.8, 75.1 ps within; 56.0 to 64.0 ps between, except clk_div2 to clk_fs 85.9 and clk_div4 to clk_div2 87.5 ps (SRAM ends) | run 24, extracted | open, 2 of 9 items |
-| Routing, DRC, LVS | clean | fail after the ECO's route step (16,489 M2 min-area, 17,831 V1.M2.EN.2, 5 shapes missing from the GDS); pass before it | run 24, sign-off | open |
-| Cross-ratio table | six groups, SS and FF | every group positive at SS and FF (SRAM paths estimated) | run 24 (runs/cross_ratio_run24.rst) | met |
-| SLVT share | at most 28% of cells | 1.8% of 67,745 cells | run 24, final database | met |
-| Power with the bench's workload | reported | 64.9 mW | run 24, sign-off | met |
-| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | run 24, sign-off | met |
+| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | run 27, sign-off bench | met |
+| Ingress to egress latency, zero delay | at most 12 cycles | 9 | run 27, sign-off bench | met |
+| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | run 27, sign-off bench | met |
+| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | run 27, sign-off | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 27, sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | run 27, sign-off | met |
+| Gate-level bench, equivalence, structure | pass | pass | run 27, sign-off | met |
+| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | run 27, sign-off | met |
+| Setup, SS with OCV | slack not negative | +111.9 ps | run 27, sign-off | met |
+| Hold, SS, TT, FF, both modes | slack not negative | -2.0 ps at FF (1 endpoint, func); -7.7 ps TT and -16.9 ps FF in shift mode (ing_* inputs) | run 27, sign-off | open |
+| Slew and ports | 320 ps, a buffer at every output | 25 pins over at SS (worst 411 ps at an ECO port buffer); ports buffered | run 27, sign-off | open |
+| Clock slew, TT | 60 ps | 34.1 ps | run 27, sign-off | met |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.5, 313.2, 318.4 ps (worst sink) | run 27, extracted | met |
+| Skew within and between clocks, SS | 80 ps | 61.1, 66.7, 65.0 ps within; 42.6 to 64.9 ps between | run 27, extracted | met |
+| Routing, LVS | clean | pass (0 violations, opens, shorts) | run 27, sign-off | met |
+| DRC | clean | one V1.S.2 marker in 52 of 256 windows | run 27, sign-off | open |
+| Cross-ratio table | six groups, SS and FF | every group positive at SS and FF (SRAM paths estimated) | run 27 (runs/cross_ratio_run27.rst) | met |
+| SLVT share | at most 28% of cells | 2.1% of 67,936 cells | run 27, final database | met |
+| Power with the bench's workload | reported | 65.1 mW | run 27, sign-off | met |
+| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | run 27, sign-off | met |
 | Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
-| Planned size | about 50,000 cells | 65,795 synthesised | run 24 | corrected in the specification |
-| Scan shift | every chain shifts | 8 of 8 chains shift, 6,915 flip-flops | run 24, final netlist | met |
-| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 pulses on the RTL and on the final netlist | run 24, RTL and final netlist | met |
+| Planned size | about 50,000 cells | 66,343 synthesised | run 27 | corrected in the specification |
+| Scan shift | every chain shifts | 8 of 8 chains shift, 6,915 flip-flops | run 27, final netlist | met |
+| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 pulses on the RTL and on the final netlist | run 27, RTL and final netlist | met |
+| Hand-off views | each read back, Liberty within 20 ps of flat timing | 21 of 21 steps, within 15.6 ps | run 27, make handoff | met |
 
 Known weaknesses, each to be worked on:
 
-* The ECO's route step (flow/eco.tcl) lays every signal wire again in the
-  same session as a new global route. Its router reported 0 violations on
-  run 24, but sign-off found 16,489 M2 min-area and 17,831 V1.M2.EN.2
-  markers and 5 M2 shapes missing from the GDS, all absent from the same
-  run's route before the ECO. The cause is not found; a first form, which
-  finished only the touched nets, made the router lay every net again
-  over its old wires.
-* The ECO's repair steps in run 24 timed without wire parasitics, because
-  `extract_parasitics` alone does not annotate the timer. The fix (the
-  SPEF written and read back) is at the head of this repository and has
-  not been run.
-* The tree stage's repair read func.sdc before constraints/flow.sdc, so
-  the clk_fs port budgets counted from the ideal edge and hold repair
-  strung 16 buffers on div_sync (setup -95.9 ps at SS in run 24). The
-  order is mended at the head, not yet run.
-* Small bank gates drive their registers without a tree, and their clock
-  slew at TT reaches 86.8 ps against 60 ps (283 pins, run 24). They need a
-  tree or a larger gate where their registers spread.
-* The rtl check finds 618 registers in the Farrow subfilters whose next
-  states differ from the RTL (runs 14 and 24). Gate-level bench and
-  equivalence pass; synthesis restructures those carry-save registers, and
-  the stages have not been traced gate by gate.
-* The hand-off views of run 24 carry its ECO's routing faults. The Liberty
-  models hold nominal delays (the top's derates reach the output arcs but
-  not the input checks), and the GDS pins are pin markers over the M5 and
-  M4 routing only.
+* The ECO's route step lays every signal wire again from a new global
+  route, so the hold paths that the repair steps closed get new wires.
+  The form that kept the untouched wires stopped in run 27 with DRT-1231
+  (no access point) on the SE pin of an untouched scan flop, in the
+  router's third pass. The remedy in the flow's notes, taking up the wires
+  of the nets named by DRT-1231 and routing again, is not yet written.
+* The pads are RVT and LVT cells on an SLVT tree, sized at SS, so padded
+  gates come about 10 to 14 ps early at FF and TT (doc/design_review.rst,
+  CR-6), and a gate more than 128 ps early keeps the rest of its gap
+  (CR-5).
+* The hand-off Liberty models hold nominal delays (the top's derates reach
+  the output arcs but not the input checks), and the GDS pins are pin
+  markers over the M5 and M4 routing only.
+* The rtl check proves most compare points and settles 109 of 21,773 over
+  20,000 random cycles (correlator partial products among them). Synthesis
+  maps only the Farrow subfilters' arrays to flops ahead of its memory
+  passes; other register arrays still pass through them and match today.
 * rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
   high only in the cycle after an accepted command, when read_issue equals
   the reset's inverse. The sign-off command matches coverage exclusions by
@@ -145,10 +140,10 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement, `signoff run --early` on the globally
 placed database, the floorplan check and the four-state simulation of the
 synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On clean
-clones of commits 0a16f12 and 3b0a09e it passed 8 of 8 steps in 19
-minutes; the commits after 3b0a09e change only documents, run records and
-`signoff/pending`.
+checks run beside the flow in two lanes (14 threads at most). On a clean
+clone of commit c1e308b it passed 8 of 8 steps in 18.5 minutes; the
+commits after it change the ECO's route step and margin, which CI does
+not run, documents, run records and `signoff/pending`.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
@@ -161,7 +156,7 @@ minutes; the commits after 3b0a09e change only documents, run records and
 | `make cts-tree`     | the clock tree stage alone                               |
 | `make cts`          | clock trees, chain reorder, setup repair at SS and hold repair at FF |
 | `make route`        | global and detailed routing, antenna repair              |
-| `make eco`          | repair at SS, FF and in shift mode, port buffers, and a new route |
+| `make eco`          | repair at SS, FF and in shift mode on extracted wires, port buffers, and a new route |
 | `make final`        | fill, extraction, final netlist and GDS                  |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
 | `make scan`         | scan shift simulation of the final netlist               |
@@ -171,7 +166,7 @@ minutes; the commits after 3b0a09e change only documents, run records and
 | `make handoff-cases` | the hand-off read-back on its bad inputs, each of which must fail |
 
 `make signoff` rebuilds everything from committed files; each stage reruns
-only when the content of its inputs changes. In run 24 the flow took about two and a half hours on 8 threads, over half of it in the two detailed routes, the sign-off command 26 minutes and the hand-off 14 minutes (runs/release.rst).
+only when the content of its inputs changes. In run 27 the flow took about two hours and three quarters on 8 threads, over half of it in the two detailed routes, the sign-off command 20 minutes, the project's own checks 12 and the hand-off 14 (runs/release.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -188,16 +183,11 @@ netlist.
 
 ## Source of the figures
 
-Run 24 is the release run (runs/release.rst): its flow stages through
-routing ran from commit 8da038d, and its ECO, final stage, sign-off and
-hand-off from c1cc3d2, whose stage fingerprints show the earlier stages'
-inputs unchanged. The bench, coverage, mutant, timing, power, IR and layout
-figures come from its sign-off run, the clock, cross-ratio, SLVT and scan
-figures from `scripts/signoff.sh`'s own checks on its final database and
-SPEF. Run 24 before its ECO was judged by the same sign-off configuration
-on a copy of its routed database. Run 14's routed figures
-(runs/signoff_run14.rst) and the tree-stage runs 15 to 23
-(runs/clock_tree_second.rst) are listed in runs/runs.rst, with runs 1 to
-13. The head of the repository adds, after the release, the ECO's SPEF
-read-back and the tree stage's SDC order (commit 3b0a09e, not yet run), and
-the documents and records of this pass.
+Run 27 is the release run (runs/release.rst). The bench, coverage,
+mutant, rtl, timing, power, IR and layout figures come from its sign-off
+runs, the clock, cross-ratio, SLVT and scan figures from
+`scripts/signoff.sh`'s own checks on its final database and SPEF, and the
+hand-off figures from `make handoff`. The tree-stage runs 25 to 26
+(runs/clock_tree_second.rst), run 24 (runs/release_run24.rst), run 14
+(runs/signoff_run14.rst) and runs 1 to 23 are listed in runs/runs.rst. The
+commits after 03c4f04 change only documents and run records.
