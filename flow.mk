@@ -54,13 +54,30 @@ FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl parasitics.tcl)
 FLOW_REORDER_INPUTS   = $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_REPAIR_INPUTS    = $(addprefix $(FLOW_ROOT)/,flow/clock_repair.tcl constraints/read_mode.tcl)
-FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc)
+FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc \
+	flow.mk)
 
-# Hold margin of the ECO on the routed wires, over the SDC's uncertainty.
-# The ECO times with the same extraction rules as sign-off, but its route
-# step lays every wire again, so the margin also covers the change of each
-# hold path's wires. How far they move has not been measured yet.
+# Margins of the ECO on the routed wires. The ECO times with the same
+# extraction rules as sign-off, but its route step lays every wire again,
+# so each margin covers how far the new wires move a figure. Run 27's
+# database before and after its ECO route (runs/eco_margins.rst):
+# - hold at FF, endpoints under 30 ps: slack moved by 0 ps at the median
+#   and -2.0 ps at the 1st percentile (7,971 endpoints, functional mode);
+#   the endpoints that lost more than 5 ps, down to -11.2 ps (-11.8 ps in
+#   shift mode), were SRAM inputs and registers behind the input ports but
+#   one. FLOW_ECO_MARGIN (ps, over the SDC's uncertainty) holds everywhere
+#   and FLOW_ECO_LONG_MARGIN at those endpoints.
+# - slew at SS, pins over 200 ps: grew by 1 % at the median and 32 % at the
+#   99th percentile, and on nets longer than 100 um between their pins by
+#   more (net4391, 142 um: under 200 ps to 349 ps). Repairs aim
+#   FLOW_ECO_SLEW_MARGIN (%) under the limit and buffer every net longer
+#   than FLOW_ECO_MAX_WIRE (um).
 FLOW_ECO_MARGIN       = 5
+FLOW_ECO_LONG_MARGIN  = 15
+FLOW_ECO_SLEW_MARGIN  = 25
+FLOW_ECO_MAX_WIRE     = 100
+FLOW_ECO_ARGS         = ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_LONG_MARGIN=$(FLOW_ECO_LONG_MARGIN) \
+	ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_MAX_WIRE=$(FLOW_ECO_MAX_WIRE)
 
 # Parasitics of a routed database for the ECO step that follows, in a
 # session that writes only the SPEF (flow/extract.tcl says why)
@@ -101,13 +118,19 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/cts_setup.sum FORCE
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum FORCE
 	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
 
-$(FLOW_STAMPS)/eco_setup.sum: $(FLOW_STAMPS)/route.sum FORCE
-	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),1d,$(FLOW_ECO_MARGIN))
+$(FLOW_STAMPS)/eco_ports.sum: $(FLOW_STAMPS)/route.sum FORCE
+	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),1d,$(FLOW_ECO_ARGS))
+
+$(FLOW_STAMPS)/eco_setup.sum: $(FLOW_STAMPS)/eco_ports.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
 
 $(FLOW_STAMPS)/eco_hold.sum: $(FLOW_STAMPS)/eco_setup.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
-$(FLOW_STAMPS)/eco_shift.sum: $(FLOW_STAMPS)/eco_hold.sum FORCE
+$(FLOW_STAMPS)/eco_shift_ff.sum: $(FLOW_STAMPS)/eco_hold.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/eco_shift.sum: $(FLOW_STAMPS)/eco_shift_ff.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_shift.sum FORCE
@@ -178,48 +201,59 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
-# The ECO: repair steps on the routed database (setup, slew and hold at SS,
-# hold at FF in the functional mode, then hold in shift mode at SS), each
-# timed on a SPEF extracted from its input, and a route step that lays
-# every signal wire again. The functional step
-# also times the chains (flow.sdc frees scan_en), so the shift step is left
-# with scan_en itself. On run 14's route its misses at the SE pins were
-# -42 ps at SS and -35 ps at TT, while the worst shift-mode miss at FF was
-# an SRAM address, which the functional step covers. The route step's
-# result takes the place of the routed database.
-$(FLOW_STAMPS)/eco_setup.done: $(FLOW_STAMPS)/eco_setup.sum $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_4_*
-	$(call flow_extract,5_3_fillcell.odb,5_4_eco_setup)
-	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
-		ECO_STEP=setup ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_4_eco_setup.spef \
-		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
-	test -s $(FLOW_RESULTS)/5_4_eco_setup.odb
+# The ECO on the routed database: a buffer at every output port that a
+# register drives; repair steps, each timed on a SPEF extracted from its
+# input: setup, slew and hold at SS and then hold at FF in the functional
+# mode, hold at FF and then hold and slew at SS in shift mode; and a route
+# step that lays every signal wire again. The functional steps also time
+# the chains (flow.sdc frees scan_en), so the shift steps are left with
+# scan_en itself and the ports, whose budgets count from scan_clk in that
+# mode. Run 27 repaired shift mode at SS alone and missed hold by 16.9 ps
+# at FF and 7.7 ps at TT at the ing_iq registers. The port buffers go in
+# ahead of the first extraction, in a step of their own, because a net
+# rewired in a session that holds its extracted parasitics stops the
+# repairs there (EST-0104). The route step's result takes the place of the
+# routed database.
+#
+# flow_eco_step: result stem, input database, corner, step
+define flow_eco_step
+	rm -f $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef
+	$(call flow_extract,$(2),$(1))
+	$(FLOW_RUN) CORNER=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
+		ECO_STEP=$(4) $(FLOW_ECO_ARGS) ECO_SPEF=$(1).spef \
+		ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb
+	test -s $(FLOW_RESULTS)/$(1).odb
+endef
+
+$(FLOW_STAMPS)/eco_ports.done: $(FLOW_STAMPS)/eco_ports.sum $(FLOW_STAMPS)/route.done
+	rm -f $(FLOW_RESULTS)/5_4_eco_ports.odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_ports \
+		ECO_STEP=ports $(FLOW_ECO_ARGS) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_ports.odb
+	test -s $(FLOW_RESULTS)/5_4_eco_ports.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/eco_setup.done: $(FLOW_STAMPS)/eco_setup.sum $(FLOW_STAMPS)/eco_ports.done
+	$(call flow_eco_step,5_5_eco_setup,5_4_eco_ports.odb,WC,setup)
 	cp $< $@
 
 $(FLOW_STAMPS)/eco_hold.done: $(FLOW_STAMPS)/eco_hold.sum $(FLOW_STAMPS)/eco_setup.done
-	rm -f $(FLOW_RESULTS)/5_5_*
-	$(call flow_extract,5_4_eco_setup.odb,5_5_eco_hold)
-	$(FLOW_RUN) CORNER=BC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-		ECO_STEP=hold ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_5_eco_hold.spef \
-		ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
-	test -s $(FLOW_RESULTS)/5_5_eco_hold.odb
+	$(call flow_eco_step,5_6_eco_hold,5_5_eco_setup.odb,BC,hold)
 	cp $< $@
 
-$(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_hold.done
-	rm -f $(FLOW_RESULTS)/5_6_*
-	$(call flow_extract,5_5_eco_hold.odb,5_6_eco_shift)
-	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
-		ECO_STEP=shift ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_SPEF=5_6_eco_shift.spef \
-		ECO_INPUT=5_5_eco_hold.odb ECO_OUTPUT=5_6_eco_shift.odb
-	test -s $(FLOW_RESULTS)/5_6_eco_shift.odb
+$(FLOW_STAMPS)/eco_shift_ff.done: $(FLOW_STAMPS)/eco_shift_ff.sum $(FLOW_STAMPS)/eco_hold.done
+	$(call flow_eco_step,5_7_eco_shift_ff,5_6_eco_hold.odb,BC,shift_ff)
+	cp $< $@
+
+$(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_shift_ff.done
+	$(call flow_eco_step,5_8_eco_shift,5_7_eco_shift_ff.odb,WC,shift)
 	cp $< $@
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_shift.done
-	rm -f $(FLOW_RESULTS)/5_7_*
-	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_route \
-		ECO_STEP=route ECO_INPUT=5_6_eco_shift.odb ECO_OUTPUT=5_7_eco_route.odb
-	test -s $(FLOW_RESULTS)/5_7_eco_route.odb
-	cp $(FLOW_RESULTS)/5_7_eco_route.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_9_eco_route.odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_route \
+		ECO_STEP=route ECO_INPUT=5_8_eco_shift.odb ECO_OUTPUT=5_9_eco_route.odb
+	test -s $(FLOW_RESULTS)/5_9_eco_route.odb
+	cp $(FLOW_RESULTS)/5_9_eco_route.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco.done

@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Like the tree stage's repair, each repair step loads one corner, with
-# parasitics extracted from the routed wires: setup and hold at SS, hold at
-# FF in the functional mode, hold at SS in shift mode. A repair step takes
-# up the wires of the nets it touches and leaves them unrouted, and the
-# route step lays every signal wire again from a new global route.
+# parasitics extracted from the routed wires: setup, slew and hold at SS in
+# the functional mode, hold at FF in the functional mode, hold at FF and then
+# hold and slew at SS in shift mode. A repair step takes up the wires of the
+# nets it touches and leaves them unrouted, and the route step lays every
+# signal wire again from a new global route.
 #
 # The extraction runs in a session of its own (flow/extract.tcl), which
 # writes a SPEF and never the database: extract_parasitics drops the
@@ -14,12 +15,18 @@
 # extracted and then wrote its database, failed the routing, DRC and LVS
 # checks for it. No session here extracts.
 #
+# A net that an earlier step left without wires is timed on a placement
+# estimate, and so is every net a repair changes. Run 27's ECO timed them
+# with no wire at all, and its output port buffer's input net (252 um
+# between its pins) reached 411 ps of slew at SS after the route.
+#
 # A route step that lays only the nets the repairs took up and keeps every
 # other wire stopped in run 27 after 37 minutes, in the router's third
 # pass, with DRT-1231 (no access point) on the SE pin of a scan flop whose
 # net and neighbours the repairs had not touched. Every wire is therefore
-# laid again, and the repairs keep a margin for the new wires (FLOW_ECO_MARGIN
-# in flow.mk).
+# laid again, and the repairs keep margins for the new wires (flow.mk:
+# FLOW_ECO_MARGIN, FLOW_ECO_LONG_MARGIN, FLOW_ECO_SLEW_MARGIN and
+# FLOW_ECO_MAX_WIRE, with the figures they rest on).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -79,20 +86,28 @@ if {$step eq "route"} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
-if {$step eq "shift"} {
-    ::nubrel::read_mode shift
-} else {
-    ::nubrel::read_mode func
-}
-set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# The ports step changes only the netlist's structure and times nothing
+if {$step ne "ports"} {
+    # Placement estimates first; the SPEF then takes the place of every routed
+    # net's. It goes in ahead of the SDC, whose port budgets are taken from the
+    # mean clock arrival while it is read, as sign-off reads them.
+    estimate_parasitics -placement
+    read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
-puts "eco: $step step, before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+    source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
+    if {$step in {shift shift_ff}} {
+        ::nubrel::read_mode shift
+    } else {
+        ::nubrel::read_mode func
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+
+    puts "eco: $step step, before"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -105,10 +120,55 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
+# Slew: a margin under the limit and a longest wire, for the new route
+set design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) \
+    -max_wire_length $::env(ECO_MAX_WIRE)]
+
+# Hold endpoints whose wires run long (the SRAM macros' inputs and the
+# registers behind the input ports) move furthest when every wire is laid
+# again, and keep a larger margin
+proc long_endpoints {margin} {
+    set sram_pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+        -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend sram_pins $pin
+        }
+    }
+    # A search frees the path ends of the one before, so each is read out
+    # before the next
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -to $sram_pins -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -path_delay min -from [get_ports {ing_* div_sync}] \
+        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_property $path endpoint]
+    }
+    return $ends
+}
+
+proc repair_hold_all {} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set margin $::env(ECO_LONG_MARGIN)
+    set ends [long_endpoints $margin]
+    puts "eco: [llength $ends] SRAM input and input port endpoints under $margin ps of hold slack"
+    # The resizer's hold repair of one endpoint, a command of its own Tcl
+    # namespace outside the documented set. Arguments: pin, setup and hold
+    # margins (s), whether setup may fail, the share of cells it may add
+    # as buffers, and passes.
+    foreach pin $ends {
+        rsz::repair_hold_pin $pin 0.0 [sta::time_ui_sta $margin] 0 0.2 10
+    }
+    set left [llength [long_endpoints $margin]]
+    puts "eco: $left of them left under $margin ps"
+}
+
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-if {$step eq "setup"} {
+if {$step eq "ports"} {
 
     # Output ports driven straight by a register get a buffer. The scan
     # chains are stitched onto scan_out after the flow's port buffering.
@@ -146,15 +206,15 @@ if {$step eq "setup"} {
     }
     global_connect
     puts "eco: $port_buffers output port buffers"
-
-    repair_design
+} elseif {$step eq "setup"} {
+    repair_design {*}$design_args
     repair_timing -setup -repair_tns 100 -verbose
 
     # Sign-off judges hold at SS as well
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_hold_all
 } else {
-    repair_design
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_design {*}$design_args
+    repair_hold_all
 }
 detailed_placement
 
@@ -183,9 +243,8 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
-# The nets that a later step leaves without wires get no extracted load
-# there, which reads their delay short: pessimistic for hold, and for
-# setup a few ps on the repaired paths, which the route step settles
+# The nets a later step finds without wires are timed there on placement
+# estimates
 global_connect
 check_placement
 
@@ -193,10 +252,12 @@ check_placement
 # Results
 # ----------------------------------------------------------------------------
 
-puts "eco: $step step, after (touched nets unextracted)"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+if {$step ne "ports"} {
+    puts "eco: $step step, after (touched nets on placement estimates)"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
