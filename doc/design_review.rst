@@ -77,7 +77,7 @@ buffers' SRAM clock pins (85.9 and 87.5 ps; runs/release_run24.rst). With
 clk_div2 padded to the clk_fs target, release run 27, routed and
 extracted, meets every item: insertion 295.5, 313.2 and 318.4 ps, skew
 61.1 to 66.7 ps within each clock and 42.6 to 64.9 ps between them
-(runs/release.rst).
+(runs/release_run27.rst).
 
 3 Review of the clock tree change
 =================================
@@ -287,7 +287,7 @@ clock slew at TT against 60 ps. CR-13 and CR-14 stay open with run 24's
 shift-mode hold misses at the scan_en SE pins (-32.3 ps), which its ECO
 did not see because it timed without wire parasitics.
 
-Run 27 (runs/release.rst) judged the rows that run 24 left open. CR-7 is
+Run 27 (runs/release_run27.rst) judged the rows that run 24 left open. CR-7 is
 closed: every bank gate of more than 16 sinks drives a local tree, and the
 clock slew at TT is 34.1 ps at worst against 60 ps. CR-8 is measured again
 with clk_div2 padded to the clk_fs target and closed: the project's clock

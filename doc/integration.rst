@@ -515,7 +515,7 @@ written the views from a signed-off database.
 ==============
 
 The table lists every miss that stands in ``signoff/pending`` and the
-README after the release run, run 27 (runs/release.rst), with its figure.
+README after the release run, run 27 (runs/release_run27.rst), with its figure.
 
 .. table:: Open misses
 

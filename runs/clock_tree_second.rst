@@ -161,4 +161,4 @@ clk_div2's gates settled at 295 to 310 ps and every item passed.
 Run 26's closest item is clk_fs to clk_div4 at 76.9 ps (egress staging
 registers into egr_iq), which leaves 3.1 ps for routing. Run 27 is the
 routed and extracted result of the same tree on the new synthesis
-(runs/release.rst).
+(runs/release_run27.rst).

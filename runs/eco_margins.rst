@@ -15,7 +15,7 @@ The ECO repairs on the wires of the first route and then lays every signal
 wire again (``flow/eco.tcl`` says why). Run 27's ECO kept a hold margin of
 5 ps everywhere and no slew margin, and after its route sign-off found
 hold misses of 2.0 ps (FF, functional) and 16.9 ps (FF, shift), and 25
-pins over the 320 ps slew limit at SS (``runs/release.rst``). This record
+pins over the 320 ps slew limit at SS (``runs/release_run27.rst``). This record
 measures how far the new route moved each figure, and from which kind of
 net, to set the ECO's margins from measured figures.
 

@@ -51,5 +51,6 @@ DRC column fails after the ECO's route step and passes before it.
    24   GDS         3     67,745  -95.9     -95.9     -32   0         fail  9,362        release_run24.rst
    25   clock tree  3                                                                    clock_tree_second.rst
    26   clock tree  3                                                                    clock_tree_second.rst
-   27   GDS         3     67,936  +111.9    0         -17   0         1     9,415        release.rst
+   27   GDS         3     67,936  +111.9    0         -17   0         1     9,415        release_run27.rst
+   28   ECO steps   3             +112.1    0         +5                                 eco_margins.rst
    ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================

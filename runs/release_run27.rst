@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : release run 27, sign-off and hand-off
+   release_run27.rst : release run 27, sign-off and hand-off
    ===========================================================================
 
 =========================================

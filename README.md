@@ -23,7 +23,7 @@ and the two capture macros at the east end.
 The block is **not signed off**. The RTL is frozen at commit b3e0f90 and
 the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both of
 which the locked limits hold. Run 27 is the release run of this
-repository, made from a clean checkout on 8 threads (runs/release.rst):
+repository, made from a clean checkout on 8 threads (runs/release_run27.rst):
 the flow through routing from commit 6fbbc05, the ECO, `make signoff` and
 `make handoff` from fa316ae, whose stage fingerprints show the earlier
 stages' inputs unchanged. The sign-off run of `make signoff` ended
@@ -166,7 +166,7 @@ not run, documents, run records and `signoff/pending`.
 | `make handoff-cases` | the hand-off read-back on its bad inputs, each of which must fail |
 
 `make signoff` rebuilds everything from committed files; each stage reruns
-only when the content of its inputs changes. In run 27 the flow took about two hours and three quarters on 8 threads, over half of it in the two detailed routes, the sign-off command 20 minutes, the project's own checks 12 and the hand-off 14 (runs/release.rst).
+only when the content of its inputs changes. In run 27 the flow took about two hours and three quarters on 8 threads, over half of it in the two detailed routes, the sign-off command 20 minutes, the project's own checks 12 and the hand-off 14 (runs/release_run27.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -183,7 +183,7 @@ netlist.
 
 ## Source of the figures
 
-Run 27 is the release run (runs/release.rst). The bench, coverage,
+Run 27 is the release run (runs/release_run27.rst). The bench, coverage,
 mutant, rtl, timing, power, IR and layout figures come from its sign-off
 runs, the clock, cross-ratio, SLVT and scan figures from
 `scripts/signoff.sh`'s own checks on its final database and SPEF, and the
