@@ -25,7 +25,7 @@ PYTHON_EXE   ?= python3
 
 comma := ,
 
-.PHONY: synth floorplan global-place place cts cts-tree global-route route eco final place-report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan global-place place cts cts-tree global-route route eco final place-report check-floorplan extract-cases flow-clean FORCE
 
 synth:        $(FLOW_STAMPS)/synth.done
 floorplan:    $(FLOW_STAMPS)/floorplan.done
@@ -278,6 +278,19 @@ check-floorplan: place
 	CHECK_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
 		$(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# flow/extract.tcl on its bad inputs (tests/cases/extract_cases.txt), each
+# of which must fail and leave no SPEF
+extract-cases: place
+	for input in 1_synth.odb 3_place.odb; do \
+		rm -f $(FLOW_RESULTS)/extract_case.spef; \
+		if $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_case \
+			EXTRACT_INPUT=$$input EXTRACT_SPEF=extract_case.spef > /dev/null 2>&1; then \
+			echo "extract-cases: $$input passed, a failure expected"; exit 1; fi; \
+		if [ -e $(FLOW_RESULTS)/extract_case.spef ]; then \
+			echo "extract-cases: $$input left a SPEF"; exit 1; fi; \
+		echo "extract-cases: $$input fails as expected"; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
