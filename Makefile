@@ -79,3 +79,4 @@ clean:
 	rm -rf build/flow build/signoff build/ci
 
 include flow.mk
+include flow/eco_vt.mk
