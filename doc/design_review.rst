@@ -200,7 +200,7 @@ routed run and sign-off have run on it. The table lists the cases.
           gives back only its own offset. Run 14
           met setup by 39.7 ps at SS on placement
           parasitics
-   CR-13  Specification 3.3 and integration 1.2     moderate  Keep the change and state it with its       sign-off slack in shift mode, the    open
+   CR-13  Specification 3.3 and integration 1.2     moderate  Keep the change and state it with its       sign-off slack in shift mode, the    closed
           hold scan_en at 1 in shift mode, and                reason in both documents. A tap gate's CLK  ECO's shift step, tests/scan/run.sh
           shift.sdc no longer does. Held at 1, SE             lies ahead of the mean that the scan_en
           makes OpenSTA take the ICG's conditional            budget counts from, so SE hold at the
@@ -211,7 +211,7 @@ routed run and sign-off have run on it. The table lists the cases.
           the D paths in shift mode, ing_* and
           div_sync among them at 0 ps minimum
           delay
-   CR-14  Hold is required at SS and FF, and        serious   Keep a hold step at SS, judge functional    sign-off slack, hold at SS, TT and   open
+   CR-14  Hold is required at SS and FF, and        serious   Keep a hold step at SS, judge functional    sign-off slack, hold at SS, TT and   closed
           sign-off judges SS, TT and FF. The ECO              hold and setup after the shift step, and    FF in both modes
           now mends hold at FF only, with 2 ps,               keep about 10 ps of ECO margin until the
           after 5 ps at FF in the tree stage.                 ECO has run to its end once (it has not on
@@ -299,3 +299,14 @@ FF in the functional mode and at SS in shift mode, but its route step lays
 every wire again, and sign-off finds -2.0 ps at FF in the functional mode
 (one SRAM address) and -16.9 ps at FF in shift mode at 89 ingress port
 registers, which no ECO step repairs.
+
+Run 29 (runs/release.rst) judged CR-13 and CR-14 again, and both are
+closed. The ECO now repairs hold at SS and FF in the functional mode and
+at FF and SS in shift mode, times the nets it leaves without wires on
+placement estimates, and keeps 15 ps at the SRAM inputs and the
+registers behind the input ports, where run 27's new route had moved hold
+by up to -11.8 ps (runs/eco_margins.rst). After its route, sign-off found
+one miss, -3.1 ps at FF in shift mode at ``scan_in[0]``, which the
+VT-swap step mended by giving one buffer its RVT twin without moving a
+wire. Sign-off then passed hold at SS, TT and FF in both modes (worst
++0.25 ps at FF, +7.0 ps at TT in shift mode) and setup (+106.3 ps at SS).

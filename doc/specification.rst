@@ -305,6 +305,7 @@ Hold is closed with the margins in the table, each over the one before it.
    hold uncertainty, every clock       8 ps     ``constraints/func.sdc``, ``shift.sdc``
    repair before routing, at FF        5 ps     ``HOLD_SLACK_MARGIN``, ``flow/config.mk``
    repair on the routed wires          5 ps     ``FLOW_ECO_MARGIN``, ``flow.mk``
+   same, SRAM inputs and input ports   15 ps    ``FLOW_ECO_LONG_MARGIN``, ``flow.mk``
    SRAM input hold check               75 ps    macro check derate 1.50 on 50 ps (section 6)
    ==================================  =======  ===============================================
 
@@ -315,8 +316,13 @@ because the ECO closes the rest on the routed database, and a larger margin
 at FF strings hold buffers on port inputs that then miss setup at SS (20
 buffers on ``div_sync`` in run 13, with 15 ps). The ECO extracts the routed
 wires with the same rules as sign-off. Its route step then lays every
-signal wire again, so its 5 ps covers rounding and the change of each hold
-path's wires (``doc/design_review.rst``, CR-14).
+signal wire again, and each hold path's wires change with it. On run 27
+the new route moved hold slack at FF by -2.0 ps at the 1st percentile and
+by up to -11.8 ps at the SRAM inputs and the registers behind the input
+ports (``runs/eco_margins.rst``), so those endpoints keep 15 ps and the
+rest 5 ps. A miss that the new route still leaves is mended afterwards
+by giving the buffers on its path their RVT twin, which keeps every wire
+(``flow/eco_vt.tcl``; run 29: one cell, ``doc/design_review.rst``, CR-14).
 
 3 Reset and modes
 =================

@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   divider_result.rst : divider simulation, RTL and runs 13 to 27
+   divider_result.rst : divider simulation, RTL and runs 13 to 29
    ===========================================================================
 
 =========================================
@@ -159,7 +159,27 @@ runs, 0 unexpected, 27 s) and on its final netlist (3 runs, 0 unexpected,
    traffic: 440 ingress words sent, 176 block clk_div4 cycles with every egress lane valid, 0 with an unknown valid
    DIVIDER PASS 10 of 10 pulses
 
-6 Not checked
+6 Release run 29
+================
+
+``scripts/signoff.sh`` ran both benches again on run 29: on the RTL (11
+runs, 0 unexpected, 32 s) and on its final netlist (3 runs, 0 unexpected,
+244 s). The netlist run at seed 2 gave the same pulse lines as runs 24
+and 27:
+
+::
+
+   divider netlist: seed 2, start count 2, start phase 0, neighbour lag 1
+   pulse  1  edge  228  offset 2  first clk_div4  E+5  on neighbour edges 35 of 35  clk_div4 3764 to 5646 ps  clk_div2 1882 to 3764 ps  faults 0  pass
+   pulse  5  edge  869  offset 0  first clk_div4  E+1  on neighbour edges 30 of 30  clk_div4 3764 to 3764 ps  clk_div2 1882 to 1882 ps  faults 0  pass
+   pulse  7  edge 1144  offset 3  first clk_div4  E+5  on neighbour edges 39 of 39  clk_div4 3764 to 6587 ps  clk_div2 1882 to 4705 ps  faults 0  pass
+   traffic: 440 ingress words sent, 176 block clk_div4 cycles with every egress lane valid, 0 with an unknown valid
+   DIVIDER PASS 10 of 10 pulses
+
+The third netlist run, with the neighbour model lagging by two edges,
+failed all ten pulses, as it must.
+
+7 Not checked
 =============
 
 The simulation is zero-delay, so it shows the logic of the divider and its

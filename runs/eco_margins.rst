@@ -173,3 +173,26 @@ that short script is not in the repository.
 Run 28 was not routed: the release run (``runs/release.rst``) routes the
 same ECO on its own database, and its sign-off figures are the measure of
 these margins.
+
+6 Result in run 29
+==================
+
+The release run 29 (``runs/release.rst``) ran the same ECO on a database
+equal to run 27's and routed it. After the route, at sign-off:
+
+- slew: 0 pins over 320 ps at any corner, worst 268.7 ps at SS (run 27:
+  25 pins over, worst 411 ps);
+- hold at FF: one miss, -3.1 ps in shift mode from ``scan_in[0]`` into a
+  Farrow flop's SI. ``scan_in`` is an input port but was not in the list
+  of endpoints that keep 15 ps, and the route moved that path by more
+  than 5 ps. The VT-swap step (``flow/eco_vt.tcl``) mended it without a
+  wire change. The worst hold after it is +0.25 ps at FF, a scan SI path
+  that the ECO had left at 5 ps or more: a loss of at least 4.75 ps,
+  within the -7.7 ps that run 27's one non-port, non-SRAM outlier lost;
+- hold at TT: +7.0 ps in shift mode and +10.3 ps in the functional mode
+  (run 27: -7.7 ps in shift mode);
+- setup at SS: +106.3 ps (run 27: +111.9 ps).
+
+The margins held but for the port list; ``scan_in`` belongs in it, which
+``flow/eco.tcl`` does not yet do, since a change there would run the ECO
+and its 87-minute route again.

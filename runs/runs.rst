@@ -17,40 +17,44 @@ all corners at sign-off. Area is standard-cell area without the macros
 later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10, 12 and
 15 to 23 were judged at the tree stage only, by their clock figures
 (runs/clock_tree_second.rst). Run 14 was later routed and judged by sign-off
-before its ECO (runs/signoff_run14.rst). Run 24 is the release run; its
-DRC column fails after the ECO's route step and passes before it.
+before its ECO (runs/signoff_run14.rst). Runs 24 and 27 were release runs
+that did not pass; run 24's DRC column fails after the ECO's route step
+and passes before it. Run 28 is the ECO's repair steps alone on run 27's
+route, with slack on estimates before a route. Run 29 is the release run
+that passed sign-off.
 
 .. table:: Runs
 
-   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
-   Run  Stage       LAGS  Cells   WNS (ps)  TNS (ps)  Hold  Overflow  DRC   Area um2     Record
-   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
-   1    synthesis   3     65,656                                            8,393        synthesis_lags.rst
-   2    synthesis   5     74,894                                            9,498        synthesis_lags.rst
-   3    synthesis   7     84,353                                            10,641       synthesis_lags.rst
-   4    placement   5     68,946  -105.4    -1,133.1                        9,527        placement_first.rst
-   5    placement   5     72,664  +163.0    0                               9,979        placement_first.rst
-   6    placement   3     64,113  +161.3    0                               8,910        placement_first.rst
-   7    placement   3     63,649  +151.5    0                               8,875        placement_first.rst
-   8    clock tree  3             +84.2     0         +12   0                            clock_tree_first.rst
-   9    clock tree  3                                                                    clock_tree_first.rst
-   10   clock tree  3                                                                    clock_tree_first.rst
-   11   GDS         3     70,247  -107      -2,583    -149  0         0     9,525        signoff_first.rst
-   12   clock tree  3                                                                    clock_tree_first.rst
-   13   GDS         3     69,641  -295                -9.6  0         0                  signoff_first.rst
-   14   clock tree  3             +39.7     0         +14   0                            clock_tree_first.rst
-   15   clock tree  3                                                                    clock_tree_second.rst
-   16   clock tree  3                                                                    clock_tree_second.rst
-   17   clock tree  3                                                                    clock_tree_second.rst
-   18   clock tree  3                                                                    clock_tree_second.rst
-   19   clock tree  3                                                                    clock_tree_second.rst
-   20   clock tree  3                                                                    clock_tree_second.rst
-   21   clock tree  3                                                                    clock_tree_second.rst
-   22   clock tree  3                                                                    clock_tree_second.rst
-   23   clock tree  3                                                                    clock_tree_second.rst
-   24   GDS         3     67,745  -95.9     -95.9     -32   0         fail  9,362        release_run24.rst
-   25   clock tree  3                                                                    clock_tree_second.rst
-   26   clock tree  3                                                                    clock_tree_second.rst
-   27   GDS         3     67,936  +111.9    0         -17   0         1     9,415        release_run27.rst
-   28   ECO steps   3             +112.1    0         +5                                 eco_margins.rst
-   ===  ==========  ====  ======  ========  ========  ====  ========  ====  ===========  =====================
+   ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
+   Run  Stage       LAGS  Cells   WNS (ps)  TNS (ps)  Hold   Overflow  DRC   Area um2     Record
+   ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
+   1    synthesis   3     65,656                                             8,393        synthesis_lags.rst
+   2    synthesis   5     74,894                                             9,498        synthesis_lags.rst
+   3    synthesis   7     84,353                                             10,641       synthesis_lags.rst
+   4    placement   5     68,946  -105.4    -1,133.1                         9,527        placement_first.rst
+   5    placement   5     72,664  +163.0    0                                9,979        placement_first.rst
+   6    placement   3     64,113  +161.3    0                                8,910        placement_first.rst
+   7    placement   3     63,649  +151.5    0                                8,875        placement_first.rst
+   8    clock tree  3             +84.2     0         +12    0                            clock_tree_first.rst
+   9    clock tree  3                                                                     clock_tree_first.rst
+   10   clock tree  3                                                                     clock_tree_first.rst
+   11   GDS         3     70,247  -107      -2,583    -149   0         0     9,525        signoff_first.rst
+   12   clock tree  3                                                                     clock_tree_first.rst
+   13   GDS         3     69,641  -295                -9.6   0         0                  signoff_first.rst
+   14   clock tree  3             +39.7     0         +14    0                            clock_tree_first.rst
+   15   clock tree  3                                                                     clock_tree_second.rst
+   16   clock tree  3                                                                     clock_tree_second.rst
+   17   clock tree  3                                                                     clock_tree_second.rst
+   18   clock tree  3                                                                     clock_tree_second.rst
+   19   clock tree  3                                                                     clock_tree_second.rst
+   20   clock tree  3                                                                     clock_tree_second.rst
+   21   clock tree  3                                                                     clock_tree_second.rst
+   22   clock tree  3                                                                     clock_tree_second.rst
+   23   clock tree  3                                                                     clock_tree_second.rst
+   24   GDS         3     67,745  -95.9     -95.9     -32    0         fail  9,362        release_run24.rst
+   25   clock tree  3                                                                     clock_tree_second.rst
+   26   clock tree  3                                                                     clock_tree_second.rst
+   27   GDS         3     67,936  +111.9    0         -17    0         1     9,415        release_run27.rst
+   28   ECO steps   3             +112.1    0         +5                                  eco_margins.rst
+   29   GDS         3     68,545  +106.3    0         +0.25  0         0     9,482        release.rst
+   ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================

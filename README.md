@@ -11,79 +11,90 @@ is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
 own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
 apply, because there is no hierarchy of hardened blocks.
 
-![Routed layout, run 27](runs/routed_layout.png)
+![Routed layout, run 29](runs/routed_layout.png)
 
-The picture is the routed block of run 27 (M1 to M7; the supply straps on
-M5 to M7 show as the regular grid): the Farrow engine in the full-height
-centre, the eight alignment macros in two groups of four at the north edge,
-and the two capture macros at the east end.
+The picture is the routed block of release run 29 (M1 to M7; the supply
+straps on M5 to M7 show as the regular grid): the Farrow engine in the
+full-height centre, the eight alignment macros in two groups of four at the
+north edge, and the two capture macros at the east end.
 
 ## State
 
-The block is **not signed off**. The RTL is frozen at commit b3e0f90 and
-the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both of
-which the locked limits hold. Run 27 is the release run of this
-repository, made from a clean checkout on 8 threads (runs/release_run27.rst):
-the flow through routing from commit 6fbbc05, the ECO, `make signoff` and
-`make handoff` from fa316ae, whose stage fingerprints show the earlier
-stages' inputs unchanged. The sign-off run of `make signoff` ended
-SIGNOFF FAIL on run 24's pending rows alone (routing, LVS and clocks
-passed under them). Run again with the pending rows of 62b1f9e, it ended
-SIGNOFF FAIL: 25 checks pass, one DRC marker fails, and
-slack, electrical and record stay open. A further run with the DRC row
-(commit 03c4f04, build/signoff/nubrel_tae_verdict2) ended SIGNOFF OPEN:
-25 checks pass, and drc, slack, electrical and record are open. Every miss stands in `signoff/pending` with
-its figure and cause.
+The block is **signed off**: the release run 29's `make signoff` ended
+"SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults" (22.6 minutes on 8 cores), and the project's own
+checks (scan shift, four-state simulation, divider simulation on the RTL
+and the final netlist, clock report, cross-ratio table, SLVT share,
+utilization) passed 6 of 6 steps. `signoff/pending` holds no row, and
+runs/signoff.csv holds the run's main figures (`signoff run --record`).
 
-Against run 24, the rtl, routing, LVS and clocks checks now pass. The rtl
-differences came from synthesis's memory passes, which renamed the Farrow
-carry-save flops, and the routing, DRC and LVS faults from an ECO that
-extracted its parasitics and then wrote its database, which drops the
-router's patch shapes. The clock tree meets every insertion and skew
-target routed and extracted (295.5, 313.2 and 318.4 ps; skew 61.1 to
-66.7 ps within and 42.6 to 64.9 ps between the clocks). What is left is
-hold in shift mode at TT and FF and one hold path at FF, 25 slew misses
-(the worst at an output port buffer that the ECO placed and timed without
-its input wire), and one DRC marker: the ECO repairs on the first route's
-wires and then lays every wire again, and it repairs shift mode at SS
-only.
+The RTL is frozen at commit b3e0f90 and the outline at 313.20 x 78.30 um
+(die area 24,523.56 um2, 4:1), both of which the locked limits hold. Run 29
+is the release run of this repository, made from a clean clone on 8
+threads (runs/release.rst): the flow through routing from commit 8c95d5c,
+the ECO from 618b000, the VT-swap step from 83cbafd, and `make signoff`
+from a9efb23; between them only stages after routing changed, and the
+stage fingerprints show which stages ran again. `make handoff` ran on the
+final database of 83cbafd, the one `make signoff` judged (an earlier
+`make handoff`, on the database before the VT-swap step, is superseded). The figures below are those of run 29; the commits
+after a9efb23 change only documents and run records.
+
+Against run 27, the ECO now times the nets it leaves without wires on
+placement estimates, buffers its output ports ahead of the first
+extraction, repairs shift-mode hold at FF, and keeps hold and slew margins
+measured on run 27's route (runs/eco_margins.rst): slew went from 25 pins
+over the limit to none, and hold from -16.9 ps to one miss of -3.1 ps,
+which a VT swap of one buffer mended without a wire change. The V1.S.2
+DRC marker of run 27 (a router access via 20.6 nm corner to corner from
+the V1 inside an ICGx5p33DC clock gate's CLK pin, a rule the kit's LEF
+does not carry) did not recur.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | run 27, sign-off bench | met |
-| Ingress to egress latency, zero delay | at most 12 cycles | 9 | run 27, sign-off bench | met |
-| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | run 27, sign-off bench | met |
-| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | run 27, sign-off | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 27, sign-off | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | run 27, sign-off | met |
-| Gate-level bench, equivalence, structure | pass | pass | run 27, sign-off | met |
-| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | run 27, sign-off | met |
-| Setup, SS with OCV | slack not negative | +111.9 ps | run 27, sign-off | met |
-| Hold, SS, TT, FF, both modes | slack not negative | -2.0 ps at FF (1 endpoint, func); -7.7 ps TT and -16.9 ps FF in shift mode (ing_* inputs) | run 27, sign-off | open |
-| Slew and ports | 320 ps, a buffer at every output | 25 pins over at SS (worst 411 ps at an ECO port buffer); ports buffered | run 27, sign-off | open |
-| Clock slew, TT | 60 ps | 34.1 ps | run 27, sign-off | met |
-| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.5, 313.2, 318.4 ps (worst sink) | run 27, extracted | met |
-| Skew within and between clocks, SS | 80 ps | 61.1, 66.7, 65.0 ps within; 42.6 to 64.9 ps between | run 27, extracted | met |
-| Routing, LVS | clean | pass (0 violations, opens, shorts) | run 27, sign-off | met |
-| DRC | clean | one V1.S.2 marker in 52 of 256 windows | run 27, sign-off | open |
-| Cross-ratio table | six groups, SS and FF | every group positive at SS and FF (SRAM paths estimated) | run 27 (runs/cross_ratio_run27.rst) | met |
-| SLVT share | at most 28% of cells | 2.1% of 67,936 cells | run 27, final database | met |
-| Power with the bench's workload | reported | 65.1 mW | run 27, sign-off | met |
-| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | run 27, sign-off | met |
+| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | run 29, sign-off bench | met |
+| Ingress to egress latency, zero delay | at most 12 cycles | 9 | run 29, sign-off bench | met |
+| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | run 29, sign-off bench | met |
+| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | run 29, sign-off | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | run 29, sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | run 29, sign-off | met |
+| Gate-level bench, equivalence, structure | pass | pass | run 29, sign-off | met |
+| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | run 29, sign-off | met |
+| Setup, SS with OCV | slack not negative | +106.3 ps | run 29, sign-off | met |
+| Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF (worst), +7.0 ps at TT, +13.9 ps at SS | run 29, sign-off | met |
+| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS); ports buffered | run 29, sign-off | met |
+| Clock slew, TT | 60 ps | 33.9 ps | run 29, sign-off | met |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | run 29, extracted | met |
+| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | run 29, extracted | met |
+| Routing, LVS | clean | pass (0 violations, opens, shorts) | run 29, sign-off | met |
+| DRC | clean | pass (0 markers in the judged rules, 52 of 256 windows) | run 29, sign-off | met |
+| Cross-ratio table | six groups, SS and FF | every group positive at SS and FF (SRAM paths estimated) | run 29 (runs/cross_ratio_run29.rst) | met |
+| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | run 29, final database | met |
+| Power with the bench's workload | reported | 65.2 mW | run 29, sign-off | met |
+| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | run 29, sign-off | met |
 | Starting utilization | 54% | 54.1% of the core | frozen RTL | met |
-| Planned size | about 50,000 cells | 66,343 synthesised | run 27 | corrected in the specification |
-| Scan shift | every chain shifts | 8 of 8 chains shift, 6,915 flip-flops | run 27, final netlist | met |
-| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 pulses on the RTL and on the final netlist | run 27, RTL and final netlist | met |
-| Hand-off views | each read back, Liberty within 20 ps of flat timing | 21 of 21 steps, within 15.6 ps | run 27, make handoff | met |
+| Planned size | about 50,000 cells | 66,343 synthesised | run 29 | corrected in the specification |
+| Scan shift | every chain shifts | 8 of 8 chains shift, 6,915 flip-flops | run 29, final netlist | met |
+| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 pulses on the RTL and on the final netlist | run 29, RTL and final netlist | met |
+| Hand-off views | each read back, Liberty within 20 ps of flat timing | 21 of 21 steps, within 13.2 ps | run 29, make handoff | met |
+| Sign-off record | runs/signoff.csv | written by `signoff run --record` on run 29 | run 29 | met |
 
 Known weaknesses, each to be worked on:
 
+* The worst hold path keeps 0.25 ps at FF (a scan SI path): the ECO's
+  route lays every signal wire again, and the repairs stand on margins
+  measured on one earlier route. `scan_in` ports are not yet among the
+  endpoints that keep the larger margin; the one miss this left was
+  mended by the VT-swap step, which only swaps buffers and inverters to
+  their RVT twin.
 * The ECO's route step lays every signal wire again from a new global
-  route, so the hold paths that the repair steps closed get new wires.
-  The form that kept the untouched wires stopped in run 27 with DRT-1231
-  (no access point) on the SE pin of an untouched scan flop, in the
-  router's third pass. The remedy in the flow's notes, taking up the wires
-  of the nets named by DRT-1231 and routing again, is not yet written.
+  route (87 minutes in run 29). The form that kept the untouched wires
+  stopped in run 27 with DRT-1231 (no access point) on the SE pin of an
+  untouched scan flop; it is not written again.
+* The VT-swap step sits in flow/eco_vt.mk, included by the Makefile, and
+  not in flow.mk, whose whole text the ECO's fingerprint covers.
+* The router does not know the deck's V1 corner-to-corner rule with M2
+  end-caps (V1.S.2); run 27 had one such marker at an ICGx5p33DC clock
+  gate's CLK pin, run 29 none. Nothing in the flow prevents it.
 * The pads are RVT and LVT cells on an SLVT tree, sized at SS, so padded
   gates come about 10 to 14 ps early at FF and TT (doc/design_review.rst,
   CR-6), and a gate more than 128 ps early keeps the rest of its gap
@@ -91,10 +102,11 @@ Known weaknesses, each to be worked on:
 * The hand-off Liberty models hold nominal delays (the top's derates reach
   the output arcs but not the input checks), and the GDS pins are pin
   markers over the M5 and M4 routing only.
-* The rtl check proves most compare points and settles 109 of 21,773 over
-  20,000 random cycles (correlator partial products among them). Synthesis
-  maps only the Farrow subfilters' arrays to flops ahead of its memory
-  passes; other register arrays still pass through them and match today.
+* The rtl check proves most compare points and settles 109 of 7,235
+  registers over 64 random runs of 20,000 cycles (correlator partial
+  products among them). Synthesis maps only the Farrow subfilters' arrays
+  to flops ahead of its memory passes; other register arrays still pass
+  through them and match today.
 * rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
   high only in the cycle after an accepted command, when read_issue equals
   the reset's inverse. The sign-off command matches coverage exclusions by
@@ -104,6 +116,8 @@ Known weaknesses, each to be worked on:
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the
   edge that samples div_sync) is stated by this block and must be
   confirmed by the top's divider distribution.
+* The SRAM macros have a typical view only; every figure that rests on it
+  (SRAM path slack, power, IR drop) is an estimate.
 * Icarus cannot read the coefficient package (unpacked array parameters),
   so the four-state simulation runs on netlists, not on the RTL, and the
   divider bench runs the RTL in Verilator.
@@ -141,9 +155,9 @@ flow through detailed placement, `signoff run --early` on the globally
 placed database, the floorplan check and the four-state simulation of the
 synthesised netlist, and ends with a pass and fail count. The function
 checks run beside the flow in two lanes (14 threads at most). On a clean
-clone of commit c1e308b it passed 8 of 8 steps in 18.5 minutes; the
-commits after it change the ECO's route step and margin, which CI does
-not run, documents, run records and `signoff/pending`.
+clone of commit 618b000 it passed 8 of 8 steps in 18.9 minutes, and on
+a clean clone of a9efb23 in 18.2 minutes; the commits after a9efb23 change only
+documents and run records.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
@@ -156,7 +170,9 @@ not run, documents, run records and `signoff/pending`.
 | `make cts-tree`     | the clock tree stage alone                               |
 | `make cts`          | clock trees, chain reorder, setup repair at SS and hold repair at FF |
 | `make route`        | global and detailed routing, antenna repair              |
-| `make eco`          | repair at SS, FF and in shift mode on extracted wires, port buffers, and a new route |
+| `make eco`          | output port buffers, repair at SS and FF in both modes on extracted wires, and a new route |
+| `make eco-vt`       | the RVT twin for buffers on hold paths that the ECO's route left short, wires unchanged |
+| `make extract-cases` | the ECO's extraction session on its bad inputs, each of which must fail |
 | `make final`        | fill, extraction, final netlist and GDS                  |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
 | `make scan`         | scan shift simulation of the final netlist               |
@@ -166,7 +182,11 @@ not run, documents, run records and `signoff/pending`.
 | `make handoff-cases` | the hand-off read-back on its bad inputs, each of which must fail |
 
 `make signoff` rebuilds everything from committed files; each stage reruns
-only when the content of its inputs changes. In run 27 the flow took about two hours and three quarters on 8 threads, over half of it in the two detailed routes, the sign-off command 20 minutes, the project's own checks 12 and the hand-off 14 (runs/release_run27.rst).
+only when the content of its inputs changes. In run 29 the flow took
+about three and a half hours on 8 threads, 159 minutes of it in the two
+routes (the flow's and the ECO's), and the sign-off command 23
+minutes, the project's own checks 16 and the hand-off 15
+(runs/release.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -183,11 +203,12 @@ netlist.
 
 ## Source of the figures
 
-Run 27 is the release run (runs/release_run27.rst). The bench, coverage,
-mutant, rtl, timing, power, IR and layout figures come from its sign-off
-runs, the clock, cross-ratio, SLVT and scan figures from
-`scripts/signoff.sh`'s own checks on its final database and SPEF, and the
-hand-off figures from `make handoff`. The tree-stage runs 25 to 26
+Run 29 is the release run (runs/release.rst). The bench, coverage,
+mutant, rtl, timing, power, IR and layout figures come from the sign-off
+run of its `make signoff`, the clock, cross-ratio, SLVT, scan and divider
+figures from `scripts/signoff.sh`'s own checks on its final database and
+SPEF, and the hand-off figures from `make handoff`. Run 28 is the ECO's
+repair steps alone on run 27's route (runs/eco_margins.rst). Run 27
+(runs/release_run27.rst), the tree-stage runs 25 and 26
 (runs/clock_tree_second.rst), run 24 (runs/release_run24.rst), run 14
-(runs/signoff_run14.rst) and runs 1 to 23 are listed in runs/runs.rst. The
-commits after 03c4f04 change only documents and run records.
+(runs/signoff_run14.rst) and runs 1 to 23 are listed in runs/runs.rst.
