@@ -127,6 +127,15 @@ items against ``runs/signoff.csv``, which the ``--record`` run on the same
 database wrote (section 1). Every other check matched the ``--record``
 run's result.
 
+After the documents of the release were committed (6ff45f2), the sign-off
+command was run once more on the same database with the release bars
+(``signoff run --release -j 6``, ``build/signoff/release``, 24 minutes
+beside a CI run), under which nothing may be open. It ended:
+
+::
+
+   SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. table:: Sign-off checks of run 29 against run 27
 
    ============  =========================================  ============================================

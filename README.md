@@ -27,6 +27,9 @@ checks (scan shift, four-state simulation, divider simulation on the RTL
 and the final netlist, clock report, cross-ratio table, SLVT share,
 utilization) passed 6 of 6 steps. `signoff/pending` holds no row, and
 runs/signoff.csv holds the run's main figures (`signoff run --record`).
+A later run of the sign-off command with the release bars
+(`signoff run --release`, under which nothing may be open) on the same
+database also ended SIGNOFF PASS.
 
 The RTL is frozen at commit b3e0f90 and the outline at 313.20 x 78.30 um
 (die area 24,523.56 um2, 4:1), both of which the locked limits hold. Run 29
@@ -155,9 +158,9 @@ flow through detailed placement, `signoff run --early` on the globally
 placed database, the floorplan check and the four-state simulation of the
 synthesised netlist, and ends with a pass and fail count. The function
 checks run beside the flow in two lanes (14 threads at most). On a clean
-clone of commit 618b000 it passed 8 of 8 steps in 18.9 minutes, and on
-a clean clone of a9efb23 in 18.2 minutes; the commits after a9efb23 change only
-documents and run records.
+clone of commit 618b000 it passed 8 of 8 steps in 18.9 minutes, on
+a clean clone of a9efb23 in 18.2 minutes and on one of 6ff45f2 in 16.9
+minutes; the commits after a9efb23 change only documents and run records.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
