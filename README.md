@@ -95,6 +95,13 @@ Known weaknesses, each to be worked on:
   untouched scan flop; it is not written again.
 * The VT-swap step sits in flow/eco_vt.mk, included by the Makefile, and
   not in flow.mk, whose whole text the ECO's fingerprint covers.
+* The VT-swap step mends a miss whose cause lies in flow/eco.tcl (the
+  missing `scan_in` endpoints), a fix after the fact. Its SS check fails
+  only on a swapped cell's own setup miss, and has not yet been seen to
+  fail on a bad input.
+* flow/eco_vt.tcl, flow/eco.tcl, scripts/route_drift.tcl and
+  scripts/load_corner.tcl each load the database, SPEF and mode in their
+  own lines; one shared loader would serve all four.
 * The router does not know the deck's V1 corner-to-corner rule with M2
   end-caps (V1.S.2); run 27 had one such marker at an ICGx5p33DC clock
   gate's CLK pin, run 29 none. Nothing in the flow prevents it.
