@@ -7,7 +7,7 @@ FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/nubrel_tae/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/nubrel_tae/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
-FLOW_CORES   := 8
+FLOW_CORES   := 12
 
 # Replaces the platform's list, which has no way to add to it. DFFHQx4 has
 # no scan twin, so synthesis must map every register to DFFHQN.

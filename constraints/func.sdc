@@ -53,15 +53,20 @@ set_timing_derate -late  1.05
 # derated by the kit's own corner ratios, from DFFHQNx1_ASAP7_75t_R clock
 # to QN at 20 ps slew into 2 fF (rise and fall): 59.8 and 58.9 ps typical,
 # 86.9 and 87.8 ps SS, 43.3 and 42.3 ps FF. The ratios of 1.45 to 1.49 and
-# 0.72 are rounded outward to 1.50 and 0.71.
+# 0.72 are rounded outward to 1.50 and 0.71, and the on-chip variation of
+# every other cell comes on top: 1.50 x 1.05 = 1.575 late and
+# 0.71 x 0.95 = 0.6745 early. A cell-specific derate replaces the global
+# one in OpenSTA, so the products are written out. Every figure that rests
+# on these factors is an estimate (doc/specification.rst, SRAM timing).
 set macro_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.71 $macro_cells
-set_timing_derate -cell_delay -late  1.50 $macro_cells
+set_timing_derate -cell_delay -early 0.6745 $macro_cells
+set_timing_derate -cell_delay -late  1.575 $macro_cells
 
 # Their setup and hold checks are typical figures as well, and grow by the
-# same ratio at SS. OpenSTA scales a hold check by the early factor.
-set_timing_derate -cell_check -early 1.50 $macro_cells
-set_timing_derate -cell_check -late  1.50 $macro_cells
+# same ratio at SS, with the variation on top. OpenSTA scales a hold check
+# by the early factor, so both checks take the late product.
+set_timing_derate -cell_check -early 1.575 $macro_cells
+set_timing_derate -cell_check -late  1.575 $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port environment

@@ -33,15 +33,17 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # The SRAM macros have a typical view only, derated by the kit's corner
-# ratios as in the functional mode
+# ratios times the variation factor, as in the functional mode (func.sdc
+# gives the cells and figures)
 set macro_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.71 $macro_cells
-set_timing_derate -cell_delay -late  1.50 $macro_cells
+set_timing_derate -cell_delay -early 0.6745 $macro_cells
+set_timing_derate -cell_delay -late  1.575 $macro_cells
 
 # Their setup and hold checks are typical figures as well, and grow by the
-# same ratio at SS. OpenSTA scales a hold check by the early factor.
-set_timing_derate -cell_check -early 1.50 $macro_cells
-set_timing_derate -cell_check -late  1.50 $macro_cells
+# same ratio at SS, with the variation on top. OpenSTA scales a hold check
+# by the early factor, so both checks take the late product.
+set_timing_derate -cell_check -early 1.575 $macro_cells
+set_timing_derate -cell_check -late  1.575 $macro_cells
 
 # ----------------------------------------------------------------------------
 # Port environment

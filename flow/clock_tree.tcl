@@ -738,6 +738,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The trunk's nets, from the mux to the taps, keep double spacing on every
+# routing layer, so that no signal wire couples onto them. Their width
+# stays the layer's own: the kit's width tables on M4 to M7 allow one
+# width and then five times it (M4 and M5: 0.024, then 0.12 um), so
+# double width is no legal width there.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *1}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[string match clock_htree_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "clock_tree: $trunk_nets trunk nets with double spacing"
+
 estimate_parasitics -placement
 report_clock_skew -setup
 

@@ -87,7 +87,9 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
 
 # Hold is repaired before routing on estimated wires, so a small margin
 # stands for their difference to the extracted ones, and the ECO closes the
-# rest on the routed database. The SRAM inputs' own margin is in the SDC.
+# rest on the routed database. No endpoint keeps a larger margin here; the
+# SRAM inputs, the input ports and the other long endpoints keep theirs in
+# the ECO (the ECO section below).
 export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------

@@ -128,13 +128,14 @@ module align_buffer (
 
     assign flush_now = read_issue && (flush_pending || seed_write);
 
+    // seed_write is high only in the cycle after an accepted command, when
+    // read_issue is high unless reset is, so a seed flushes through
+    // flush_now and never sets flush_pending (doc/design_review.rst, CR-17)
     always_ff @(posedge div4_clk) begin
         if (rst_div4)
             flush_pending <= 1'b1;
         else if (read_issue)
             flush_pending <= 1'b0;
-        else if (seed_write)
-            flush_pending <= 1'b1;
     end
 
     always_comb begin
