@@ -674,12 +674,24 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 
+# A gate left further from its clock's target than the tolerance fails the
+# stage, since the skew and cross-ratio figures after it rest on the padding
+set targets [clock_targets $means $pads $targets]
+set missed {}
 dict for {key gate} $tap_gates {
     set pad [expr {[dict exists $pads $key]
         ? [[[lindex [dict get $pads $key] 0] getMaster] getName] : "none"}]
-    puts [format "clock_tree: %-14s mean %6.1f ps, pad %s" $key [dict get $means $key] $pad]
+    set gap [expr {[dict get $targets [gate_clock $key]] - [dict get $means $key]}]
+    puts [format "clock_tree: %-14s mean %6.1f ps, gap %6.1f ps, pad %s" \
+        $key [dict get $means $key] $gap $pad]
+    if {abs($gap) > $pad_tolerance} {
+        lappend missed $key
+    }
 }
 puts "clock_tree: [dict size $pads] pad cells"
+if {[llength $missed] > 0} {
+    error "clock_tree: [llength $missed] gates more than $pad_tolerance ps from their target: $missed"
+}
 
 # ----------------------------------------------------------------------------
 # Legalisation and results
