@@ -54,30 +54,7 @@ FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
 FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl parasitics.tcl)
 FLOW_REORDER_INPUTS   = $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_REPAIR_INPUTS    = $(addprefix $(FLOW_ROOT)/,flow/clock_repair.tcl constraints/read_mode.tcl)
-FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc \
-	flow.mk)
-
-# Margins of the ECO on the routed wires. The ECO times with the same
-# extraction rules as sign-off, but its route step lays every wire again,
-# so each margin covers how far the new wires move a figure. Run 27's
-# database before and after its ECO route (runs/eco_margins.rst):
-# - hold at FF, endpoints under 30 ps: slack moved by 0 ps at the median
-#   and -2.0 ps at the 1st percentile (7,971 endpoints, functional mode);
-#   the endpoints that lost more than 5 ps, down to -11.2 ps (-11.8 ps in
-#   shift mode), were SRAM inputs and registers behind the input ports but
-#   one. FLOW_ECO_MARGIN (ps, over the SDC's uncertainty) holds everywhere
-#   and FLOW_ECO_LONG_MARGIN at those endpoints.
-# - slew at SS, pins over 200 ps: grew by 1 % at the median and 32 % at the
-#   99th percentile, and on nets longer than 100 um between their pins by
-#   more (net4391, 142 um: under 200 ps to 349 ps). Repairs aim
-#   FLOW_ECO_SLEW_MARGIN (%) under the limit and buffer every net longer
-#   than FLOW_ECO_MAX_WIRE (um).
-FLOW_ECO_MARGIN       = 5
-FLOW_ECO_LONG_MARGIN  = 15
-FLOW_ECO_SLEW_MARGIN  = 25
-FLOW_ECO_MAX_WIRE     = 100
-FLOW_ECO_ARGS         = ECO_HOLD_MARGIN=$(FLOW_ECO_MARGIN) ECO_LONG_MARGIN=$(FLOW_ECO_LONG_MARGIN) \
-	ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN) ECO_MAX_WIRE=$(FLOW_ECO_MAX_WIRE)
+FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc)
 
 # Parasitics of a routed database for the ECO step that follows, in a
 # session that writes only the SPEF (flow/extract.tcl says why)
@@ -116,10 +93,10 @@ $(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/cts_setup.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
 $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum FORCE
-	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
+	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)/^# ECO$$/p)
 
 $(FLOW_STAMPS)/eco_ports.sum: $(FLOW_STAMPS)/route.sum FORCE
-	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),1d,$(FLOW_ECO_ARGS))
+	$(call flow_fingerprint,$@,$< $(FLOW_ECO_INPUTS),/^# ECO$$/$(comma)/^# Reports$$/p)
 
 $(FLOW_STAMPS)/eco_setup.sum: $(FLOW_STAMPS)/eco_ports.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
@@ -134,7 +111,10 @@ $(FLOW_STAMPS)/eco_shift.sum: $(FLOW_STAMPS)/eco_shift_ff.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_shift.sum FORCE
-	$(call flow_fingerprint,$@,$<,/^# Routing$$/$(comma)$$p)
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum FORCE
+	$(call flow_fingerprint,$@,$<,/^# Reports$$/$(comma)$$p)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -160,9 +140,10 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place.
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $< $@
 
-# The tree stage is the project's script, run in the flow's environment. The
-# flow's run target pipes through tee, so success is judged by the database.
-# Each step loads one corner: the tree and setup at SS, hold at FF. Each
+# The tree stage is the project's script, run in the flow's environment.
+# The flow's makefile runs its recipes with pipefail, so a session that
+# stops on an error fails its step although its log goes through tee; each
+# step also tests that its database was written. Each step loads one corner: the tree and setup at SS, hold at FF. Each
 # step restarts from the database of the one before it.
 FLOW_RUN = $(FLOW_ORFS) CORNERS= run
 
@@ -205,30 +186,32 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 # register drives; repair steps, each timed on a SPEF extracted from its
 # input: setup, slew and hold at SS and then hold at FF in the functional
 # mode, hold at FF and then hold and slew at SS in shift mode; and a route
-# step that lays every signal wire again. The functional steps also time
-# the chains (flow.sdc frees scan_en), so the shift steps are left with
-# scan_en itself and the ports, whose budgets count from scan_clk in that
-# mode. Run 27 repaired shift mode at SS alone and missed hold by 16.9 ps
-# at FF and 7.7 ps at TT at the ing_iq registers. The port buffers go in
-# ahead of the first extraction, in a step of their own, because a net
-# rewired in a session that holds its extracted parasitics stops the
-# repairs there (EST-0104). The route step's result takes the place of the
-# routed database.
-#
+# step that lays the wires of the nets the repairs touched and keeps every
+# other. The functional steps also time the chains (flow.sdc frees
+# scan_en), so the shift steps are left with scan_en itself and the ports,
+# whose budgets count from scan_clk in that mode. Run 27 repaired shift
+# mode at SS alone and missed hold by 16.9 ps at FF and 7.7 ps at TT at
+# the ing_iq registers. The port buffers go in ahead of the first
+# extraction, in a step of their own, because a net rewired in a session
+# that holds its extracted parasitics stops the repairs there (EST-0104).
+# The route step's result takes the place of the routed database.
+FLOW_ECO_CHANGES = 5_eco_changes.txt
+
 # flow_eco_step: result stem, input database, corner, step
 define flow_eco_step
 	rm -f $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).spef
 	$(call flow_extract,$(2),$(1))
 	$(FLOW_RUN) CORNER=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
-		ECO_STEP=$(4) $(FLOW_ECO_ARGS) ECO_SPEF=$(1).spef \
+		ECO_STEP=$(4) ECO_SPEF=$(1).spef ECO_CHANGES=$(FLOW_ECO_CHANGES) \
 		ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb
 	test -s $(FLOW_RESULTS)/$(1).odb
 endef
 
 $(FLOW_STAMPS)/eco_ports.done: $(FLOW_STAMPS)/eco_ports.sum $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_RESULTS)/5_4_eco_ports.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_ports.odb $(FLOW_RESULTS)/$(FLOW_ECO_CHANGES)
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_ports \
-		ECO_STEP=ports $(FLOW_ECO_ARGS) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_ports.odb
+		ECO_STEP=ports ECO_CHANGES=$(FLOW_ECO_CHANGES) \
+		ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_ports.odb
 	test -s $(FLOW_RESULTS)/5_4_eco_ports.odb
 	cp $< $@
 
@@ -251,12 +234,13 @@ $(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_s
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_shift.done
 	rm -f $(FLOW_RESULTS)/5_9_eco_route.odb
 	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_route \
-		ECO_STEP=route ECO_INPUT=5_8_eco_shift.odb ECO_OUTPUT=5_9_eco_route.odb
+		ECO_STEP=route ECO_CHANGES=$(FLOW_ECO_CHANGES) \
+		ECO_INPUT=5_8_eco_shift.odb ECO_OUTPUT=5_9_eco_route.odb
 	test -s $(FLOW_RESULTS)/5_9_eco_route.odb
 	cp $(FLOW_RESULTS)/5_9_eco_route.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/eco.done
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_ORFS) do-gds
 	cp $< $@

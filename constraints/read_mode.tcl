@@ -25,3 +25,34 @@ proc ::nubrel::read_mode {mode} {
     read_sdc $constraints/$mode.sdc
     source $constraints/flow.sdc
 }
+
+# A timing session's database, wire parasitics and mode. The SPEF goes in
+# ahead of the SDC, as sign-off reads it, and nets without wires (those an
+# ECO step took up) keep a placement estimate. Without a SPEF the estimate
+# follows the SDC, so that the clock nets get the clock wire. scan_en is
+# held at 0 in the functional mode, as sign-off times it, unless the flow's
+# repairs leave it free for the chains.
+#
+# spef: a path, or empty for placement estimates; mode: func, shift or
+# empty; scan_en: hold or free
+proc ::nubrel::load_timing {db spef mode {scan_en hold}} {
+    read_db $db
+    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+        source $::env(LAYER_PARASITICS_FILE)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+    }
+    if {$spef ne ""} {
+        estimate_parasitics -placement
+        read_spef $spef
+    }
+    if {$mode ne ""} {
+        read_mode $mode
+        if {$mode eq "func" && $scan_en eq "hold"} {
+            set_case_analysis 0 [get_ports scan_en]
+        }
+    }
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+    }
+}

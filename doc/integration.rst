@@ -266,9 +266,10 @@ fall-only arc, and no register behind a gate saw a rising scan_clk edge.
 
 Cells and nets are derated by 0.95 early and 1.05 late in both modes. The
 SRAM macros have a typical view only, so they are derated by the kit's own
-ratio between corners instead. Their delays take 0.71 early and 1.50 late,
-and their setup and hold checks 1.50. Specification section 6 derives the
-ratios.
+ratio between corners times the same variation. Their delays take 0.6745
+early and 1.575 late, and their setup and hold checks 1.575. Specification
+section 6 derives the factors, and every figure that rests on them is an
+estimate.
 
 4.3 Port budgets
 ----------------

@@ -304,9 +304,9 @@ Hold is closed with the margins in the table, each over the one before it.
    ==================================  =======  ===============================================
    hold uncertainty, every clock       8 ps     ``constraints/func.sdc``, ``shift.sdc``
    repair before routing, at FF        5 ps     ``HOLD_SLACK_MARGIN``, ``flow/config.mk``
-   repair on the routed wires          5 ps     ``FLOW_ECO_MARGIN``, ``flow.mk``
-   same, SRAM inputs and input ports   15 ps    ``FLOW_ECO_LONG_MARGIN``, ``flow.mk``
-   SRAM input hold check               75 ps    macro check derate 1.50 on 50 ps (section 6)
+   repair on the routed wires          5 ps     ``ECO_HOLD_MARGIN``, ``flow/config.mk``
+   same, long endpoints                15 ps    ``ECO_LONG_MARGIN``, ``flow/config.mk``
+   SRAM input hold check               78.8 ps  macro check derate 1.575 on 50 ps (section 6)
    ==================================  =======  ===============================================
 
 The 8 ps uncertainty is the required hold margin and is judged by sign-off
@@ -315,14 +315,15 @@ the estimated wires of placement and the extracted wires. It is kept small
 because the ECO closes the rest on the routed database, and a larger margin
 at FF strings hold buffers on port inputs that then miss setup at SS (20
 buffers on ``div_sync`` in run 13, with 15 ps). The ECO extracts the routed
-wires with the same rules as sign-off. Its route step then lays every
-signal wire again, and each hold path's wires change with it. On run 27
-the new route moved hold slack at FF by -2.0 ps at the 1st percentile and
-by up to -11.8 ps at the SRAM inputs and the registers behind the input
-ports (``runs/eco_margins.rst``), so those endpoints keep 15 ps and the
-rest 5 ps. A miss that the new route still leaves is mended afterwards
-by giving the buffers on its path their RVT twin, which keeps every wire
-(``flow/eco_vt.tcl``; run 29: one cell, ``doc/design_review.rst``, CR-14).
+wires with the same rules as sign-off, holds every cell it did not add or
+resize on its site, and routes only the nets it touched, so every other
+wire is signed off as it was timed. The touched nets are timed on
+placement estimates until they are routed. Run 27, whose route laid every
+wire again, moved hold slack at FF by -2.0 ps at the 1st percentile and by
+up to -11.8 ps at the SRAM inputs and the registers behind the input
+ports, and by -7.7 ps at a scan input launched from another leaf clock net
+(``runs/eco_margins.rst``). Those endpoint classes, with every data input
+port, keep 15 ps and the rest 5 ps.
 
 3 Reset and modes
 =================
@@ -780,12 +781,18 @@ Ten macros from the ASAP7 platform are used, each behind a wrapper.
    =================  ================  =====  ============  ========  ====================
 
 The macros have a typical Liberty view only (0.7 V, 25 C), so both modes
-derate them by the kit's own ratio between corners. The ratios are taken
-from DFFHQNx1_ASAP7_75t_R clock to QN at 20 ps slew into 2 fF, whose delay
-is 59.8 and 58.9 ps at TT (rise and fall), 86.9 and 87.8 ps at SS and 43.3
-and 42.3 ps at FF. That gives 1.45 to 1.49 late and 0.72 early, rounded
-outward to 1.50 and 0.71. A flip-flop stands in for an SRAM here, so the
-figures below that rest on these derates are estimates. The table gives
+derate them by the kit's own ratio between corners, with the 5% on-chip
+variation of every other cell on top. The kit has no slow or fast view of
+any memory, and no cell of it whose delay is set by the same devices as a
+bit cell's read, so the ratio is taken from a register's clock-to-output
+arc, the nearest arc to a macro's clocked read. DFFHQNx1_ASAP7_75t_R clock
+to QN at 20 ps slew into 2 fF is 59.8 and 58.9 ps at TT (rise and fall),
+86.9 and 87.8 ps at SS and 43.3 and 42.3 ps at FF. That gives 1.45 to 1.49
+late and 0.72 early, rounded outward to 1.50 and 0.71, and with the
+variation 1.575 late and 0.6745 early. OpenSTA lets a cell's own derate
+replace the global one, so the constraints give the products. A flip-flop
+stands in for an SRAM here, so every figure that rests on these derates
+(SRAM path slack, the SRAM checks below) is an estimate. The table gives
 the figures of both macro views before and after the derates. They hold at
 every corner, because the view is the same.
 
@@ -794,21 +801,21 @@ every corner, because the view is the same.
    =============================  ===========  ========  ==========
    Figure                         Typical      Derate    Timed (ps)
    =============================  ===========  ========  ==========
-   read data after clock, late    218 ps       1.50      327
-   read data after clock, early   218 ps       0.71      155
-   input setup                    50 ps        1.50      75
-   input hold                     50 ps        1.50      75
+   read data after clock, late    218 ps       1.575     343
+   read data after clock, early   218 ps       0.6745    147
+   input setup                    50 ps        1.575     78.8
+   input hold                     50 ps        1.575     78.8
    =============================  ===========  ========  ==========
 
 OpenSTA scales a hold check by the early factor, so the check derate is
-1.50 both early and late. With the 8 ps hold uncertainty the SRAM inputs
-need 83 ps of hold.
+1.575 both early and late. With the 8 ps hold uncertainty the SRAM inputs
+need 86.8 ps of hold.
 
 The clk_div2-to-clk_fs reads are the tightest transfer. The read data
-leaves the macro 327 ps after its clock at SS and must reach the panel
+leaves the macro 343 ps after its clock at SS and must reach the panel
 history registers by the next clk_fs edge. Of the 941 ps period, 28 ps
 go to the setup uncertainty and up to 80 ps to skew, which leaves about
-506 ps for the wire from the macro pins to the engine, its repeaters and the
+490 ps for the wire from the macro pins to the engine, its repeaters and the
 capture register's setup. The farthest alignment macro pins lie about 55 um
 from the engine's edge (section 8). The group is checked at SS on the tree
 database with the cross-ratio table before routing, and by sign-off on the

@@ -105,6 +105,25 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Margins of the ECO's repairs on the routed block, in ps over the SDC's
+# uncertainty and in % under the slew limit. The repairs time new nets on
+# placement estimates, and the route step lays only those, so each margin
+# covers how far a new wire moves a figure. Run 27 laid every wire again
+# and moved hold at FF by -2.0 ps at the 1st percentile and by up to
+# -11.8 ps at the SRAM inputs and behind the input ports, and slew on nets
+# over 100 um by up to 75 % (runs/eco_margins.rst). Those endpoint classes,
+# with the scan inputs launched from another leaf clock net (-7.7 ps on
+# run 27), keep ECO_LONG_MARGIN, and every net over ECO_MAX_WIRE um is
+# buffered.
+export ECO_HOLD_MARGIN        = 5
+export ECO_LONG_MARGIN        = 15
+export ECO_SLEW_MARGIN        = 25
+export ECO_MAX_WIRE           = 100
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -1,67 +1,110 @@
 # ============================================================================
-# eco.tcl : one-corner timing repair on the routed database
+# eco.tcl : one-corner repair and incremental route of the routed block
 # ============================================================================
-
-# Like the tree stage's repair, each repair step loads one corner, with
-# parasitics extracted from the routed wires: setup, slew and hold at SS in
-# the functional mode, hold at FF in the functional mode, hold at FF and then
-# hold and slew at SS in shift mode. A repair step takes up the wires of the
-# nets it touches and leaves them unrouted, and the route step lays every
-# signal wire again from a new global route.
-#
-# The extraction runs in a session of its own (flow/extract.tcl), which
-# writes a SPEF and never the database: extract_parasitics drops the
-# router's patch shapes from the wires it reads, and run 24's ECO, which
-# extracted and then wrote its database, failed the routing, DRC and LVS
-# checks for it. No session here extracts.
-#
-# A net that an earlier step left without wires is timed on a placement
-# estimate, and so is every net a repair changes. Run 27's ECO timed them
-# with no wire at all, and its output port buffer's input net (252 um
-# between its pins) reached 411 ps of slew at SS after the route.
-#
-# A route step that lays only the nets the repairs took up and keeps every
-# other wire stopped in run 27 after 37 minutes, in the router's third
-# pass, with DRT-1231 (no access point) on the SE pin of a scan flop whose
-# net and neighbours the repairs had not touched. Every wire is therefore
-# laid again, and the repairs keep margins for the new wires (flow.mk:
-# FLOW_ECO_MARGIN, FLOW_ECO_LONG_MARGIN, FLOW_ECO_SLEW_MARGIN and
-# FLOW_ECO_MAX_WIRE, with the figures they rest on).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
-source $::env(LAYER_PARASITICS_FILE)
+source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
 set_thread_count $::env(NUM_CORES)
-set block [ord::get_db_block]
+
+set step    $::env(ECO_STEP)
+set input   $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set changes $::env(RESULTS_DIR)/$::env(ECO_CHANGES)
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-# The layers and adjustment of the flow's own global route (the platform's
-# FASTROUTE_TCL, as the floorplan stage reads it), so that clock nets stay
-# on M4 and above as in the first route
-set step $::env(ECO_STEP)
-if {$step eq "route"} {
-    set cleared 0
+# Detailed route of the nets that the repair steps took up, on the guides
+# their incremental global routes left. Every other wire, the clock nets
+# among them, stays as the first route laid it.
+proc wire_lengths {block} {
+    set lengths [dict create]
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+            dict set lengths [$net getName] [[$net getWire] getLength]
         }
     }
-    remove_fillers
-    puts "eco: wires of $cleared nets taken up"
+    return $lengths
+}
 
-    source $::env(FASTROUTE_TCL)
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt \
-        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The instance and pin that a DRT-1231 message names, as inst/pin
+proc access_pin {message} {
+    set block [ord::get_db_block]
+    foreach word [regexp -all -inline {[^\s(),]+} $message] {
+        set slash [string last / $word]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+
+# What the ECO changed within a micron of a pin, from the steps' change list
+proc changes_near {iterm changes} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set box  [[$iterm getInst] getBBox]
+    set near {}
+    set file [open $changes]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] != 7} {
+            continue
+        }
+        lassign $line change_step name master x y dx dy
+        if {$x + $dx > [$box xMin] - $dbu && $x < [$box xMax] + $dbu
+            && $y + $dy > [$box yMin] - $dbu && $y < [$box yMax] + $dbu} {
+            lappend near "$change_step $name $master"
+        }
+    }
+    close $file
+    return $near
+}
+
+if {$step eq "route"} {
+    read_db $input
+    set block [ord::get_db_block]
+    set before [wire_lengths $block]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco: [dict size $before] nets keep their wires, $unrouted to route"
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1]
-    detailed_route {*}$route_args
+
+    # A pin that the router finds without an access point stops it
+    # (DRT-1231). The pin's net is taken up too and the route tried again,
+    # with what the ECO placed beside the pin printed as the cause.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            break
+        }
+        set iterm [access_pin $message]
+        if {$attempt == 3 || ![string match *DRT-1231* $message] || $iterm eq "NULL"} {
+            error "eco: detailed route failed: $message"
+        }
+        set name [$iterm getName]
+        puts "eco: DRT-1231 at $name, attempt $attempt"
+        foreach near [changes_near $iterm $changes] {
+            puts "eco:   changed within 1 um: $near"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco:   wires of [$net getName] taken up"
+        }
+    }
+
     for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
         if {![check_antennas]} {
             break
@@ -73,6 +116,26 @@ if {$step eq "route"} {
     if {![design_is_routed]} {
         error "eco: the route step left nets unrouted"
     }
+
+    # Wires the route laid again, by kind of net
+    set after [wire_lengths $block]
+    set kept 0
+    set relaid {}
+    dict for {name length} $before {
+        if {[dict exists $after $name] && [dict get $after $name] == $length} {
+            incr kept
+        } else {
+            lappend relaid $name
+        }
+    }
+    set clock_relaid 0
+    foreach name $relaid {
+        if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+            incr clock_relaid
+        }
+    }
+    puts "eco: $kept of [dict size $before] routed nets kept their wire length, [llength $relaid] changed\
+        ($clock_relaid clock nets)"
 
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -86,20 +149,13 @@ if {$step eq "route"} {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The ports step changes only the netlist's structure and times nothing
-if {$step ne "ports"} {
-    # Placement estimates first; the SPEF then takes the place of every routed
-    # net's. It goes in ahead of the SDC, whose port budgets are taken from the
-    # mean clock arrival while it is read, as sign-off reads them.
-    estimate_parasitics -placement
-    read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-
-    source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
-    if {$step in {shift shift_ff}} {
-        ::nubrel::read_mode shift
-    } else {
-        ::nubrel::read_mode func
-    }
+# The ports step changes only the netlist's structure and times nothing.
+# The functional steps leave scan_en free, so that they time the chains.
+if {$step eq "ports"} {
+    ::nubrel::load_timing $input "" ""
+} else {
+    set mode [expr {$step in {shift shift_ff} ? "shift" : "func"}]
+    ::nubrel::load_timing $input $::env(RESULTS_DIR)/$::env(ECO_SPEF) $mode free
     set_dont_use $::env(DONT_USE_CELLS)
 
     puts "eco: $step step, before"
@@ -108,6 +164,12 @@ if {$step ne "ports"} {
     report_tns
     report_check_types -max_slew -max_capacitance -violators
 }
+set block [ord::get_db_block]
+
+# The global route of the first route's guides, to which each edit below
+# is added
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -124,9 +186,19 @@ remove_fillers
 set design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE)]
 
-# Hold endpoints whose wires run long (the SRAM macros' inputs and the
-# registers behind the input ports) move furthest when every wire is laid
-# again, and keep a larger margin
+# Hold endpoints whose new wires move furthest keep a larger margin: the
+# SRAM macros' inputs, the registers behind the data input ports, and scan
+# inputs whose launching flop hangs on another leaf clock net
+# (runs/eco_margins.rst)
+proc leaf_net {pin} {
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$clock_pin eq ""} {
+        return ""
+    }
+    return [get_full_name [get_nets -of_objects $clock_pin]]
+}
+
 proc long_endpoints {margin} {
     set sram_pins {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
@@ -135,6 +207,14 @@ proc long_endpoints {margin} {
             lappend sram_pins $pin
         }
     }
+    set data_ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk_fs scan_clk}} {
+            lappend data_ports $port
+        }
+    }
+    set scan_pins [get_pins -hierarchical -filter "lib_pin_name == SI"]
+
     # A search frees the path ends of the one before, so each is read out
     # before the next
     set ends {}
@@ -142,18 +222,30 @@ proc long_endpoints {margin} {
         -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
     }
-    foreach path [find_timing_paths -path_delay min -from [get_ports {ing_* div_sync}] \
-        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -from $data_ports -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
     }
-    return $ends
+    foreach path [find_timing_paths -path_delay min -to $scan_pins -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $start]] ne ""} {
+            continue
+        }
+        if {[get_full_name [get_nets -of_objects $start]] ne [leaf_net $end]} {
+            lappend ends $end
+        }
+    }
+    return [lsort -unique $ends]
 }
 
 proc repair_hold_all {} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     set margin $::env(ECO_LONG_MARGIN)
     set ends [long_endpoints $margin]
-    puts "eco: [llength $ends] SRAM input and input port endpoints under $margin ps of hold slack"
+    puts "eco: [llength $ends] long endpoints under $margin ps of hold slack"
+
     # The resizer's hold repair of one endpoint, a command of its own Tcl
     # namespace outside the documented set. Arguments: pin, setup and hold
     # margins (s), whether setup may fail, the share of cells it may add
@@ -216,19 +308,38 @@ if {$step eq "ports"} {
     repair_design {*}$design_args
     repair_hold_all
 }
-detailed_placement
 
-# The wires of every net on a new, moved or resized cell are taken up, so
-# that the router lays them again
-set touched [dict create]
-set changed 0
+# Every cell that the repairs neither added nor resized stays on its site,
+# so that its pins keep their access points and its nets their wires
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now  [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, moved or resized cell are taken up, and
+# the global route lays their guides again. Each change is listed for the
+# route step.
+set touched [dict create]
+set changed 0
+set file [open $changes [expr {$step eq "ports" ? "w" : "a"}]]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] $master]} {
         continue
     }
     incr changed
+    set box [$inst getBBox]
+    puts $file [list $step $name $master [$box xMin] [$box yMin] [$box getDX] [$box getDY]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -236,6 +347,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+close $file
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -243,8 +355,7 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
-# The nets a later step finds without wires are timed there on placement
-# estimates
+global_route -end_incremental
 global_connect
 check_placement
 
@@ -252,8 +363,9 @@ check_placement
 # Results
 # ----------------------------------------------------------------------------
 
+# The touched nets are timed on placement estimates until the route step
 if {$step ne "ports"} {
-    puts "eco: $step step, after (touched nets on placement estimates)"
+    puts "eco: $step step, after"
     report_worst_slack -max
     report_worst_slack -min
     report_tns

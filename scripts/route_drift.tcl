@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Writes what route_drift.py compares between a database before and after
-# a route that lays its wires again: every hold endpoint under 30 ps in one
+# the ECO's route: every hold endpoint under 30 ps in one
 # mode at one corner, and every pin over 200 ps of slew. Run inside the
 # flow's environment (make -C $FLOW_HOME ... run RUN_SCRIPT=...) with
 # CORNER and CORNERS= set, and with
@@ -12,7 +12,7 @@
 #               estimates, as the ECO times them
 #   DRIFT_MODE  func or shift
 #   DRIFT_OUT   output file
-# A measurement for the ECO's margins (flow.mk), not a sign-off check.
+# A measurement for the ECO's margins (flow/config.mk), not a sign-off check.
 
 foreach name {DRIFT_DB DRIFT_SPEF DRIFT_MODE DRIFT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,16 +29,8 @@ foreach name {DRIFT_DB DRIFT_SPEF} {
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(DRIFT_DB)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-read_spef $::env(DRIFT_SPEF)
 source [file join [file dirname [info script]] .. constraints read_mode.tcl]
-::nubrel::read_mode $::env(DRIFT_MODE)
-if {$::env(DRIFT_MODE) eq "func"} {
-    # as sign-off times the functional mode
-    set_case_analysis 0 [get_ports scan_en]
-}
+::nubrel::load_timing $::env(DRIFT_DB) $::env(DRIFT_SPEF) $::env(DRIFT_MODE)
 
 set out [open $::env(DRIFT_OUT) w]
 puts $out "# route_drift: [file tail $::env(DRIFT_DB)] $::env(DRIFT_MODE) corner $::env(CORNER)"
