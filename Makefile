@@ -79,4 +79,3 @@ clean:
 	rm -rf build/flow build/signoff build/ci
 
 include flow.mk
-include flow/eco_vt.mk
