@@ -28,8 +28,8 @@ mkdir -p build/ci
 # before anything else starts
 step coefficients         python3 scripts/farrow_coefficients.py --check
 
-# Two lanes run beside the flow's 8 threads (FLOW_CORES in flow.mk), so at
-# most 14 threads are busy. One lane holds 4: function (-j 4), then unit
+# Two lanes run beside the flow, which CI holds to 8 threads (a release
+# build takes FLOW_CORES of flow.mk, 12), so at most 14 threads are busy. One lane holds 4: function (-j 4), then unit
 # (verilator -j 4), then early. The other holds 2: divider (verilator -j 2),
 # then xcheck.
 step_start function       signoff_verdict build/ci/function -j 4 --only lock,design,bench,mutants,coverage
@@ -44,15 +44,15 @@ step_start divider        tests/divider/run.sh
 # globally placed database and the committed SDC, so each is queued as soon
 # as its input exists
 flow_place() {
-    make synth || return 1
+    make synth FLOW_CORES=8 || return 1
     step_start xcheck --after divider tests/xcheck/run.sh "$results/1_2_yosys.v"
-    make global-place || return 1
+    make global-place FLOW_CORES=8 || return 1
     step_start early --after unit signoff_verdict build/ci/early -j 4 --early "$results/3_3_place_gp.odb"
-    make place
+    make place FLOW_CORES=8
 }
 
 step flow_place           flow_place
-step floorplan_check      make check-floorplan
+step floorplan_check      make check-floorplan FLOW_CORES=8
 
 # ----------------------------------------------------------------------------
 # Results
