@@ -2,27 +2,8 @@
 # check_floorplan.tcl : placed block against the floorplan and scan plan
 # ============================================================================
 
-set failures 0
-
-proc verdict {ok item detail} {
-    global failures
-    if {$ok} {
-        puts [format "pass  %-28s %s" $item $detail]
-    } else {
-        puts [format "FAIL  %-28s %s" $item $detail]
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures
-    if {$failures} {
-        puts "check_floorplan: $failures failed"
-        exit 1
-    }
-    puts "check_floorplan: all passed"
-    exit 0
-}
+set script_name check_floorplan
+source [file join [file dirname [info script]] verdict.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -32,8 +13,7 @@ proc finish {} {
 # settings and the synthesis report come by environment variables
 foreach name {CHECK_DB CHECK_CONFIG CHECK_SYNTH_STAT} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-        verdict 0 inputs "$name is not a readable file"
-        finish
+        fail inputs "$name is not a readable file"
     }
 }
 
@@ -52,8 +32,7 @@ close $file
 
 foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
-        verdict 0 settings "$name is not set in $::env(CHECK_CONFIG)"
-        finish
+        fail settings "$name is not set in $::env(CHECK_CONFIG)"
     }
 }
 
@@ -98,12 +77,17 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {$synth_area eq ""} {
-    verdict 0 starting_utilization "no chip area line in $::env(CHECK_SYNTH_STAT)"
-} else {
-    set start [expr {100.0 * $synth_area / $core_area}]
-    verdict [expr {abs($start - 54.0) <= 3.0}] starting_utilization \
-        [format "%.1f%% of the core from synthesis, 54%% +/- 3 required" $start]
+    fail starting_utilization "no chip area line in $::env(CHECK_SYNTH_STAT)"
 }
+
+# The outline was frozen for cells and macros filling 54% of the core. The
+# figure is given to the whole point, so the synthesised area must round to
+# it. A larger drift means the outline no longer fits the netlist.
+set frozen_start 54.0
+set start [expr {100.0 * $synth_area / $core_area}]
+verdict [expr {abs($start - $frozen_start) <= 0.5}] starting_utilization \
+    [format "%.2f%% of the core from %.1f um2 synthesised, %.1f to %.1f required" \
+        $start $synth_area [expr {$frozen_start - 0.5}] [expr {$frozen_start + 0.5}]]
 
 set cell_area  0.0
 set macro_area 0.0

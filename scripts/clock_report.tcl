@@ -3,39 +3,20 @@
 # ============================================================================
 
 set script_name clock_report
+source [file join [file dirname [info script]] verdict.tcl]
 source [file join [file dirname [info script]] load_corner.tcl]
 
-# The limits are judged at SS. At FF the same figures are printed as info.
+# The limits are judged at SS. At FF the same figures are printed as info,
+# while a figure that cannot be measured fails at either corner.
 set judged [expr {$corner eq "slow"}]
-set failures 0
 
-proc verdict {ok item detail} {
-    global failures judged
-    if {!$judged} {
-        puts [format "info  %-30s %s" $item $detail]
-    } elseif {$ok} {
-        puts [format "pass  %-30s %s" $item $detail]
+proc judge {ok item detail} {
+    global judged
+    if {$judged} {
+        verdict $ok $item $detail
     } else {
-        puts [format "FAIL  %-30s %s" $item $detail]
-        incr failures
+        note $item $detail
     }
-}
-
-# A figure that cannot be measured fails at either corner
-proc broken {item detail} {
-    global failures
-    puts [format "FAIL  %-30s %s" $item $detail]
-    incr failures
-}
-
-proc finish {} {
-    global failures script_name
-    if {$failures} {
-        puts "$script_name: $failures failed"
-        exit 1
-    }
-    puts "$script_name: all passed"
-    exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -49,12 +30,10 @@ set skew_limit      80
 foreach name $clock_names {
     set clock [get_clocks -quiet $name]
     if {[llength $clock] != 1} {
-        broken clocks "$name is not defined by the SDC"
-        finish
+        fail clocks "$name is not defined by the SDC"
     }
     if {![get_property $clock is_propagated]} {
-        broken clocks "$name is ideal, so no tree is measured"
-        finish
+        fail clocks "$name is ideal, so no tree is measured"
     }
     set edge_time($name) [sta::time_sta_ui [lindex [$clock waveform] 0]]
 }
@@ -99,10 +78,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 if {$unclocked} {
-    broken sinks "$unclocked register or macro clock pins carry none or several of $clock_names"
+    verdict 0 sinks "$unclocked register or macro clock pins carry none or several of $clock_names"
 }
 if {$no_arrival} {
-    broken sinks "$no_arrival register or macro clock pins see no rising clock edge"
+    verdict 0 sinks "$no_arrival register or macro clock pins see no rising clock edge"
 }
 
 # Falling-edge sinks would need the other edge's latency, and there are none
@@ -110,7 +89,7 @@ foreach name $clock_names {
     set rising [llength [all_registers -rise_clock [get_clocks $name] -edge_triggered -clock_pins]]
     set every  [llength [all_registers -clock [get_clocks $name] -edge_triggered -clock_pins]]
     if {$rising != $every} {
-        broken sinks "[expr {$every - $rising}] sinks of $name use the falling edge"
+        verdict 0 sinks "[expr {$every - $rising}] sinks of $name use the falling edge"
     }
 }
 
@@ -137,14 +116,14 @@ puts ""
 puts "Insertion delay, late arrival at every register and macro clock pin (ps)"
 foreach name $clock_names {
     if {![info exists latencies($name)]} {
-        broken insertion_delay.$name "no sinks found"
+        verdict 0 insertion_delay.$name "no sinks found"
         continue
     }
     set values  $latencies($name)
     set maximum [tcl::mathfunc::max {*}$values]
     set mean    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set limit   [dict get $insertion_limit $name]
-    verdict [expr {$maximum <= $limit}] insertion_delay.$name \
+    judge [expr {$maximum <= $limit}] insertion_delay.$name \
         [format "max %6.1f  mean %6.1f  sinks %6d  limit %d" $maximum $mean [llength $values] $limit]
 }
 
@@ -323,8 +302,7 @@ if {[catch {
         }
     }
 } message]} {
-    broken skew "tree not traced: $message"
-    finish
+    fail skew "tree not traced: $message"
 }
 
 # ----------------------------------------------------------------------------
@@ -350,21 +328,20 @@ foreach key [array names worst_pair] {
     report_checks -from $start -to $data -path_delay min_max -format full_clock_expanded -digits 3
     set text [sta::redirect_string_end]
     if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
-        broken crpr_check "OpenSTA reports no path from [get_full_name $start] to [get_full_name $data]"
+        verdict 0 crpr_check "OpenSTA reports no path from [get_full_name $start] to [get_full_name $data]"
         continue
     }
     set tool 0.0
     regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> tool
     set traced [common_pessimism $start $capture_pin]
     if {abs(abs($tool) - $traced) > 0.5} {
-        broken crpr_check [format "%s: %.1f ps traced, %.1f ps from OpenSTA" $key $traced [expr {abs($tool)}]]
+        verdict 0 crpr_check [format "%s: %.1f ps traced, %.1f ps from OpenSTA" $key $traced [expr {abs($tool)}]]
         incr disagreed
     }
     incr compared
 }
 if {!$disagreed} {
-    puts [format "info  %-30s common pessimism of %d worst pairs agrees with OpenSTA within 0.5 ps" \
-        crpr_check $compared]
+    note crpr_check "common pessimism of $compared worst pairs agrees with OpenSTA within 0.5 ps"
 }
 
 # ----------------------------------------------------------------------------
@@ -396,14 +373,14 @@ foreach group $groups {
     }
     if {$pair_count($key) == 0} {
         if {$launch eq $capture} {
-            broken $item "no register pairs found"
+            verdict 0 $item "no register pairs found"
         } else {
-            puts [format "info  %-30s no register pairs" $item]
+            note $item "no register pairs"
         }
         continue
     }
     lassign $worst_pair($key) start data
-    verdict [expr {$worst_skew($key) <= $skew_limit}] $item \
+    judge [expr {$worst_skew($key) <= $skew_limit}] $item \
         [format "worst %6.1f  pairs %8d  limit %d  %s to %s" $worst_skew($key) $pair_count($key) \
             $skew_limit [get_full_name $start] [get_full_name $data]]
 }
@@ -420,7 +397,7 @@ foreach name $clock_names {
     }
     set low  [tcl::mathfunc::min {*}$latencies($name)]
     set high [tcl::mathfunc::max {*}$latencies($name)]
-    puts [format "info  %-30s %6.1f  (%.1f to %.1f)" spread.$name [expr {$high - $low}] $low $high]
+    note spread.$name [format "%6.1f  (%.1f to %.1f)" [expr {$high - $low}] $low $high]
 }
 
 puts ""

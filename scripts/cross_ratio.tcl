@@ -3,30 +3,25 @@
 # ============================================================================
 
 set script_name cross_ratio
+source [file join [file dirname [info script]] verdict.tcl]
 source [file join [file dirname [info script]] load_corner.tcl]
 
-set failures 0
-
-proc finish {} {
-    global failures script_name
-    if {$failures} {
-        puts "$script_name: $failures failed"
-        exit 1
-    }
-    puts "$script_name: all passed"
-    exit 0
-}
-
 if {![info exists ::env(CHECK_OUT)] || $::env(CHECK_OUT) eq ""} {
-    input_fail "CHECK_OUT is not set"
+    fail inputs "CHECK_OUT is not set"
 }
 file mkdir $::env(CHECK_OUT)
 
 set clock_names {clk_fs clk_div2 clk_div4}
 foreach name $clock_names {
     if {[llength [get_clocks -quiet $name]] != 1} {
-        input_fail "$name is not defined by the SDC"
+        fail inputs "$name is not defined by the SDC"
     }
+}
+
+# A group without paths passes only when it is listed here with its reason.
+# Any other empty group points at a lost constraint or a broken netlist.
+set empty_groups {
+    clk_div2_to_clk_div4 "no clk_div2 register feeds a clk_div4 register"
 }
 
 # ----------------------------------------------------------------------------
@@ -37,7 +32,7 @@ foreach name $clock_names {
 set rows {}
 puts ""
 puts "Cross-ratio groups at $corner_label, one path per endpoint, ports counting output ports, slack in ps"
-puts [format "      %-24s %8s %8s %10s %10s" group paths ports setup hold]
+puts [format "      %-30s %8s %8s %10s %10s" group paths ports setup hold]
 foreach launch $clock_names {
     foreach capture $clock_names {
         if {$launch eq $capture} {
@@ -64,27 +59,30 @@ foreach launch $clock_names {
         }
         lassign $worst setup hold
 
+        set listed [dict exists $empty_groups $group]
         if {$count(max) == 0 && $count(min) == 0} {
-            puts [format "info  %-24s %8s" $group "no paths"]
+            if {$listed} {
+                verdict 1 $group [format "%8s, none expected: %s" "no paths" \
+                    [dict get $empty_groups $group]]
+            } else {
+                verdict 0 $group [format "%8s, and the group is not listed as empty" "no paths"]
+            }
             lappend rows [list $group 0 "" ""]
             continue
         }
+        set listed_note [expr {$listed ? ", listed as empty ([dict get $empty_groups $group])" : ""}]
         if {$setup eq "" || $hold eq ""} {
-            puts [format "FAIL  %-24s only one side timed, %d setup and %d hold endpoints" \
-                $group $count(max) $count(min)]
-            incr failures
+            verdict 0 $group [format "only one side timed, %d setup and %d hold endpoints%s" \
+                $count(max) $count(min) $listed_note]
             lappend rows [list $group $count(max) $setup $hold]
             continue
         }
         if {$count(max) != $count(min)} {
-            puts [format "info  %-24s %d setup and %d hold endpoints, the table counts setup" \
-                $group $count(max) $count(min)]
+            note $group [format "%d setup and %d hold endpoints, the table counts setup" \
+                $count(max) $count(min)]
         }
-        set status [expr {$setup >= 0 && $hold >= 0 ? "pass" : "FAIL"}]
-        if {$status eq "FAIL"} {
-            incr failures
-        }
-        puts [format "%-4s  %-24s %8d %8d %10.1f %10.1f" $status $group $count(max) $ports(max) $setup $hold]
+        verdict [expr {!$listed && $setup >= 0 && $hold >= 0}] $group \
+            [format "%8d %8d %10.1f %10.1f%s" $count(max) $ports(max) $setup $hold $listed_note]
         lappend rows [list $group $count(max) $setup $hold]
     }
 }

@@ -4,18 +4,12 @@
 
 # Inputs come by environment variables, because openroad passes no arguments
 # to a script. Load one corner per session: with both corners loaded, the
-# latency of a generated clock mixes them.
+# latency of a generated clock mixes them. The caller sources verdict.tcl
+# first.
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
 set_thread_count 3
-
-proc input_fail {message {item inputs}} {
-    global script_name
-    puts [format "FAIL  %-30s %s" $item $message]
-    puts "$script_name: could not run"
-    exit 1
-}
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -23,28 +17,28 @@ proc input_fail {message {item inputs}} {
 
 foreach name {CHECK_DB CHECK_CORNER CHECK_PARASITICS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        input_fail "$name is not set"
+        fail inputs "$name is not set"
     }
 }
 if {![file readable $::env(CHECK_DB)]} {
-    input_fail "CHECK_DB $::env(CHECK_DB) is not a readable file"
+    fail inputs "CHECK_DB $::env(CHECK_DB) is not a readable file"
 }
 
 set corner $::env(CHECK_CORNER)
 switch -- $corner {
     slow    { set corner_label SS }
     fast    { set corner_label FF }
-    default { input_fail "CHECK_CORNER is $corner, slow or fast expected" }
+    default { fail inputs "CHECK_CORNER is $corner, slow or fast expected" }
 }
 
 set library_variable [string toupper $corner]_LIB_FILES
 if {![info exists ::env($library_variable)] || $::env($library_variable) eq ""} {
-    input_fail "$library_variable is not set: run inside the flow's environment"
+    fail inputs "$library_variable is not set: run inside the flow's environment"
 }
 
 set parasitics $::env(CHECK_PARASITICS)
 if {$parasitics ne "placement" && ![file readable $parasitics]} {
-    input_fail "CHECK_PARASITICS $parasitics is neither a readable SPEF file nor placement"
+    fail inputs "CHECK_PARASITICS $parasitics is neither a readable SPEF file nor placement"
 }
 
 # ----------------------------------------------------------------------------
@@ -100,7 +94,7 @@ puts "$script_name: [file tail $::env(CHECK_DB)], $corner_label ($corner librari
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     if {![file readable $::env(CHECK_CASE)]} {
-        input_fail "CHECK_CASE $::env(CHECK_CASE) is not a readable file"
+        fail inputs "CHECK_CASE $::env(CHECK_CASE) is not a readable file"
     }
     puts "$script_name: bad-input case [file tail $::env(CHECK_CASE)] applied"
     source $::env(CHECK_CASE)
@@ -118,7 +112,7 @@ if {$parasitics ne "placement"} {
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-        input_fail "report_parasitic_annotation gave no summary" parasitics
+        fail parasitics "report_parasitic_annotation gave no summary"
     }
     set missing {}
     foreach line [split $annotation "\n"] {
@@ -132,7 +126,7 @@ if {$parasitics ne "placement"} {
         } elseif {[get_ports -quiet $name] ne ""} {
             set net [get_nets -quiet $name]
         } else {
-            input_fail "report_parasitic_annotation names $name, which is no pin or port" parasitics
+            fail parasitics "report_parasitic_annotation names $name, which is no pin or port"
         }
         if {$net in {"" NULL}} {
             continue
@@ -144,7 +138,7 @@ if {$parasitics ne "placement"} {
         }
     }
     if {[llength $missing]} {
-        input_fail "[llength $missing] driven nets have no parasitics in [file tail $parasitics], first [lindex $missing 0]" \
-            parasitics
+        fail parasitics "[llength $missing] driven nets have no parasitics in [file tail $parasitics],\
+            first [lindex $missing 0]"
     }
 }

@@ -2,13 +2,10 @@
 # slvt_share.tcl : share of SLVT cells among the standard cells
 # ============================================================================
 
-set limit 28.0
+set script_name slvt_share
+source [file join [file dirname [info script]] verdict.tcl]
 
-proc fail {item detail} {
-    puts [format "FAIL  %-30s %s" $item $detail]
-    puts "slvt_share: could not run"
-    exit 1
-}
+set limit 28.0
 
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
     fail inputs "CHECK_DB is not a readable file"
@@ -67,19 +64,14 @@ if {$cells == 0} {
 
 puts "slvt_share: [file tail $::env(CHECK_DB)], $cells standard cells"
 dict for {type count} $excluded {
-    puts [format "info  %-30s %10d instances left out" excluded.$type $count]
+    note excluded.$type [format "%10d instances left out" $count]
 }
 foreach flavour {SL R L} label {SLVT RVT LVT} {
     set count [dict get $counts $flavour]
-    puts [format "info  %-30s %6d cells  %5.1f%%" cells.$label $count [expr {100.0 * $count / $cells}]]
+    note cells.$label [format "%6d cells  %5.1f%%" $count [expr {100.0 * $count / $cells}]]
 }
 
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
-if {$share <= $limit} {
-    puts [format "pass  %-30s %5.1f%% of %d cells, limit %.0f%%" slvt_share $share $cells $limit]
-    puts "slvt_share: all passed"
-    exit 0
-}
-puts [format "FAIL  %-30s %5.1f%% of %d cells, limit %.0f%%" slvt_share $share $cells $limit]
-puts "slvt_share: 1 failed"
-exit 1
+verdict [expr {$share <= $limit}] slvt_share \
+    [format "%5.1f%% of %d cells, limit %.0f%%" $share $cells $limit]
+finish

@@ -2,17 +2,14 @@
 # utilization.tcl : standard cells and macros over the core area
 # ============================================================================
 
+set script_name utilization
+source [file join [file dirname [info script]] verdict.tcl]
+
 # The starting utilization fixes the outline. It counts the synthesised
 # cells and macros (the synthesis report's chip area, before the scan swap)
 # over the floorplan's core. At the final stage the figure is reported only.
 set target    54.0
 set tolerance 1.0
-
-proc fail {item detail} {
-    puts [format "FAIL  %-30s %s" $item $detail]
-    puts "utilization: could not run"
-    exit 1
-}
 
 foreach name {CHECK_DB CHECK_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -73,24 +70,24 @@ if {$core_area <= 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 puts "utilization: [file tail $::env(CHECK_DB)], $stage stage"
-puts [format "info  %-30s %10.1f um2" core_area $core_area]
-puts [format "info  %-30s %10.1f um2  %6d cells" cell_area $cell_area $cells]
-puts [format "info  %-30s %10.1f um2  %6d macros" macro_area $macro_area $macros]
+note core_area [format "%10.1f um2" $core_area]
+note cell_area [format "%10.1f um2  %6d cells" $cell_area $cells]
+note macro_area [format "%10.1f um2  %6d macros" $macro_area $macros]
 dict for {type count} $excluded {
-    puts [format "info  %-30s %10d instances left out" excluded.$type $count]
+    note excluded.$type [format "%10d instances left out" $count]
 }
-puts [format "info  %-30s %10.1f um2" excluded_area $excluded_area]
+note excluded_area [format "%10.1f um2" $excluded_area]
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
 if {$stage eq "final"} {
-    puts [format "info  %-30s %5.1f%%" utilization.final $utilization]
+    note utilization.final [format "%5.1f%%" $utilization]
     puts "utilization: reported"
     exit 0
 }
-puts [format "info  %-30s %5.1f%%, scan flip-flops included" utilization.placed_cells $utilization]
+note utilization.placed_cells [format "%5.1f%%, scan flip-flops included" $utilization]
 
 if {![info exists ::env(CHECK_SYNTH_STAT)] || ![file readable $::env(CHECK_SYNTH_STAT)]} {
     fail inputs "CHECK_SYNTH_STAT does not name a readable synthesis report"
@@ -105,14 +102,7 @@ if {$synth_area eq ""} {
     fail inputs "no chip area line in $::env(CHECK_SYNTH_STAT)"
 }
 set utilization [expr {100.0 * $synth_area / $core_area}]
-puts [format "info  %-30s %10.1f um2" synthesised_area $synth_area]
-if {abs($utilization - $target) <= $tolerance} {
-    puts [format "pass  %-30s %5.1f%%, %.0f%% +/- %.0f required" utilization.floorplan \
-        $utilization $target $tolerance]
-    puts "utilization: all passed"
-    exit 0
-}
-puts [format "FAIL  %-30s %5.1f%%, %.0f%% +/- %.0f required" utilization.floorplan \
-    $utilization $target $tolerance]
-puts "utilization: 1 failed"
-exit 1
+note synthesised_area [format "%10.1f um2" $synth_area]
+verdict [expr {abs($utilization - $target) <= $tolerance}] utilization.floorplan \
+    [format "%5.1f%%, %.0f%% +/- %.0f required" $utilization $target $tolerance]
+finish
