@@ -85,12 +85,18 @@ if {$step eq "route"} {
     # A pin that the router finds without an access point stops it
     # (DRT-1231). The pin's net is taken up too and the route tried again,
     # with what the ECO placed beside the pin printed as the cause.
+    # The error's own text need not name the pin, so the router's log is
+    # read as well.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
             break
         }
-        set iterm [access_pin $message]
-        if {$attempt == 3 || ![string match *DRT-1231* $message] || $iterm eq "NULL"} {
+        set lines [lsearch -all -inline [split "$log\n$message" "\n"] *DRT-1231*]
+        set iterm [access_pin [join $lines " "]]
+        if {$attempt == 3 || [llength $lines] == 0 || $iterm eq "NULL"} {
             error "eco: detailed route failed: $message"
         }
         set name [$iterm getName]
