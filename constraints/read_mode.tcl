@@ -27,28 +27,33 @@ proc ::nubrel::read_mode {mode} {
 }
 
 # A timing session's database, wire parasitics and mode. The SPEF goes in
-# ahead of the SDC, as sign-off reads it, and nets without wires (those an
-# ECO step took up) keep a placement estimate. Without a SPEF the estimate
-# follows the SDC, so that the clock nets get the clock wire. scan_en is
-# held at 0 in the functional mode, as sign-off times it, unless the flow's
-# repairs leave it free for the chains.
+# ahead of the SDC, as sign-off reads it. Without a SPEF the placement
+# estimate follows the SDC, so that the clock nets get the clock wire.
+# scan_en is held at 0 in the functional mode, as sign-off times it.
 #
 # spef: a path, or empty for placement estimates; mode: func, shift or
-# empty; scan_en: hold or free
-proc ::nubrel::load_timing {db spef mode {scan_en hold}} {
+# empty. Options: -unwired gives the nets without wires (those an ECO step
+# took up) a placement estimate ahead of the SPEF; -free_scan_en leaves
+# scan_en free for the flow's repairs of the chains.
+proc ::nubrel::load_timing {db spef mode args} {
     read_db $db
-    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-        source $::env(LAYER_PARASITICS_FILE)
-    } else {
-        source $::env(PLATFORM_DIR)/setRC.tcl
+    set unwired [expr {"-unwired" in $args}]
+    if {$spef eq "" || $unwired} {
+        if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+            source $::env(LAYER_PARASITICS_FILE)
+        } else {
+            source $::env(PLATFORM_DIR)/setRC.tcl
+        }
     }
     if {$spef ne ""} {
-        estimate_parasitics -placement
+        if {$unwired} {
+            estimate_parasitics -placement
+        }
         read_spef $spef
     }
     if {$mode ne ""} {
         read_mode $mode
-        if {$mode eq "func" && $scan_en eq "hold"} {
+        if {$mode eq "func" && "-free_scan_en" ni $args} {
             set_case_analysis 0 [get_ports scan_en]
         }
     }

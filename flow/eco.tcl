@@ -161,7 +161,7 @@ if {$step eq "ports"} {
     ::nubrel::load_timing $input "" ""
 } else {
     set mode [expr {$step in {shift shift_ff} ? "shift" : "func"}]
-    ::nubrel::load_timing $input $::env(RESULTS_DIR)/$::env(ECO_SPEF) $mode free
+    ::nubrel::load_timing $input $::env(RESULTS_DIR)/$::env(ECO_SPEF) $mode -unwired -free_scan_en
     set_dont_use $::env(DONT_USE_CELLS)
 
     puts "eco: $step step, before"

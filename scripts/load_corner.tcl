@@ -42,48 +42,20 @@ if {$parasitics ne "placement" && ![file readable $parasitics]} {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries and database
+# Libraries, database, parasitics and mode
 # ----------------------------------------------------------------------------
 
 foreach library $::env($library_variable) {
     read_liberty $library
 }
-read_db $::env(CHECK_DB)
-
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
-# Read ahead of the SDC, whose port budgets refer to the mean clock arrival
-if {$parasitics ne "placement"} {
-    read_spef $parasitics
-    set parasitics_label "from [file tail $parasitics]"
-}
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
 
 source $project_dir/constraints/read_mode.tcl
-::nubrel::read_mode func
-
-# flow.sdc frees scan_en for the flow's repair. These figures belong
-# to the functional mode, so it is held at 0 again.
-set_case_analysis 0 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
-# Estimated parasitics
-# ----------------------------------------------------------------------------
-
-# Estimated after the SDC, so that the clock nets get the flow's clock wire
 if {$parasitics eq "placement"} {
-    if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-        source $::env(LAYER_PARASITICS_FILE)
-    } else {
-        source $::env(PLATFORM_DIR)/setRC.tcl
-    }
-    estimate_parasitics -placement
+    ::nubrel::load_timing $::env(CHECK_DB) "" func
     set parasitics_label "estimated from placement (development only, not for sign-off)"
+} else {
+    ::nubrel::load_timing $::env(CHECK_DB) $parasitics func
+    set parasitics_label "from [file tail $parasitics]"
 }
 
 puts "$script_name: [file tail $::env(CHECK_DB)], $corner_label ($corner libraries), parasitics $parasitics_label"

@@ -30,7 +30,7 @@ foreach name {DRIFT_DB DRIFT_SPEF} {
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] .. constraints read_mode.tcl]
-::nubrel::load_timing $::env(DRIFT_DB) $::env(DRIFT_SPEF) $::env(DRIFT_MODE)
+::nubrel::load_timing $::env(DRIFT_DB) $::env(DRIFT_SPEF) $::env(DRIFT_MODE) -unwired
 
 set out [open $::env(DRIFT_OUT) w]
 puts $out "# route_drift: [file tail $::env(DRIFT_DB)] $::env(DRIFT_MODE) corner $::env(CORNER)"
