@@ -310,3 +310,37 @@ one miss, -3.1 ps at FF in shift mode at ``scan_in[0]``, which the
 VT-swap step mended by giving one buffer its RVT twin without moving a
 wire. Sign-off then passed hold at SS, TT and FF in both modes (worst
 +0.25 ps at FF, +7.0 ps at TT in shift mode) and setup (+106.3 ps at SS).
+
+4 Review of the align buffer change
+===================================
+
+Release 1.1 removed one branch from ``rtl/align_buffer.sv``. The table gives
+the case and how it is covered.
+
+.. table:: Align buffer change
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-17  flush_pending was set by a seed_write     minor     Branch removed, RTL otherwise unchanged.    seed_write check of every            closed
+          without a read, which no input reaches.             A bench check stops any run in which        tb/run_bench.sh run, align_buffer
+          seed_write is high only in the cycle                seed_write is high out of reset with        unit test, sign-off coverage
+          after an accepted command, when                     write_enable low, and the unit test keeps
+          write_enable is the inverse of                      its seed_write to that contract
+          rst_div4. Coverage counted the branch's
+          two lines as missed, and an exclusion
+          by source text would also have dropped
+          the covered seed branch of the target
+          register
+   =====  ========================================  ========  ==========================================  ===================================  ========
+
+Sign-off coverage of the RTL before the change (commit 688f678) counted 649
+of 651 lines and 274 of 275 branches, and missed only ``rtl/align_buffer.sv``
+lines 136 and 137 and the branch at line 136. On the commit that closed CR-17
+it counts 649 of 649 lines and 274 of 274 branches (``signoff run
+signoff/nubrel_tae.toml --only coverage`` on each). On that commit the
+sign-off checks lock, design and bench pass, mutants catch 30 of 30 and 20
+of 20, ``make unit`` passes with every listed failure seen, and
+``tb/run_bench.sh`` passes with its bad-input case caught (verification
+section 6). The sign-off bench does not carry the seed_write check, because a
+bench there may not reach inside the design.

@@ -128,6 +128,13 @@ the read of cycle r and flushes. It wins over a target_load of the same
 cycle. A data-path reset also restores c, mu and the target from
 ``seed_table``.
 
+seed_write follows a command accepted in the cycle before, and the word of
+the next cycle is then accepted unless rst_div4 is high. seed_write is
+therefore high only in a cycle with write_enable high, or in the first cycle
+of a resynchronisation reset, which restores the same seed and flushes on
+its own. align_buffer relies on this and keeps no flush for a seed without a
+read.
+
 5 Engine to egress
 ==================
 

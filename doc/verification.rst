@@ -48,6 +48,18 @@ open (section 5). A watchdog ends a run that overruns with ``BENCH FAIL``.
 Random choices use ``$urandom`` with a fixed seed, which ``+seed=N`` replaces,
 and no scenario check depends on a particular draw.
 
+One internal contract is checked as well. ``tb/run_bench.sh`` binds
+``tb/seed_write_check.sv`` to each of the four align_buffer instances, and
+the check ends a run with ``BENCH FAIL`` when seed_write is high out of reset
+in a cycle whose word was not accepted (write_enable low). The buffer has no
+flush for such a seed (design review CR-17). The check samples at the
+falling clk_div4 edge from the first reset on, and at the end of a run each
+instance prints the number of seed_write cycles it judged. The sign-off
+command builds the bench from ``tb/nubrel_model_pkg.sv`` and
+``tb/nubrel_tae_tb.sv`` only, because a bench there may not reach inside the
+design and a netlist has no align_buffer to bind to. Its runs see the
+contract only through the outputs.
+
 2 Reference model
 =================
 
@@ -280,6 +292,30 @@ runs together take about 1.4 s of simulation. The build takes far longer, 5 to 2
 C++ compiler.
 ``tb/run_bench.sh`` builds the model self-check and the testbench, runs all
 tests or those named, and exits non-zero when any run lacks ``BENCH PASS``.
+``BENCH_JOBS=N`` sets the Verilator threads (4 by default). With the
+seed_write check bound, the eleven runs judged 271 seed_write cycles over the
+four buffers, and every one came with an accepted word (``tb/run_bench.sh``
+on the commit that closed design review CR-17, ``BENCH_JOBS=2``, 27 minutes
+of build).
+
+``tb/run_bench.sh --case tests/cases/seed_write_unaccepted.sv reset`` builds a
+wrapper of the bench instead. The wrapper forces a seed_write pulse to panel
+2 into the first clk_div4 cycle after rst_div4 falls, which takes no word.
+Each named run must then be stopped by the seed_write check with exit status
+0, and a crash, a time-out or a failure of any other check counts as a miss.
+On the same commit the check stopped the run at the first reset release:
+
+.. code-block:: text
+
+   seed_write_check FAILED at 128000 in seed_write_unaccepted.bench.dut.g_buffer[2].u_align_buffer.u_seed_write_check: seed_write 1 with write_enable 0 out of reset
+   reset          caught   0.01 s
+
+The align_buffer unit test (``tests/unit/align_buffer_run.sh``) checks the
+same contract on its own inputs, and its stimulus holds each seed until a
+cycle takes a word. Its run list, ``tests/cases/align_buffer_runs.txt``,
+holds a run with ``+early_seed``, which puts one seed into the first cycle
+after a reset and must fail. On the same commit it failed with the check's
+one error, ``seed_write 1 with write_enable 0 out of reset``.
 
 The testbench does not check the following:
 

@@ -129,8 +129,8 @@ module align_buffer (
     assign flush_now = read_issue && (flush_pending || seed_write);
 
     // seed_write is high only in the cycle after an accepted command, when
-    // read_issue is high unless reset is, so a seed flushes through
-    // flush_now and never sets flush_pending (doc/design_review.rst, CR-17)
+    // read_issue is the inverse of rst_div4. A seed then flushes through
+    // flush_now, or reset sets flush_pending (doc/design_review.rst, CR-17)
     always_ff @(posedge div4_clk) begin
         if (rst_div4)
             flush_pending <= 1'b1;

@@ -8,6 +8,18 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# --case FILE builds a wrapper of the bench from tests/cases instead, whose
+# named runs must each be stopped by the seed_write check
+case_file=
+if [ "${1:-}" = "--case" ]; then
+    case_file=${2:-}
+    shift 2 || true
+    if [ ! -f "$case_file" ] || [ $# -eq 0 ]; then
+        echo "run_bench: --case needs a file and at least one test" >&2
+        exit 1
+    fi
+fi
+
 tests_all="workload div_sync reset time_jump pull_in steps commands_gaps registers saturation seed_collision rounds"
 tests=${*:-model $tests_all}
 period_ns=0.941
@@ -66,7 +78,7 @@ done
 
 failed=0
 if [[ " $tests " == *" model "* ]]; then
-    verilator --binary --timing -j 4 -Wno-fatal \
+    verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal \
         --top-module nubrel_model_check \
         -Mdir "$work/model_obj" -o nubrel_model_check \
         rtl/farrow_coefficients_pkg.sv tb/nubrel_model_pkg.sv tb/nubrel_model_check.sv \
@@ -97,17 +109,27 @@ fi
 # ----------------------------------------------------------------------------
 
 rtl_files=$(ls rtl/*.sv | grep -v farrow_coefficients_pkg.sv)
+top=nubrel_tae_tb
+obj=$work/obj
+build_log=$work/build.log
+if [ -n "$case_file" ]; then
+    top=$(basename "$case_file" .sv)
+    obj=$work/case_obj
+    build_log=$work/case_build.log
+fi
 
-verilator --binary --timing -j 4 -Wno-fatal \
-    --top-module nubrel_tae_tb \
-    -Mdir "$work/obj" -o nubrel_tae_tb \
+# tb/seed_write_check.sv reaches inside the design, so it is built here and
+# not listed as a bench source in design.json
+verilator --binary --timing -j ${BENCH_JOBS:-4} -Wno-fatal \
+    --top-module "$top" \
+    -Mdir "$obj" -o "$top" \
     -Irtl \
     rtl/farrow_coefficients_pkg.sv $rtl_files \
     "$models/asap7_cells.v" "$models/fakeram7_256x34.v" "$models/fakeram_256x64.v" \
-    tb/nubrel_model_pkg.sv tb/nubrel_tae_tb.sv \
-    > "$work/build.log" 2>&1 || {
-        grep -E "%Error" "$work/build.log" | head -n 20
-        echo "run_bench: build failed, see $work/build.log" >&2
+    tb/nubrel_model_pkg.sv tb/nubrel_tae_tb.sv tb/seed_write_check.sv $case_file \
+    > "$build_log" 2>&1 || {
+        grep -E "%Error" "$build_log" | head -n 20
+        echo "run_bench: build failed, see $build_log" >&2
         exit 1
     }
 
@@ -116,15 +138,24 @@ verilator --binary --timing -j 4 -Wno-fatal \
 # ----------------------------------------------------------------------------
 
 for test in $tests; do
-    log=$work/$test.log
+    log=$work/${case_file:+case_}$test.log
     start=$(date +%s.%N)
     set +e
-    timeout 60 "$work/obj/nubrel_tae_tb" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+    timeout 60 "$obj/$top" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
     status=$?
     set -e
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)
-    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    if [ -n "$case_file" ]; then
+        # Only a clean stop by the check counts, never a crash or time-out
+        if [ $status -eq 0 ] && [ "$last" = "BENCH FAIL" ] && grep -q "^seed_write_check FAILED" "$log"; then
+            verdict=caught
+        else
+            verdict=MISSED
+            failed=1
+        fi
+        grep "^seed_write_check FAILED" "$log" || true
+    elif [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
         verdict=pass
     else
         verdict=FAIL

@@ -22,6 +22,7 @@ module align_buffer_tb;
 
     int seed;
     int model_offset;
+    bit early_seed;
 
     function automatic int draw(input int low, input int high);
         int value;
@@ -290,8 +291,6 @@ module align_buffer_tb;
         expect_flush = write_enable && (model_flush_pending || seed_write);
         if (write_enable)
             model_flush_pending = 1'b0;
-        else if (seed_write)
-            model_flush_pending = 1'b1;
 
         if (!write_enable)
             expect_shift = 0;
@@ -475,6 +474,19 @@ module align_buffer_tb;
             fail("both macros selected in a write slot");
     end
 
+    // Input contract: config_regs raises seed_write in the cycle after an
+    // accepted command, and that cycle takes a word too unless rst_div4 is
+    // high. Sampled mid-cycle, since all three change at the clk_div4 edge.
+    int seeds_checked = 0;
+
+    always @(negedge div4_clk) begin
+        if (expect_ready && rst_div4 === 1'b0 && seed_write !== 1'b0) begin
+            seeds_checked++;
+            if (write_enable !== 1'b1)
+                fail($sformatf("seed_write %b with write_enable %b out of reset", seed_write, write_enable));
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Edge monitor
     // ------------------------------------------------------------------------
@@ -523,11 +535,18 @@ module align_buffer_tb;
         end
     end
 
-    // One clk_div4 cycle of side-band pulses, driven as if from registers
+    // One clk_div4 cycle of side-band pulses, driven as if from registers. A
+    // seed waits for a cycle that takes a word.
     task automatic cycle(input bit seed_pulse, input int seed_word,
                          input bit target_pulse, input int target_word);
         @(posedge div4_clk);
         #(REGISTER);
+        while (seed_pulse && write_enable !== 1'b1) begin
+            seed_write  = 1'b0;
+            target_load = 1'b0;
+            @(posedge div4_clk);
+            #(REGISTER);
+        end
         seed_write   = seed_pulse;
         seed_value   = seed_word[20:0];
         target_load  = target_pulse;
@@ -585,7 +604,8 @@ module align_buffer_tb;
             seed = 1;
         if (!$value$plusargs("model_offset=%d", model_offset))
             model_offset = 0;
-        $display("align_buffer unit test: seed %0d, model offset %0d", seed, model_offset);
+        early_seed = $test$plusargs("early_seed");
+        $display("align_buffer unit test: seed %0d, model offset %0d, early seed %0b", seed, model_offset, early_seed);
 
         // Power-up phase, then reset release at a random point
         #(10 * PERIOD + 420);
@@ -627,10 +647,14 @@ module align_buffer_tb;
         cycle(1'b1, correction_of(3, 12'h010), 1'b1, correction_of(40, 0));
         run(8);
 
-        // Reset in mid-traffic, with a seed in the first cycle after it
+        // Reset in mid-traffic, with a seed in the first cycle that takes a
+        // word after it (+early_seed: in the cycle before, which breaks the
+        // input contract)
         reset_pulse(5);
         wait (rst_div4 === 1'b1);
         wait (rst_div4 === 1'b0);
+        if (!early_seed)
+            wait (write_enable === 1'b1);
         #(REGISTER);
         seed_write = 1'b1;
         seed_value = correction_of(4, 12'h0c0);
@@ -681,11 +705,12 @@ module align_buffer_tb;
         $display("delayed reads %0d, newest denied %0d, older denied %0d, releases %0d, resync runs %0d, slip events %0d of %0d",
                  covered_delay, covered_new_denied, covered_old_denied, covered_releases, covered_resync,
                  slip_events, slips_expected);
+        $display("seed_write cycles checked %0d", seeds_checked);
 
         covered = covered_data > 1000 && covered_flush >= 6 && covered_hold > 500 && covered_skip >= 10 &&
                   covered_double >= 10 && covered_delay > 600 && covered_new_denied >= 10 &&
                   covered_old_denied >= 3 && covered_releases == 2 && covered_resync == slips_expected &&
-                  slip_events == slips_expected;
+                  slip_events == slips_expected && seeds_checked == 6;
         if (!covered)
             fail("scenario coverage not reached");
 
