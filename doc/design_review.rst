@@ -344,3 +344,36 @@ of 20, ``make unit`` passes with every listed failure seen, and
 ``tb/run_bench.sh`` passes with its bad-input case caught (verification
 section 6). The sign-off bench does not carry the seed_write check, because a
 bench there may not reach inside the design.
+
+5 Review of the release 1.1 flow changes
+=========================================
+
+The flow and constraint changes of release 1.1 were reviewed before their
+first routed run. Each row gives the case that could fail and the run that
+judges it. A row stays open until that run has passed.
+
+.. table:: Release 1.1 flow changes
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-18  A non-default rule of double width on     moderate  Double spacing only, on M2 to M7, for the   sign-off drc and routing, the ECO    open
+          the trunk is no legal width on M4 to                eight trunk nets from the mux to the taps.  route's count of clock nets laid
+          M7: the kit's width tables allow 1x and             The tree builder's own nets keep its        again, clock_report.tcl insertion
+          then 5x (0.024 and 0.12 um on M4 and                default rule. The estimate stays that of    and skew against run 29
+          M5). Double spacing lowers the trunk's              M5, so the routed trunk may come early
+          coupling, which the tree's M5 estimate              by a few ps at every tap alike
+          does not model
+   CR-19  The ECO keeps the wires of untouched      serious   Untouched cells are locked while new and    ECO route log (nets kept, DRT-1231   open
+          nets. A new or resized cell beside an               resized cells are legalised; each repair    retries), sign-off routing, drc,
+          untouched cell can take its pin's access            step routes its changes globally in         slack and electrical
+          point (DRT-1231 in run 27); a locked                increments; the route step lays only the
+          neighbourhood can push a new buffer far             touched nets, takes up the net of a pin
+          from its net; guides of the first route             that the router stops on, retries, and
+          must survive to the ECO                             prints what the ECO placed within 1 um
+   CR-20  The SRAM derates now carry the 5% OCV.    moderate  Delays derated 1.575 late and 0.6745       sign-off slack, cross-ratio table    open
+          The clk_div2-to-clk_fs reads lose 16 ps             early, checks 1.575 (specification
+          of setup at SS, the SRAM hold check                 section 6)
+          grows from 75 to 78.8 ps, and the early
+          read gives 8 ps less hold
+   =====  ========================================  ========  ==========================================  ===================================  ========
