@@ -371,7 +371,7 @@ judges it. A row stays open until that run has passed.
           neighbourhood can push a new buffer far             touched nets, takes up the net of a pin
           from its net; guides of the first route             that the router stops on, retries, and
           must survive to the ECO                             prints what the ECO placed within 1 um
-   CR-20  The SRAM derates now carry the 5% OCV.    moderate  Delays derated 1.575 late and 0.6745       sign-off slack, cross-ratio table    open
+   CR-20  The SRAM derates now carry the 5% OCV.    moderate  Delays derated 1.575 late and 0.6745        sign-off slack, cross-ratio table    open
           The clk_div2-to-clk_fs reads lose 16 ps             early, checks 1.575 (specification
           of setup at SS, the SRAM hold check                 section 6)
           grows from 75 to 78.8 ps, and the early
