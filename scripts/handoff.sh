@@ -59,9 +59,9 @@ flow_run() {
 }
 
 sta_run() {
-    local log=$1
-    shift
-    env "$@" sta -no_init -no_splash -threads 2 -exit "$root/scripts/handoff_readback.tcl" > "$log" 2>&1
+    local script=$1 log=$2
+    shift 2
+    env "$@" sta -no_init -no_splash -threads 2 -exit "$root/scripts/$script" > "$log" 2>&1
 }
 
 # A log less the tools' own messages
@@ -125,7 +125,7 @@ netlist_check() {
     local label
     label=$(label_of "$corner")
     step "netlist ${mode} $label" "$check_work/netlist_${mode}_$label.log" "" \
-        sta_run "$check_work/netlist_${mode}_$label.log" HANDOFF_VIEW=netlist HANDOFF_MODE="$mode" \
+        sta_run handoff_readback.tcl "$check_work/netlist_${mode}_$label.log" HANDOFF_VIEW=netlist HANDOFF_MODE="$mode" \
         HANDOFF_CORNER="$corner" HANDOFF_VIEWS="$views" HANDOFF_WORK="$check_work"
 }
 
@@ -134,7 +134,7 @@ model_check() {
     local label
     label=$(label_of "$corner")
     step "model $label" "$check_work/model_$label.log" "" \
-        sta_run "$check_work/model_$label.log" HANDOFF_VIEW=model HANDOFF_MODE=func \
+        sta_run handoff_readback.tcl "$check_work/model_$label.log" HANDOFF_VIEW=model HANDOFF_MODE=func \
         HANDOFF_CORNER="$corner" HANDOFF_VIEWS="$views" HANDOFF_WORK="$check_work"
 }
 
@@ -228,8 +228,8 @@ step netlist "$work/netlist.log" "$out/$design.v" \
 for mode in func shift; do
     for corner in slow fast; do
         label=$(label_of $corner)
-        outputs="$out/${design}_${mode}_$label.sdc"
-        [ $mode = func ] && outputs="$outputs $out/${design}_model_$label.sdc $work/model_generation_$label.sdc"
+        outputs="$out/${design}_${mode}_$label.sdc $work/committed_${mode}_$label.txt"
+        [ $mode = func ] && outputs="$outputs $out/${design}_model_$label.sdc $work/model_generation_$label.sdc $work/model_reference_$label.sdc"
         step "sdc $mode $label" "$work/timing_${mode}_$label.log" "$outputs" \
             flow_run handoff_timing.tcl "$work/timing_${mode}_$label.log" HANDOFF_DB="$database" \
             HANDOFF_SPEF="$out/$design.spef" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
@@ -237,12 +237,18 @@ for mode in func shift; do
     done
 done
 
+# write_timing_model's model and the flat figures in one session per
+# corner, then the model corrected on them in sta
 for corner in slow fast; do
     label=$(label_of $corner)
+    step "characterisation $label" "$work/characterisation_$label.log" \
+        "$work/model_raw_$label.lib $work/model_flat_$label.txt $work/model_session_$label.txt" \
+        flow_run handoff_flat.tcl "$work/characterisation_$label.log" HANDOFF_STEP=model HANDOFF_DB="$database" \
+        HANDOFF_SPEF="$out/$design.spef" HANDOFF_CORNER=$corner HANDOFF_WORK="$work" \
+        HANDOFF_SDC="$work/model_generation_$label.sdc" HANDOFF_OUT="$work/model_raw_$label.lib"
     step "liberty $label" "$work/liberty_$label.log" "$out/${design}_$label.lib" \
-        flow_run handoff_flat.tcl "$work/liberty_$label.log" HANDOFF_STEP=model HANDOFF_DB="$database" \
-        HANDOFF_SPEF="$out/$design.spef" HANDOFF_CORNER=$corner \
-        HANDOFF_SDC="$work/model_generation_$label.sdc" HANDOFF_OUT="$out/${design}_$label.lib"
+        sta_run handoff_model.tcl "$work/liberty_$label.log" HANDOFF_CORNER=$corner \
+        HANDOFF_VIEWS="$out" HANDOFF_WORK="$work"
 done
 
 # The flat slack at every port under each hand-off SDC, which the netlist

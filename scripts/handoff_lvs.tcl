@@ -5,6 +5,7 @@
 # Run in the flow's environment, which names the kit's LEF files
 set script_name handoff_lvs
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/scripts/verdict.tcl
 source $project_dir/scripts/handoff_ports.tcl
 
 require_env {HANDOFF_VIEWS HANDOFF_WORK TECH_LEF SC_LEF}

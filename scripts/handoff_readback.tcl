@@ -6,6 +6,7 @@
 # come by environment variables
 set script_name handoff_readback
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/scripts/verdict.tcl
 source $project_dir/scripts/handoff_ports.tcl
 
 require_env {HANDOFF_VIEW HANDOFF_MODE HANDOFF_CORNER HANDOFF_VIEWS HANDOFF_WORK}
@@ -22,10 +23,18 @@ switch -- $corner {
 set tag ${mode}_$label
 
 # Same timer, same parasitics and same constraints, so the netlist must give
-# the database's slack to the last digit written. The model tolerance is
-# derived in the comment above its comparison.
+# the database's slack to the last digit written. Against the committed SDC
+# the hand-off SDC's numbers and the committed figures add their roundings,
+# each to 0.001 ps.
 set netlist_tolerance 0.01
-set model_tolerance   20.0
+set sdc_tolerance [expr {$netlist_tolerance + 2 * 0.0005}]
+
+# The model is corrected in the reference environment on the flat block's
+# figures (handoff_model.tcl), which the netlist gives within the netlist
+# tolerance. What is left are the roundings of the figures in between: the
+# flat and the harness characterisation and both port figure files, each
+# to 0.001 ps. The Liberty values carry 0.00001 ps.
+set model_tolerance [expr {$netlist_tolerance + 4 * 0.0005}]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -38,16 +47,7 @@ close $in
 foreach library $libraries {
     read_liberty $library
 }
-
-set in [open $work/database.txt]
-set ports {}
-foreach line [split [read $in] "\n"] {
-    switch -- [lindex $line 0] {
-        design { set design [lindex $line 1] }
-        port   { lappend ports [lrange $line 1 end] }
-    }
-}
-close $in
+lassign [read_database_facts $work/database.txt] design ports
 
 switch -- $::env(HANDOFF_VIEW) {
     netlist {
@@ -58,7 +58,7 @@ switch -- $::env(HANDOFF_VIEW) {
         set netlist $views/$design.v
         set spef    $views/$design.spef
         set sdc     $views/${design}_$tag.sdc
-        require_files [list $netlist $spef $sdc $work/flat_$tag.txt]
+        require_files [list $netlist $spef $sdc $work/flat_$tag.txt $work/committed_$tag.txt]
 
         read_verilog $netlist
         if {[catch {link_design $design} message]} {
@@ -100,67 +100,90 @@ switch -- $::env(HANDOFF_VIEW) {
             "$unannotated drivers without parasitics, $missing of them with loads"
 
         read_sdc $sdc
-        set count [write_port_figures $work/netlist_$tag.txt]
+        write_port_figures $work/netlist_$tag.txt
         report_worst_slack -max
         report_worst_slack -min
-        compare_port_figures netlist.$tag [read_port_figures $work/flat_$tag.txt] \
-            [read_port_figures $work/netlist_$tag.txt] $netlist_tolerance
+        set netlist_figures [read_port_figures $work/netlist_$tag.txt]
+        compare_port_figures netlist.$tag [read_port_figures $work/flat_$tag.txt] $netlist_figures \
+            $netlist_tolerance
 
-        # The model holds neither uncertainty nor derates, so it is held
-        # to the netlist's slack without both, and compared with OCV only
-        # for information
+        # The committed SDC, read on the database, gives sign-off's slack,
+        # which the hand-off SDC's numbers must give again
+        compare_port_figures sdc.$tag [read_port_figures $work/committed_$tag.txt] $netlist_figures \
+            $sdc_tolerance
+
+        # The model holds no uncertainty, so it is held to the netlist's
+        # slack without it
         if {$mode eq "func"} {
             foreach clock [all_clocks] {
                 set_clock_uncertainty -setup 0 $clock
                 set_clock_uncertainty -hold 0 $clock
             }
             write_port_figures $work/netlist_ocv_$tag.txt
-            clear_derates $sdc
-            write_port_figures $work/netlist_nominal_$tag.txt
-            puts "handoff_readback: slack without uncertainty, with and without derates, written for the model"
+            puts "handoff_readback: slack without uncertainty written for the model"
         }
     }
 
     model {
         # --------------------------------------------------------------------
+        # Session that wrote the model
+        # --------------------------------------------------------------------
+
+        set model   $views/${design}_$label.lib
+        set sdc     $views/${design}_model_$label.sdc
+        set session $work/model_session_$label
+        require_files [list $model $sdc $work/netlist_ocv_$tag.txt $work/netlist_$tag.txt \
+            $work/model_exclusions_$label.txt $session.txt $session.sdc]
+
+        # One corner with this corner's libraries, since with several loaded
+        # the fast model takes the slow clock-to-output delays
+        set scenes ""
+        set session_libraries {}
+        set in [open $session.txt]
+        foreach line [split [string trim [read $in]] "\n"] {
+            switch -- [lindex $line 0] {
+                scenes  { set scenes [lindex $line 1] }
+                library { lappend session_libraries [lindex $line 1] }
+                default { fail inputs "unreadable line in [file tail $session.txt]: $line" }
+            }
+        }
+        close $in
+        set foreign {}
+        foreach library $session_libraries {
+            if {$library ni $libraries} {
+                lappend foreign [file tail $library]
+            }
+        }
+        set absent {}
+        foreach library $libraries {
+            if {$library ni $session_libraries} {
+                lappend absent [file tail $library]
+            }
+        }
+        set detail "$scenes scenes, [llength $session_libraries] libraries"
+        if {[llength $foreign]} {
+            append detail ", not of this corner: [join $foreign {, }]"
+        }
+        if {[llength $absent]} {
+            append detail ", missing: [join $absent {, }]"
+        }
+        verdict [expr {$scenes eq "1" && ![llength $foreign] && ![llength $absent]}] model.$label.corner $detail
+
+        # A driving cell counts into every arc, the clock port's into all
+        # of them, and the top adds its own driver again
+        set in [open $session.sdc]
+        set drivers [regexp -all -line {^set_driving_cell } [read $in]]
+        close $in
+        verdict [expr {$drivers == 0}] model.$label.driver \
+            "$drivers set_driving_cell lines in the constraints that wrote the model"
+
+        # --------------------------------------------------------------------
         # Model in a harness
         # --------------------------------------------------------------------
 
-        set model $views/${design}_$label.lib
-        set sdc   $views/${design}_model_$label.sdc
-        require_files [list $model $sdc $work/netlist_nominal_$tag.txt $work/netlist_ocv_$tag.txt \
-            $work/model_exclusions_$label.txt]
         read_liberty $model
-
-        # The harness has the block's ports and one instance of the model
-        set widths [dict create]
-        set directions [dict create]
-        foreach port $ports {
-            lassign $port name direction type
-            if {$type in {POWER GROUND}} {
-                continue
-            }
-            regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base bit
-            dict set directions $base [string tolower $direction]
-            if {$bit ne "" && (![dict exists $widths $base] || $bit >= [dict get $widths $base])} {
-                dict set widths $base [expr {$bit + 1}]
-            }
-        }
         set harness $work/model_harness_$label.v
-        set out [open $harness w]
-        puts $out "module ${design}_harness ([join [dict keys $directions] {, }]);"
-        dict for {base direction} $directions {
-            if {[dict exists $widths $base]} {
-                puts $out "  $direction \[[expr {[dict get $widths $base] - 1}]:0\] $base;"
-            } else {
-                puts $out "  $direction $base;"
-            }
-        }
-        set connections [lmap base [dict keys $directions] {format ".%s(%s)" $base $base}]
-        puts $out "  $design u_block ([join $connections {, }]);"
-        puts $out "endmodule"
-        close $out
-
+        write_harness $harness $design $ports
         read_verilog $harness
         if {[catch {link_design ${design}_harness} message]} {
             fail model.$label "the harness does not link: $message"
@@ -174,8 +197,6 @@ switch -- $::env(HANDOFF_VIEW) {
             }
         }
         write_port_figures $work/model_ocv_$label.txt
-        clear_derates $sdc
-        write_port_figures $work/model_nominal_$label.txt
 
         set excluded [dict create]
         set in [open $work/model_exclusions_$label.txt]
@@ -186,25 +207,31 @@ switch -- $::env(HANDOFF_VIEW) {
         }
         close $in
 
-        # Both views run at the corner's nominal delays with the same
-        # transitions at the inputs and the same loads. The model keeps each
-        # port net as a pin capacitance and drops its resistance, which the
-        # netlist times through the SPEF. On run 13 that leaves up to 19 ps
-        # on the scan chain ends, whose nets run to the west edge, and up to
-        # 15 ps on the ingress nets, at SS. The tolerance of 20 ps covers
-        # that and no more, so an arc that is off by a gate delay fails.
-        set nominal [read_port_figures $work/netlist_nominal_$tag.txt]
-        compare_port_figures model.$label $nominal [read_port_figures $work/model_nominal_$label.txt] \
-            $model_tolerance $excluded {input {setup hold} output setup}
+        # Both run with the block's derates and without uncertainty, with
+        # the same drivers and loads. The model's constraints carry the
+        # on-chip variation, and the top's derates reach its late and early
+        # arcs to the outputs.
+        set reference [read_port_figures $work/netlist_ocv_$tag.txt]
+        set measured  [read_port_figures $work/model_ocv_$label.txt]
+        compare_port_figures model.$label.inputs $reference $measured $model_tolerance $excluded \
+            {input {setup hold}}
+        compare_port_figures model.$label.outputs $reference $measured $model_tolerance $excluded \
+            {output setup}
+        compare_port_figures model.$label.output_hold $reference $measured $model_tolerance $excluded \
+            {output hold}
 
-        # The model has one arc to each output, the latest, so output hold
-        # on the model is optimistic by the spread between the earliest and
-        # the latest path. The derates are applied to the model's arcs at
-        # the top, but not to its setup and hold constraints.
-        compare_port_figures model.$label.output_hold $nominal [read_port_figures $work/model_nominal_$label.txt] \
-            0 $excluded {output hold} 0
-        compare_port_figures model.$label.ocv [read_port_figures $work/netlist_ocv_$tag.txt] \
-            [read_port_figures $work/model_ocv_$label.txt] 0 $excluded {input {setup hold} output setup} 0
+        # A model off by the tolerance must not hide a port hold miss
+        set smallest INF
+        set smallest_port -
+        dict for {port figures} [read_port_figures $work/netlist_$tag.txt] {
+            set hold [lindex $figures 2]
+            if {![dict exists $excluded $port] && $hold ne "INF" && ($smallest eq "INF" || $hold < $smallest)} {
+                set smallest $hold
+                set smallest_port $port
+            }
+        }
+        verdict [expr {$smallest ne "INF" && $model_tolerance < $smallest}] model.$label.margin \
+            [format "tolerance %.3f ps, smallest port hold slack %s ps at %s" $model_tolerance $smallest $smallest_port]
     }
 
     default {

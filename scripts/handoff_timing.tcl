@@ -6,6 +6,7 @@
 # environment variables
 set script_name handoff_timing
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/scripts/verdict.tcl
 source $project_dir/scripts/handoff_ports.tcl
 
 require_env {HANDOFF_DB HANDOFF_SPEF HANDOFF_MODE HANDOFF_CORNER HANDOFF_VIEWS HANDOFF_WORK}
@@ -51,53 +52,163 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
-# Mean clock arrival
+# Committed slack
 # ----------------------------------------------------------------------------
 
-# The committed SDC names a reference register near the mean while it is
-# read, and the timer then adds that register's derated arrival. The
-# numbers here hold the mean arrival of all registers of the clock.
-set written $work/${mode}_${label}_written.sdc
-write_sdc -no_timestamp -digits 3 $written
-set in [open $written]
-set lines {}
-foreach line [split [string map [list "\\\n" " "] [read $in]] "\n"] {
-    lappend lines [regsub -all {\s+} [string trim $line] " "]
+# The committed SDC counts each budget from the register that at_mean_arrival
+# names. The timer adds that register's clock arrival, and takes credit for
+# the clock path that the register shares with the block's end of a port's
+# path (common path pessimism removal). The slack at every port as sign-off
+# times it is taken with and without that credit, and the netlist must give
+# the first again under the hand-off SDC.
+if {![info exists ::sta_crpr_enabled]} {
+    fail sdc "the timer has no sta_crpr_enabled"
 }
-close $in
+proc port_slacks {} {
+    set slacks [dict create]
+    foreach port [get_ports *] {
+        dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    return $slacks
+}
+write_port_figures $work/committed_${mode}_$label.txt
+set with_credit [port_slacks]
+set ::sta_crpr_enabled 0
+set without_credit [port_slacks]
+set ::sta_crpr_enabled 1
 
-set delay_pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]((?: -clock_fall)?(?: -rise| -fall)?) -(min|max) -add_delay(?: -reference_pin \[get_pins \{[^\}]*\}\])? \[get_ports \{([^\}]+)\}\]$}
+# ----------------------------------------------------------------------------
+# Port delays as numbers
+# ----------------------------------------------------------------------------
+
+proc written_lines {path digits} {
+    write_sdc -no_timestamp -digits $digits $path
+    set in [open $path]
+    set lines {}
+    foreach line [split [string map [list "\\\n" " "] [read $in]] "\n"] {
+        lappend lines [regsub -all {\s+} [string trim $line] " "]
+    }
+    close $in
+    return $lines
+}
+
+# Times to 0.001 ps, and the derates with the digits of their products
+# (0.6745)
+set written $work/${mode}_${label}_written.sdc
+set derates [lsearch -all -inline [written_lines $work/${mode}_${label}_derates.sdc 6] set_timing_derate*]
+set lines [concat [lsearch -all -inline -not [written_lines $written 3] set_timing_derate*] $derates]
+
+set uncertainty [dict create]
+foreach line $lines {
+    if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\w+)$} $line -> check value clock]} {
+        dict set uncertainty $clock $check $value
+    }
+}
+
+# The latest or earliest arrival at a port from a rising clock edge, over
+# both transitions. An output counts from every clock that launches into
+# it, as a chain end of clk_div2 does into a budget against clk_fs.
+proc port_arrival {port side clock} {
+    set pin [sta::get_port_pin [get_ports $port]]
+    set arrivals {}
+    foreach transition {rise fall} {
+        set arrival [edge_arrival $pin $transition $side $clock ^]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    return [tcl::mathfunc::$side {*}$arrivals]
+}
+
+# An input's number is the arrival that the timer gives it, less the credit
+# of its worst path. An output's is the one that gives its worst path
+# sign-off's slack against a virtual clock, from the latest or earliest
+# arrival, the period and the uncertainty. A port without a timed path
+# counts from the reference register, late for -max and early for -min at
+# an input, and the other way round at an output, where it captures.
+set delay_pattern {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\]((?: -clock_fall)?(?: -rise| -fall)?) -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]*)\}\])? \[get_ports \{([^\}]+)\}\]$}
 
 set delays {}
-set mean [dict create]
+set references [dict create]
+set credits [dict create]
+set untimed 0
 foreach line $lines {
     if {![string match set_*put_delay* $line]} {
         continue
     }
-    if {![regexp $delay_pattern $line -> direction budget clock flags side port]} {
+    if {![regexp $delay_pattern $line -> direction budget clock flags side reference port]} {
         fail sdc "unparsed port delay in the written SDC: $line"
     }
-    if {![dict exists $mean $clock]} {
-        set arrival [mean_clock_arrival $clock]
-        if {$arrival == 0.0} {
-            fail sdc "$clock reaches no register, so its mean arrival is unknown"
+    if {$reference eq "" || $flags ne ""} {
+        fail sdc "$port has no reference register on the rising edge of $clock: $line"
+    }
+    if {![dict exists $references $reference]} {
+        set pin [get_pins $reference]
+        set early [edge_arrival $pin rise min $clock ^]
+        set late  [edge_arrival $pin rise max $clock ^]
+        if {$early eq "" || $late eq ""} {
+            fail sdc "$clock does not reach its reference register $reference"
         }
-        dict set mean $clock $arrival
+        dict set references $reference [list $clock $early $late]
     }
-    set arrival [dict get $mean $clock]
+    lassign [dict get $references $reference] - early late
+
+    set index [expr {$side eq "max" ? 0 : 1}]
+    set slack [lindex [dict get $with_credit $port] $index]
+    set slack_without [lindex [dict get $without_credit $port] $index]
+    set arrival [port_arrival $port $side [expr {$direction eq "input" ? $clock : "*"}]]
+    set timed [expr {$arrival ne "" && [slack_text $slack] ne "INF" && [slack_text $slack_without] ne "INF"}]
     if {$direction eq "input"} {
-        set value [expr {$budget + $arrival}]
+        if {!$timed} {
+            set value [expr {$budget + ($side eq "max" ? $late : $early)}]
+        } elseif {$side eq "max"} {
+            set value [expr {$arrival + $slack_without - $slack}]
+        } else {
+            set value [expr {$arrival + $slack - $slack_without}]
+        }
     } else {
-        set value [expr {$budget - $arrival}]
+        if {!$timed} {
+            set value [expr {$budget - ($side eq "max" ? $early : $late)}]
+        } elseif {$side eq "max"} {
+            set period [sta::time_sta_ui [[get_clocks $clock] period]]
+            set margin [expr {[dict exists $uncertainty $clock setup] ? [dict get $uncertainty $clock setup] : 0.0}]
+            set value [expr {$period - $margin - $arrival - $slack}]
+        } else {
+            set margin [expr {[dict exists $uncertainty $clock hold] ? [dict get $uncertainty $clock hold] : 0.0}]
+            set value [expr {$slack - $arrival + $margin}]
+        }
     }
-    lappend delays [list $direction $clock [string trim $flags] $side [format %.3f $value] $port]
+    if {$timed} {
+        set group "[regsub {\[\d+\]$} $port ""] [expr {$side eq "max" ? "setup" : "hold"}]"
+        set credit [expr {$slack - $slack_without}]
+        if {![dict exists $credits $group] || $credit > [dict get $credits $group]} {
+            dict set credits $group $credit
+        }
+    } else {
+        incr untimed
+    }
+    lappend delays [list $direction $clock "" $side [format %.3f $value] $port]
 }
 if {![llength $delays]} {
     fail sdc "the written SDC holds no port delay"
 }
-dict for {clock arrival} $mean {
-    puts [format "handoff_timing: %s %s, mean arrival of %s at its registers %.3f ps" $mode $label $clock $arrival]
+set reference_clocks [dict create]
+dict for {pin reference} $references {
+    lassign $reference clock early late
+    dict set reference_clocks $clock 1
+    puts [format "handoff_timing: %s %s, %s counts from %s, early %.3f ps, late %.3f ps" \
+        $mode $label $clock $pin $early $late]
 }
+dict for {group credit} $credits {
+    if {$credit > 0.0005} {
+        puts [format "handoff_timing: %s %s, %-22s sign-off's credit for the shared clock path up to %.3f ps" \
+            $mode $label $group $credit]
+    }
+}
+puts "handoff_timing: $mode $label, [expr {[llength $delays] - $untimed}] port delays from the timed slack, $untimed without a timed path"
 
 # ----------------------------------------------------------------------------
 # Clocks of the neighbours
@@ -106,11 +217,12 @@ dict for {clock arrival} $mean {
 # A budget against a generated clock would also take that clock's source
 # latency up to its gate, which differs from tap to tap and between timers.
 # The neighbours' divided clock is therefore a virtual clock with the same
-# waveform and uncertainty, and the budget holds the whole mean arrival.
+# waveform and uncertainty, and the budget holds the reference register's
+# whole arrival.
 set external [dict create]
 set external_lines {}
 foreach line $lines {
-    if {![regexp {^create_generated_clock -name (\S+) } $line -> clock] || ![dict exists $mean $clock]} {
+    if {![regexp {^create_generated_clock -name (\S+) } $line -> clock] || ![dict exists $reference_clocks $clock]} {
         continue
     }
     set object [get_clocks $clock]
@@ -201,12 +313,17 @@ proc title {file text} {
     puts $file "# [string repeat - 76]"
 }
 
-proc mean_lines {file} {
-    global mean
-    puts $file "# Mean clock arrival at the block's registers, which every port budget"
-    puts $file "# counts from, in ps:"
-    dict for {clock arrival} $mean {
-        puts $file [format "#   %-10s %9.3f" $clock $arrival]
+proc reference_lines {file} {
+    global references
+    puts $file "# Every port budget counts from a reference register's clock arrival. The"
+    puts $file "# numbers give each port the slack of the committed SDC, with the timer's"
+    puts $file "# credit for the clock path that the register shares with the block's end"
+    puts $file "# of the port's path. The registers, with their arrivals in ps:"
+    puts $file "#"
+    puts $file [format "#   %-10s %9s %9s  %s" clock early late register]
+    dict for {pin reference} $references {
+        lassign $reference clock early late
+        puts $file [format "#   %-10s %9.3f %9.3f  %s" $clock $early $late $pin]
     }
 }
 
@@ -217,7 +334,7 @@ puts $sdc ""
 puts $sdc "# Written from constraints/$mode.sdc and the final database. Times in ps,"
 puts $sdc "# loads in fF."
 puts $sdc ""
-mean_lines $sdc
+reference_lines $sdc
 title $sdc "Clocks, mode and environment"
 puts $sdc ""
 set explained 0
@@ -259,13 +376,16 @@ if {$mode ne "func"} {
 
 # The timing model is written with clk_fs alone, propagated through the
 # divider's gates, because write_timing_model leaves out every port whose
-# registers are clocked by a generated clock. write_timing_model does not
-# apply the derates, so they are left out and the model holds the corner's
-# nominal delays. No uncertainty goes in, since the top adds its own. Ports
-# under an exception get no arc.
+# registers are clocked by a generated clock. write_timing_model sets the
+# derates aside and counts a port's driving cell into every arc, the clock
+# port's into all of them, so the model is written at nominal delays from
+# transitions alone and corrected afterwards on the flat timing
+# (handoff_model.tcl). No uncertainty goes in, since the top adds its own.
+# Ports under an exception get no arc.
 set port_clocks {}
 set generated [dict create]
 set uncertainty_lines {}
+set derate_lines {}
 set exception_ports {}
 set case_ports {}
 set environment_lines {}
@@ -285,6 +405,8 @@ foreach line $lines {
         lappend environment_lines $line
     } elseif {[regexp {^set_(driving_cell|load|input_transition) } $line]} {
         lappend environment_lines $line
+    } elseif {[string match set_timing_derate* $line]} {
+        lappend derate_lines $line
     }
 }
 
@@ -310,11 +432,10 @@ foreach line $lines {
     }
 }
 
-# A driving cell would put its delay into the setup and hold of each input,
-# and the top adds its own driver again. The ports take the transition that
-# the SDC's driver gives at this corner instead.
+# The ports, the clocks too, take the transition that the SDC's driver
+# gives at this corner instead of the driver
 foreach port [get_ports *] {
-    if {[get_property $port direction] ne "input" || [get_full_name $port] in $clock_ports} {
+    if {[get_property $port direction] ne "input"} {
         continue
     }
     foreach side {max min} {
@@ -328,6 +449,36 @@ foreach port $exception_ports {
     puts $model_generation "set_false_path -from \[get_ports {$port}\]"
 }
 close $model_generation
+
+# ----------------------------------------------------------------------------
+# Reference environment of the model
+# ----------------------------------------------------------------------------
+
+# Read after the model is written, on the flat block and on the model in a
+# harness alike: the SDC's drivers and derates, and every input with an arc
+# delayed by 0 against clk_fs. The two give the figures that correct the
+# model port by port.
+set reference [open $work/model_reference_$label.sdc w]
+foreach clock $port_clocks {
+    foreach line $lines {
+        if {[regexp "^create_clock -name $clock " $line]} {
+            puts $reference $line
+        }
+    }
+    puts $reference "set_propagated_clock \[get_clocks {$clock}\]"
+}
+foreach line [concat $environment_lines $derate_lines] {
+    puts $reference $line
+}
+set reference_ports {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input" && $name ni [concat $clock_ports $case_ports $exception_ports]} {
+        lappend reference_ports $name
+    }
+}
+puts $reference "set_input_delay 0 -clock \[get_clocks {[lindex $port_clocks 0]}\] \[get_ports {$reference_ports}\]"
+close $reference
 
 # Ports that the model leaves without arcs, for the read-back
 set exclusions [open $work/model_exclusions_$label.txt w]
@@ -359,7 +510,7 @@ puts $sdc "# Constraints for ${design}_$label.lib, the functional mode's timing 
 puts $sdc "# with the ports of the block as the ports of the design. Times in ps, loads"
 puts $sdc "# in fF."
 puts $sdc ""
-mean_lines $sdc
+reference_lines $sdc
 title $sdc "Clocks"
 puts $sdc ""
 foreach clock $port_clocks {
@@ -411,8 +562,9 @@ foreach line $environment_lines {
     puts $sdc $line
 }
 puts $sdc ""
-puts $sdc "# The model holds the corner's nominal delays. These derates reach its arcs"
-puts $sdc "# to the outputs, but not its setup and hold constraints."
+puts $sdc "# The model's setup and hold constraints carry the block's on-chip variation."
+puts $sdc "# Its arcs to the outputs, a late one for setup and an early one for hold,"
+puts $sdc "# reach the block's flat arrivals with these derates."
 foreach line $lines {
     if {[regexp {^set_timing_derate -(early|late) \S+$} $line]} {
         puts $sdc $line

@@ -4,11 +4,8 @@
 
 # openroad passes no arguments to a script, so the paths come by environment
 # variables. The flow's run target supplies RCX_RULES.
-proc fail {item detail} {
-    puts [format "FAIL  %-30s %s" $item $detail]
-    puts "handoff_views: could not run"
-    exit 1
-}
+set script_name handoff_views
+source [file join [file dirname [info script]] verdict.tcl]
 
 foreach name {HANDOFF_DB HANDOFF_VIEWS HANDOFF_WORK RCX_RULES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
