@@ -193,9 +193,12 @@ set design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE)]
 
 # Hold endpoints whose new wires move furthest keep a larger margin: the
-# SRAM macros' inputs, the registers behind the data input ports, and scan
-# inputs whose launching flop hangs on another leaf clock net
-# (runs/eco_margins.rst)
+# SRAM macros' inputs, the registers behind the data and scan input ports,
+# and scan inputs whose launching flop hangs on another leaf clock net
+# (runs/eco_margins.rst). The ports' paths are searched from the ports:
+# a search filtered from every input, scan_en among them, had not ended
+# after 15 minutes in shift mode. The scan inputs come from one search of
+# every endpoint.
 proc leaf_net {pin} {
     set cell [get_cells -of_objects $pin]
     set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
@@ -213,13 +216,6 @@ proc long_endpoints {margin} {
             lappend sram_pins $pin
         }
     }
-    set data_ports {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni {clk_fs scan_clk}} {
-            lappend data_ports $port
-        }
-    }
-    set scan_pins [get_pins -hierarchical -filter "lib_pin_name == SI"]
 
     # A search frees the path ends of the one before, so each is read out
     # before the next
@@ -228,14 +224,17 @@ proc long_endpoints {margin} {
         -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
     }
-    foreach path [find_timing_paths -path_delay min -from $data_ports -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -from [get_ports {ing_* div_sync scan_in*}] \
+        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         lappend ends [get_property $path endpoint]
     }
-    foreach path [find_timing_paths -path_delay min -to $scan_pins -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[catch {get_property $end lib_pin_name} name] || $name ne "SI"} {
+            continue
+        }
         set start [get_property $path startpoint]
-        set end   [get_property $path endpoint]
         if {[get_ports -quiet [get_full_name $start]] ne ""} {
             continue
         }
