@@ -314,19 +314,87 @@ if {$step eq "ports"} {
     repair_hold_all
 }
 
+# The resizer puts a port's hold buffer at the port, which on the north
+# edge lies over the macro band, out of the legaliser's reach. Such cells
+# are moved inside the core and just south of the obstruction first.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set obstructions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend obstructions [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend obstructions [$blockage getBBox]
+    }
+}
+set moved_in 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {min(max([$cell xMin], [$core xMin]), [$core xMax] - [$cell getDX])}]
+    set y [expr {min(max([$cell yMin], [$core yMin]), [$core yMax] - [$cell getDY])}]
+    foreach box $obstructions {
+        if {$x + [$cell getDX] > [$box xMin] && $x < [$box xMax]
+            && $y + [$cell getDY] > [$box yMin] && $y < [$box yMax]} {
+            set y [expr {[$box yMin] - [$cell getDY] - $dbu}]
+        }
+    }
+    if {$x != [$cell xMin] || $y != [$cell yMin]} {
+        $inst setLocation $x $y
+        incr moved_in
+    }
+}
+puts "eco: $moved_in new cells moved off the macros and into the core"
+
 # Every cell that the repairs neither added nor resized stays on its site,
-# so that its pins keep their access points and its nets their wires
-set locked {}
+# so that its pins keep their access points and its nets their wires. A
+# new buffer that finds no free site among them (DPL-0036, five hold
+# buffers at once in the development run) frees the cells around it, first
+# within 5 um and then within 20 um, and the legaliser runs again.
+set locked [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
         && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        dict set locked $name $inst
     }
 }
-detailed_placement
-foreach inst $locked {
+foreach radius {5 20 -1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$radius < 0} {
+        error "eco: detailed placement failed: $message"
+    }
+    set stuck [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $log]
+    set freed 0
+    foreach {match name} $stuck {
+        set box [[$block findInst $name] getBBox]
+        puts "eco:   $name at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) um"
+        set reach [expr {$radius * $dbu}]
+        dict for {other inst} $locked {
+            set cell [$inst getBBox]
+            if {[$cell xMax] > [$box xMin] - $reach && [$cell xMin] < [$box xMax] + $reach
+                && [$cell yMax] > [$box yMin] - $reach && [$cell yMin] < [$box yMax] + $reach} {
+                $inst setPlacementStatus PLACED
+                dict unset locked $other
+                incr freed
+            }
+        }
+    }
+    puts "eco: [expr {[llength $stuck] / 2}] cells without a site, $freed cells within $radius um freed"
+}
+dict for {name inst} $locked {
     $inst setPlacementStatus PLACED
 }
 
