@@ -275,34 +275,48 @@ estimate.
 ----------------
 
 Every input is driven by BUFx2_ASAP7_75t_R (section 3.1), and every output
-carries 5 fF. Port budgets count from the mean arrival of the named
-clock at the block's registers, which the SDC takes through
-``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``. Minimum delays are 0 ps.
-The table gives the budgets and the worst slack measured at each port group
-on run 29's final database by the hand-off's flat timing (``make
-handoff``), with each port budget counted from the mean clock arrival of
-all registers of its clock. Sign-off counts from one reference register
-near that mean, so its figures differ (``scan_in`` hold in shift mode at
-FF: +0.25 ps at worst over all endpoints in sign-off, +19.7 ps here).
+carries 5 fF. Port budgets count from the mean arrival of the named clock
+at the block's registers, which the SDC takes through ``at_mean_arrival``
+of ``/opt/signoff/sdc.tcl``. That call names the register whose clock
+arrival lies nearest the mean as the reference of each delay, and the
+timer counts the budget from that register's clock arrival with the
+derates of section 4.2. It also takes credit for the clock path that the
+reference register shares with the register at the block's end of a
+port's path (common path pessimism removal). Minimum delays are 0 ps.
 
-.. table:: Port budgets and slack, run 29
+The hand-off SDC files of section 9 hold the budgets as numbers on
+virtual clocks, a pair for each port, with the credit of the port's worst
+path in its numbers. They give every port the slack that the committed SDC
+gives it on the same database, which the read-back holds to 0.011 ps. The
+table gives the budgets, the worst slack of each port group and the
+largest credit in the group on the development build of commit 7312bf5
+(with a working-tree change to ``flow/clock_tree.tcl``), extracted and
+timed from its final database by ``scripts/handoff.sh``.
 
-   ====================================  =====  ========  ====  ==========================================
-   Ports                                 Mode   Clock     Max   Worst slack, setup SS / hold FF (ps)
-                                                          (ps)
-   ====================================  =====  ========  ====  ==========================================
-   ``ing_*`` inputs                      func   clk_div4  1700  +1643.1 / +38.0
-   ``egr_*`` outputs                     func   clk_div4  1510  +1878.1 / +25.9
-   ``div_sync`` input                    func   clk_fs    420   +314.4 / +46.9
-   ``scan_in`` inputs                    func   clk_fs    100   +518.9 / +21.0
-   ``scan_out`` outputs                  func   clk_fs    100   +421.9 / +58.1
-   ``ing_*``, ``div_sync`` inputs        shift  scan_clk  2000  +7398.8 / +27.1
-   ``scan_in`` inputs                    shift  scan_clk  2000  +7465.6 / +19.7
-   ``scan_en`` input                     shift  scan_clk  2000  +4687.0 / +30.2
-   ``scan_out`` outputs                  shift  scan_clk  2000  +7308.5 / +50.5
-   ``egr_*`` outputs                     shift  scan_clk  2000  +7415.6 / +27.9
-   ``rst_n`` input                       both   none      3764  +3691.6 (set_max_delay)
-   ====================================  =====  ========  ====  ==========================================
+.. table:: Port budgets and slack, development build of 7312bf5
+
+   ================================  =====  ========  ====  ===================  ===============
+   Ports                             Mode   Clock     Max   Worst slack, setup   Credit, SS / FF
+                                                      (ps)  SS / hold FF (ps)    (ps)
+   ================================  =====  ========  ====  ===================  ===============
+   ``ing_*`` inputs                  func   clk_div4  1700  +1587.7 / +31.2      21.5 / 13.6
+   ``egr_*`` outputs                 func   clk_div4  1510  +1908.2 / +26.2      18.0 / 11.2
+   ``div_sync`` input                func   clk_fs    420   +284.4 / +21.5       0 / 0
+   ``scan_in`` inputs                func   clk_fs    100   +483.2 / +20.0       0 / 0
+   ``scan_out`` outputs              func   clk_fs    100   +528.4 / +90.1       0 / 0
+   ``ing_*``, ``div_sync`` inputs    shift  scan_clk  2000  +7318.4 / +6.3       0 / 0
+   ``scan_in`` inputs                shift  scan_clk  2000  +7430.3 / +13.1      0 / 0
+   ``scan_en`` input                 shift  scan_clk  2000  +4842.9 / +26.7      0 / 0
+   ``scan_out`` outputs              shift  scan_clk  2000  +7424.5 / +87.0      0 / 0
+   ``egr_*`` outputs                 shift  scan_clk  2000  +7465.1 / +47.7      0 / 0
+   ``rst_n`` input                   both   none      3764  +3719.8 (max delay)  0 / 0
+   ================================  =====  ========  ====  ===================  ===============
+
+Only the ports against clk_div4 take a credit on this database, and
+without it their slack would be lower by as much. The hand-off SDC files of
+run 29 counted every budget from the mean clock arrival of all registers
+instead, which differed from sign-off by the reference register's offset
+from the mean, its derate and the credit.
 
 The chain ends are static in the functional mode and the functional ports
 are idle in shift mode. Each still gets a budget so that no port is left
@@ -505,15 +519,106 @@ table lists the views.
    ===============================  ==============================================================
 
 The kit's extraction rules hold one process model, so one SPEF serves the
-slow and the fast corner. The hand-off SDC files carry the mean clock
-arrival of the final database as plain numbers in place of the
-``at_mean_arrival`` calls of the committed files. The read-back passes when
-the netlist with the SPEF and each hand-off SDC gives the flat slack of
-the database at every port to 0.01 ps, the timing model gives it to 1 ps,
-the GDS and the abstract agree, and the LVS netlist links against the kit.
+slow and the fast corner. The hand-off SDC files replace the
+``at_mean_arrival`` calls of the committed files by numbers on virtual
+clocks, which give every port the slack of the committed SDC
+(section 4.3).
+
+9.1 Timing models
+-----------------
+
+Each corner's model is written by ``write_timing_model`` in an OpenROAD
+session that loads that corner alone. With several corners loaded, the
+fast model takes the slow clock-to-output delays and hides hold misses at
+the top. ``write_timing_model`` sets the derates aside and counts a port's
+driving cell into every arc, the clock port's into all of them, so the
+model is written from constraints without a driving cell, in which every
+input, ``clk_fs`` included, takes the transition that BUFx2_ASAP7_75t_R
+gives it. The model so written holds nominal delays and one arc to each
+output, from its latest path, and the top sees each port net as a
+capacitance without its resistance.
+
+Every constraint and arc is then corrected on the flat block. The block
+and the model in a harness are timed in one reference environment, with
+BUFx2_ASAP7_75t_R at every input, 5 fF at every output, the derates of
+section 4.2 and every input delayed by 0 ps against clk_fs. A setup or
+hold constraint moves by the difference in slack, and an arc to an output
+by the difference in arrival over the derate that the top applies to it.
+Every output gets a second arc from its earliest path, which the timer
+takes for hold. The constraints then carry the block's on-chip variation,
+and the derates of the model SDC (0.95 and 1.05) reach the arcs.
+
+The table gives the largest correction of each port group on the
+development build of section 4.3, split into the uncorrected model's own
+error at nominal delays and the on-chip variation. At the inputs the error
+is mostly the resistance of the port nets, and at the early arcs it is the
+spread between the latest and the earliest path, by which the single arc
+of the uncorrected model overstated the hold slack.
+
+.. table:: Largest model corrections, development build of 7312bf5 (ps)
+
+   =====================  ===========  ========  ==============  ========  ==============
+   Ports                  Arc          SS error  SS variation    FF error  FF variation
+   =====================  ===========  ========  ==============  ========  ==============
+   ``ing_*`` inputs       setup        10.7      25.9            7.8       15.3
+   ``ing_*`` inputs       hold         10.7      26.9            7.9       16.0
+   ``div_sync`` input     setup, hold  0.4       20.3            0.2       12.9
+   ``scan_in`` inputs     setup, hold  5.5       22.8            4.1       13.3
+   ``egr_*`` outputs      late         5.1       24.7            7.6       15.4
+   ``egr_*`` outputs      early        34.4      23.1            19.3      14.4
+   ``scan_out`` outputs   late         5.5       26.6            6.5       16.3
+   ``scan_out`` outputs   early        31.3      25.1            15.3      15.3
+   =====================  ===========  ========  ==============  ========  ==============
+
+In the reference environment the model gives the netlist's slack. With
+another driver at an input or another load at an output, the top's timer
+sees the port net as its capacitance alone, and the difference grows with
+the net's resistance.
+
+9.2 Read-back
+-------------
+
+The read-back passes when every one of the following holds:
+
+* the netlist with the SPEF and each hand-off SDC gives the flat slack of
+  the database at every port within 0.01 ps, and the committed SDC's slack
+  within 0.011 ps
+* each timing model in a harness with its model SDC gives the netlist's
+  slack without uncertainty within 0.012 ps at every port, for input
+  setup and hold and for output setup and hold
+* that tolerance lies below the smallest port hold slack of the corner
+* each model was written in a session with one corner and that corner's
+  libraries alone, and without a driving cell
+* the GDS and the abstract agree, and the LVS netlist links against the
+  kit
+
+The model's tolerance is the netlist's 0.01 ps and 0.0005 ps for each of
+the four sets of figures between the two, which are written to 0.001 ps.
 ``make handoff-cases`` runs the read-back on the bad inputs listed in
-``tests/cases/handoff_cases.txt``, each of which must fail. No run has yet
-written the views from a signed-off database.
+``tests/cases/handoff_cases.txt``, each of which must fail.
+
+The table compares the last two runs of the hand-off. Run 29 wrote the
+views from its signed-off database (commit 83cbafd) with the earlier
+model, which held nominal delays without on-chip variation at the inputs
+and one arc to each output (runs/release.rst section 4).
+
+.. table:: Hand-off runs
+
+   ==========================  ===============================  ===================================
+   Figure                      Run 29                           Development build of 7312bf5
+   ==========================  ===============================  ===================================
+   steps passed                21 of 21                         23 of 23, in 12 minutes
+   model against netlist       13.2 ps at SS, 9.3 ps at FF      0.002 ps at SS and at FF
+   model tolerance             20 ps                            0.012 ps
+   smallest port hold slack    not judged                       +52.3 ps at SS, +19.95 ps at FF
+                                                                (``scan_in[3]``, ``scan_in[1]``)
+   netlist against committed   not compared                     0.007 ps at worst
+   SDC
+   bad-input cases rejected    not recorded                     10 of 10
+   ==========================  ===============================  ===================================
+
+The development build is no release: ``make signoff`` has not been run on
+it, so its views are not signed off.
 
 10 Open misses
 ==============
