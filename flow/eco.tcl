@@ -18,11 +18,13 @@ set changes $::env(RESULTS_DIR)/$::env(ECO_CHANGES)
 # Detailed route of the nets that the repair steps took up, on the guides
 # their incremental global routes left. Every other wire, the clock nets
 # among them, stays as the first route laid it.
+# A wire's shape count and code length stand for its shapes, which the
+# flow's Tcl cannot iterate (scripts/wire_compare.tcl measures the same)
 proc wire_lengths {block} {
     set lengths [dict create]
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set lengths [$net getName] [[$net getWire] getLength]
+            dict set lengths [$net getName] [list [[$net getWire] count] [[$net getWire] length]]
         }
     }
     return $lengths
@@ -128,7 +130,7 @@ if {$step eq "route"} {
     set kept 0
     set relaid {}
     dict for {name length} $before {
-        if {[dict exists $after $name] && [dict get $after $name] == $length} {
+        if {[dict exists $after $name] && [dict get $after $name] eq $length} {
             incr kept
         } else {
             lappend relaid $name
@@ -140,7 +142,7 @@ if {$step eq "route"} {
             incr clock_relaid
         }
     }
-    puts "eco: $kept of [dict size $before] routed nets kept their wire length, [llength $relaid] changed\
+    puts "eco: $kept of [dict size $before] routed nets kept their wires, [llength $relaid] laid again\
         ($clock_relaid clock nets)"
 
     filler_placement $::env(FILL_CELLS)
