@@ -1,7 +1,7 @@
 ..
    ===========================================================================
-   eco_margins.rst : how far the ECO's route moves hold and slew (run 27),
-   and the ECO of run 28
+   eco_margins.rst : how far the ECO's route moves hold and slew
+   (runs 27 and 30)
    ===========================================================================
 
 =========================================
@@ -196,3 +196,44 @@ equal to run 27's and routed it. After the route, at sign-off:
 The margins held but for the port list; ``scan_in`` belongs in it, which
 ``flow/eco.tcl`` does not yet do, since a change there would run the ECO
 and its 87-minute route again.
+
+7 Second route: run 30, wires kept
+==================================
+
+From release 1.1 the ECO holds every untouched cell on its site and routes
+only the nets that its repairs touched (``flow/eco.tcl``). Run 30, the
+development build of release 1.1, was measured the same way as section 2:
+its last repair step (``5_8_eco_shift.odb``) and the route step's result
+(``5_9_eco_route.odb``), each with a SPEF that ``flow/extract.tcl`` wrote,
+at FF, 2 threads. ``scripts/wire_compare.tcl`` counted the wires the route
+kept.
+
+.. code-block:: none
+
+   wire_compare: 66384 of 66725 routed signal nets kept (99.49%), 341 laid again
+   wire_compare: clock nets laid again: 139 of 1051
+
+   func   hold: 7836 endpoints under 30 ps in both
+            change (ps): min -8.5, 1st percentile -4.5, 5th -0.4, median 0.0
+            66 endpoints lost more than 5 ps
+   shift  hold: 7885 endpoints under 30 ps in both
+            change (ps): min -14.8, 1st percentile -4.8, 5th -0.5, median 0.0
+            74 endpoints lost more than 5 ps
+   func   slew: 87 pins over 200 ps in both
+            ratio after/before: median 1.00, 99th percentile 1.10, max 1.10
+            0 pins over 320 ps after
+
+Of the 74 endpoints that lost more than 5 ps in shift mode, 65 are SRAM
+inputs (most on the odd macros of buffers 1 and 2, whose address and data
+nets took hold buffers and were laid again), 6 are ``u_ingress.port_iq``
+registers (-9.0 to -14.8 ps), two are Farrow SI pins (-10.8 and -8.2 ps)
+and one is ``u_clock_root.sync_sample`` (-6.7 ps, behind ``div_sync``).
+These are the classes that keep ``ECO_LONG_MARGIN`` (15 ps), and no loss
+exceeded it; the worst, 14.8 ps, left 0.2 ps of it. The rest of the block
+moved by less than 5 ps.
+
+The router still laid 139 clock nets again where the new cells' wires
+met them, although no repair touched a clock net. ``detailed_route`` has
+no setting that keeps a net's wires, and FIXED wires have stalled it on
+this machine, so this stays open. The two routes agree on the
+classes; the margins are kept.
