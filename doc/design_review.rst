@@ -376,4 +376,10 @@ judges it. A row stays open until that run has passed.
           of setup at SS, the SRAM hold check                 section 6)
           grows from 75 to 78.8 ps, and the early
           read gives 8 ps less hold
+   CR-21  A tree buffer over the macro band is      serious   Move each buffer to the nearest free side   sign-off clocks (slew at TT),        open
+          moved south of it, up to 43 um from its             of its obstruction: beside it where the     clock_report.tcl
+          sinks. Run 30's ingress leaf reached                band ends, else south of it
+          59.8 ps of clock slew at TT after the
+          first route and 61.3 ps after the ECO's,
+          against 60 ps (7 pins)
    =====  ========================================  ========  ==========================================  ===================================  ========

@@ -674,13 +674,19 @@ in a session that writes no database. Extraction drops the detailed
 router's patch shapes from the wires it reads, and a database written
 after it fails sign-off's routing, DRC and LVS checks (run 24). Nets
 without wires, which an earlier step took up or a repair changed, are
-timed on placement estimates. The ECO's route step then lays every signal
-wire again from a new global route, so the repairs keep margins measured
-on run 27's route (``runs/eco_margins.rst``): 5 ps of hold over the
-uncertainty, 15 ps at the SRAM inputs and the registers behind the input
-ports, slew 25% under the limit, and no net longer than 100 um unbuffered.
+timed on placement estimates. Every cell that a repair step neither adds
+nor resizes is locked while the new cells are legalised, each step adds its
+changes to the first route's global route incrementally, and the ECO's
+route step lays only the nets whose pins changed. Run 30 kept 99.5% of the
+signal wires, and the router laid 139 of 1,051 clock nets again where new
+wires met them. The repairs keep margins measured on two routes
+(``runs/eco_margins.rst``): 5 ps of hold over the uncertainty, 15 ps at the
+SRAM inputs, the registers behind ``ing_*``, ``div_sync`` and ``scan_in``
+and the scan inputs launched from another leaf clock net, slew 25% under
+the limit, and no net longer than 100 um unbuffered.
 
-The flow runs on eight threads, so that runs repeat exactly. Synthesis maps
+The flow runs on twelve threads (``FLOW_CORES``), so that runs repeat
+exactly; CI holds it to eight. Synthesis maps
 at SS without the stock adder map, and each unit under the top is mapped by
 ABC on its own and flattened afterwards, because ABC relaxes every path of a
 module to the longest one in it. Synthesis maps with LVT and RVT cells only.
@@ -693,4 +699,6 @@ words, and the flops would no longer carry the RTL's register names.
 
 ``tests/cases/floorplan_bad.mk`` holds flow settings that the floorplan check
 must reject (a 3:1 die and signals up to M9). It is run by pointing
-``CHECK_CONFIG`` at it in place of ``flow/config.mk``.
+``CHECK_CONFIG`` at it in place of ``flow/config.mk``. The check must also
+reject ``tests/cases/floorplan_synth_grown.txt``, a synthesis report whose
+area gives 54.6% at the start, given as ``CHECK_SYNTH_STAT``.

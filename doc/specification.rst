@@ -891,9 +891,11 @@ at LAGS = 3.
 
 The outline was first derived from a synthesised area of 12,798 um2. The
 frozen RTL adds 21 um2 (the tracker's update registers), which moves the
-starting utilization by 0.1 point, so the outline stands. The floorplan
-check allows 54 +/- 3% at the start and at most 70% with the placed cells,
-taps and macros.
+starting utilization by 0.1 point, so the outline stands. The outline is
+frozen, so the floorplan check holds the starting utilization to 54% as
+rounded (53.5% to 54.5%) and allows at most 70% with the placed cells,
+taps and macros. Release 1.1's synthesis (run 30) gives 12,887.8 um2, or
+54.4%.
 
 8.2 Regions
 -----------
