@@ -18,6 +18,26 @@ straps on M5 to M7 show as the regular grid): the Farrow engine in the
 full-height centre, the eight alignment macros in two groups of four at the
 north edge, and the two capture macros at the east end.
 
+## Releases
+
+Each release is one commit, built from a clean checkout of it by
+`make signoff` on the flow's pinned thread count.
+
+| Version | Commit | Run | Verdict | What changed |
+|---|---|---|---|---|
+| 1.0 | 688f678 | 29, and a repeat of `make signoff` from a clean checkout of 688f678 on another machine, which gave the same verdict and figures | SIGNOFF PASS | first signed-off release |
+| 1.1 | 4f99f43 | 32, under way | not signed off yet | the ECO keeps the wires it does not touch and holds hold at its own margins (no VT-swap step), SRAM derates carry OCV, hand-off models carry OCV and early output arcs, the trunk has double spacing, tree buffers leave the macro band by the nearest side, the unreachable align_buffer branch is gone |
+
+Main holds release 1.1's code (commit 4f99f43 and documents after it).
+Its release run 32 had not ended when these lines were written, so 1.1 is
+not signed off and 1.0 remains the signed-off release. The state and
+figures below are those of release 1.0 (run 29, commit 688f678) unless a
+line names run 30, the development build of 1.1 (runs/eco_margins.rst,
+section 7). Run 30's sign-off, checks run separately, failed clocks
+(61.3 ps of clock slew at TT on seven ingress registers, against 60 ps),
+whose cause, a tree buffer moved 43 um off its registers, is mended in
+4f99f43 (doc/design_review.rst, CR-21).
+
 ## State
 
 The block is **signed off**: the release run 29's `make signoff` ended
