@@ -101,48 +101,35 @@ does not carry) did not recur.
 | Hand-off views | each read back, Liberty within 20 ps of flat timing | 21 of 21 steps, within 13.2 ps | run 29, make handoff | met |
 | Sign-off record | runs/signoff.csv | written by `signoff run --record` on run 29 | run 29 | met |
 
-Known weaknesses, each to be worked on:
+Known weaknesses of release 1.0, and what main's code (1.1) does about
+them:
 
-* The worst hold path keeps 0.25 ps at FF (a scan SI path): the ECO's
-  route lays every signal wire again, and the repairs stand on margins
-  measured on one earlier route. `scan_in` ports are not yet among the
-  endpoints that keep the larger margin; the one miss this left was
-  mended by the VT-swap step, which only swaps buffers and inverters to
-  their RVT twin.
-* The ECO's route step lays every signal wire again from a new global
-  route (87 minutes in run 29). The form that kept the untouched wires
-  stopped in run 27 with DRT-1231 (no access point) on the SE pin of an
-  untouched scan flop; it is not written again.
-* The VT-swap step sits in flow/eco_vt.mk, included by the Makefile, and
-  not in flow.mk, whose whole text the ECO's fingerprint covers.
-* The VT-swap step mends a miss whose cause lies in flow/eco.tcl (the
-  missing `scan_in` endpoints), a fix after the fact. Its SS check fails
-  only on a swapped cell's own setup miss, and has not yet been seen to
-  fail on a bad input.
-* flow/eco_vt.tcl, flow/eco.tcl, scripts/route_drift.tcl and
-  scripts/load_corner.tcl each load the database, SPEF and mode in their
-  own lines; one shared loader would serve all four.
-* The router does not know the deck's V1 corner-to-corner rule with M2
-  end-caps (V1.S.2); run 27 had one such marker at an ICGx5p33DC clock
-  gate's CLK pin, run 29 none. Nothing in the flow prevents it.
+* Hold at FF kept 0.25 ps in 1.0, with one miss mended by a VT swap after
+  the route. 1.1's ECO keeps the untouched wires, holds the registers
+  behind `scan_in` and the cross-leaf scan inputs to 15 ps, and has no
+  VT-swap step; run 30 closed hold at +4.8 ps (FF) with no step after the
+  route.
+* The ECO's route laid every wire again in 1.0. In run 30 it kept 99.5%
+  of them, but the router still laid 139 of 1,051 clock nets again where
+  new wires met them, and nothing in the flow prevents that.
+* The tree's padding leaves 8 of 33 tap gates more than its 8 ps
+  tolerance from their clock's target (9 to 23 ps early without a pad, one
+  12.4 ps late, run 30): the smallest pad cell is 27 ps at SS (CR-5,
+  open).
 * The pads are RVT and LVT cells on an SLVT tree, sized at SS, so padded
-  gates come about 10 to 14 ps early at FF and TT (doc/design_review.rst,
-  CR-6), and a gate more than 128 ps early keeps the rest of its gap
-  (CR-5).
-* The hand-off Liberty models hold nominal delays (the top's derates reach
-  the output arcs but not the input checks), and the GDS pins are pin
-  markers over the M5 and M4 routing only.
+  gates come about 10 to 14 ps early at FF and TT (CR-6); hold repair
+  covers it at every corner in runs 29 and 30.
+* The router does not know the deck's V1 corner-to-corner rule with M2
+  end-caps (V1.S.2); run 27 had one such marker, runs 29 and 30 none.
+* `scripts/clock_report.tcl` prints a clock pair with no register pairs
+  as information and passes, as the cross-ratio table did before 1.1, and
+  `scripts/utilization.tcl` still allows 54 +/- 1% where the floorplan
+  check now holds 54% as rounded.
+* The ECO calls `rsz::repair_hold_pin`, a resizer command outside the
+  documented set.
 * The rtl check proves most compare points and settles 109 of 7,235
   registers over 64 random runs of 20,000 cycles (correlator partial
-  products among them). Synthesis maps only the Farrow subfilters' arrays
-  to flops ahead of its memory passes; other register arrays still pass
-  through them and match today.
-* rtl/align_buffer.sv lines 136 and 137 cannot be reached: seed_write is
-  high only in the cycle after an accepted command, when read_issue equals
-  the reset's inverse. The sign-off command matches coverage exclusions by
-  source text, which would also drop the covered line 78, so no exclusion
-  is set and coverage counts them as missed. Removing them is an RTL
-  change that has not been made.
+  products among them).
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the
   edge that samples div_sync) is stated by this block and must be
   confirmed by the top's divider distribution.
@@ -200,14 +187,14 @@ minutes; the commits after a9efb23 change only documents and run records.
 | `make cts-tree`     | the clock tree stage alone                               |
 | `make cts`          | clock trees, chain reorder, setup repair at SS and hold repair at FF |
 | `make route`        | global and detailed routing, antenna repair              |
-| `make eco`          | output port buffers, repair at SS and FF in both modes on extracted wires, and a new route |
-| `make eco-vt`       | the RVT twin for buffers on hold paths that the ECO's route left short, wires unchanged |
+| `make eco`          | output port buffers, repair at SS and FF in both modes on extracted wires, and a route of the touched nets only |
 | `make extract-cases` | the ECO's extraction session on its bad inputs, each of which must fail |
 | `make final`        | fill, extraction, final netlist and GDS                  |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
 | `make scan`         | scan shift simulation of the final netlist               |
 | `make physical`     | insertion delay, skew, cross-ratio table, SLVT, utilization |
-| `make signoff`      | the flow to GDS, the sign-off run and all the project's checks |
+| `make physical-cases` | the physical checks on their bad inputs, each of which must fail |
+| `make signoff`      | the flow to GDS, the sign-off run, all the project's checks and their bad-input cases, and the hand-off views |
 | `make handoff`      | GDS, LEF, Liberty models at SS and FF, netlists, SPEF and SDC of both modes in build/handoff/, each read back |
 | `make handoff-cases` | the hand-off read-back on its bad inputs, each of which must fail |
 
