@@ -20,8 +20,10 @@ later the outline derived for 54% (313.20 x 78.30 um). Runs 9, 10, 12 and
 before its ECO (runs/signoff_run14.rst). Runs 24 and 27 were release runs
 that did not pass; run 24's DRC column fails after the ECO's route step
 and passes before it. Run 28 is the ECO's repair steps alone on run 27's
-route, with slack on estimates before a route. Run 29 is the release run
-that passed sign-off.
+route, with slack on estimates before a route. Run 29 is release 1.0,
+which passed sign-off. Run 30 is release 1.1's development build, judged
+by sign-off checks run separately (clocks failed on clock slew at TT), and
+run 31 a release attempt stopped in its detailed route.
 
 .. table:: Runs
 
@@ -57,4 +59,6 @@ that passed sign-off.
    27   GDS         3     67,936  +111.9    0         -17    0         1     9,415        release_run27.rst
    28   ECO steps   3             +112.1    0         +5                                  eco_margins.rst
    29   GDS         3     68,545  +106.3    0         +0.25  0         0     9,482        release.rst
+   30   GDS         3     69,037  +95.6     0         +4.8   0         0     9,527        release_1_1.rst
+   31   routing     3                                                                     release_1_1.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
