@@ -455,7 +455,7 @@ on each rail. The block is one flat level, but on the chip its drop adds to
 that of the top's grid, so the share of the chip's limit that the block
 uses is its own measured drop against 3%.
 
-.. table:: Power and IR drop, run 29 (sign-off)
+.. table:: Power and IR drop, runs 29 and 32 (sign-off)
 
    ==============================  ==========
    Figure                          Value
@@ -646,9 +646,13 @@ it, so its views are not signed off.
 10 Open misses
 ==============
 
-The release run, run 29 (runs/release.rst), passed every check of the
+Release 1.0 (run 29, runs/release.rst) passed every check of the
 sign-off command (SIGNOFF PASS) and every check of the project's own, and
-``signoff/pending`` holds no row. What the block cannot confirm by itself
+``signoff/pending`` holds no row. Release 1.1 (run 32,
+runs/release_1_1.rst) passed every check of the sign-off command once its
+record was renewed, and misses one item of the project's own: skew within
+clk_fs at SS is 82.0 ps against 80 (section 3.2). 1.1 is therefore not
+signed off, and 1.0 remains the signed-off release. What the block cannot confirm by itself
 stays with the top: the clk_div4 phase contract of section 3.3 and the
 clock balancing of section 3.2. The figures that rest on the SRAM
 macros' typical-only model (SRAM path slack, power and IR drop) are
