@@ -104,7 +104,7 @@ routed run and sign-off have run on it. The table lists the cases.
           registers move from the root to the
           clk_fs register gate of their tap, whose
           ENA is tied high
-   CR-2   A pad between the tap net and a clk_div2  none      None needed. A pad is a buffer on the       clock_report.tcl (sinks with none    open
+   CR-2   A pad between the tap net and a clk_div2  none      None needed. A pad is a buffer on the       clock_report.tcl (sinks with none    closed
           or clk_div4 gate's CLK pin could cut the            clk_fs tap net, so the trace passes         or several clocks), sign-off clocks
           path along which OpenSTA traces the                 through it (run 13 traced both clocks       check
           divided clocks from the clk_fs port to              through BUFx2 pad chains). Each tap gate,
@@ -137,7 +137,7 @@ routed run and sign-off have run on it. The table lists the cases.
           gap, and the stage neither fails nor
           reports it. Run 14's tap means spanned
           271 to 460 ps
-   CR-6   The pads are RVT and LVT hold buffers on  minor     Use SLVT delay cells (BUFx2 and HB2xp67 in  clock_report.tcl at FF               open
+   CR-6   The pads are RVT and LVT hold buffers on  minor     Use SLVT delay cells (BUFx2 and HB2xp67 in  clock_report.tcl at FF               closed
           an SLVT tree, sized at SS. From SS to FF            SLVT, chained), or leave the difference to  (information), sign-off hold at TT
           their delay falls to 0.48 to 0.55 of its            hold repair at FF and state it              and FF
           value, that of the SLVT buffers to 0.59
@@ -357,7 +357,7 @@ judges it. A row stays open until that run has passed.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   CR-18  A non-default rule of double width on     moderate  Double spacing only, on M2 to M7, for the   sign-off drc and routing, the ECO    open
+   CR-18  A non-default rule of double width on     moderate  Double spacing only, on M2 to M7, for the   sign-off drc and routing, the ECO    closed
           the trunk is no legal width on M4 to                eight trunk nets from the mux to the taps.  route's count of clock nets laid
           M7: the kit's width tables allow 1x and             The tree builder's own nets keep its        again, clock_report.tcl insertion
           then 5x (0.024 and 0.12 um on M4 and                default rule. The estimate stays that of    and skew against run 29
@@ -371,15 +371,42 @@ judges it. A row stays open until that run has passed.
           neighbourhood can push a new buffer far             touched nets, takes up the net of a pin
           from its net; guides of the first route             that the router stops on, retries, and
           must survive to the ECO                             prints what the ECO placed within 1 um
-   CR-20  The SRAM derates now carry the 5% OCV.    moderate  Delays derated 1.575 late and 0.6745        sign-off slack, cross-ratio table    open
+   CR-20  The SRAM derates now carry the 5% OCV.    moderate  Delays derated 1.575 late and 0.6745        sign-off slack, cross-ratio table    closed
           The clk_div2-to-clk_fs reads lose 16 ps             early, checks 1.575 (specification
           of setup at SS, the SRAM hold check                 section 6)
           grows from 75 to 78.8 ps, and the early
           read gives 8 ps less hold
-   CR-21  A tree buffer over the macro band is      serious   Move each buffer to the nearest free side   sign-off clocks (slew at TT),        open
+   CR-21  A tree buffer over the macro band is      serious   Move each buffer to the nearest free side   sign-off clocks (slew at TT),        closed
           moved south of it, up to 43 um from its             of its obstruction: beside it where the     clock_report.tcl
           sinks. Run 30's ingress leaf reached                band ends, else south of it
           59.8 ps of clock slew at TT after the
           first route and 61.3 ps after the ECO's,
           against 60 ps (7 pins)
    =====  ========================================  ========  ==========================================  ===================================  ========
+
+Run 32, release 1.1 (runs/release_1_1.rst), judged the rows left open.
+
+* CR-2 is closed: the clock report finds no sink with none or several
+  clocks, and sign-off's clocks check passes 16 of 16 items in both modes.
+* CR-5 stays open: 8 of 33 tap gates end more than the 8 ps tolerance
+  from their clock's target (9 to 23 ps early without a pad, one 12.4 ps
+  late), because the smallest pad cell is 27 ps at SS. The tree stage
+  lists them and goes on.
+* CR-6 is closed by hold repair, as its second fix allows: the early pads
+  are left to the flow's and the ECO's hold repair at FF, and sign-off
+  holds +14.6 ps at TT and +4.6 ps at FF in both modes.
+* CR-18 is closed: sign-off's routing and DRC pass with the trunk's
+  double spacing, and the ECO's route laid no trunk net again. The trunk
+  runs 531 um on M4 and 287 um on M5; its spacing takes about 1,640 um of
+  track, 0.4% of the block's 395,088 um of wire.
+* CR-19 stays open for the clock nets: the ECO kept 66,500 of 66,870
+  signal wires and stopped on no pin, but the router laid 148 clock nets
+  again where new wires met them.
+* CR-20 is closed: setup at SS holds +106.1 ps and every cross-ratio group
+  is positive at SS and FF with the new derates; the SRAM figures remain
+  estimates.
+* CR-21 is closed: clock slew at TT is 26.8 ps at worst (run 30: 61.3 ps).
+
+Run 32 misses skew within clk_fs at SS by 2.0 ps (82.0 ps against 80, a
+pair of Farrow history registers on two clones of their bank gate), a
+case no row above foresaw; integration notes section 3.2 gives the path.
