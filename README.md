@@ -27,7 +27,7 @@ the flow's pinned thread count.
 | Version | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | 688f678 | 29, and a repeat of `make signoff` from a clean checkout of 688f678 on another machine, which gave the same verdict and figures | SIGNOFF PASS | first signed-off release |
-| 1.1 | 4f99f43 | 32 (runs/release_1_1.rst) | SIGNOFF PASS on run 32's database with the record renewed; `make signoff`'s own run ended SIGNOFF FAIL on the record check alone (below) | the ECO keeps the wires it does not touch and holds hold at its own margins (no VT-swap step), SRAM derates carry OCV, hand-off models carry OCV and early output arcs, the trunk has double spacing, tree buffers leave the macro band by the nearest side, the unreachable align_buffer branch is gone |
+| 1.1 | 4f99f43 | 32 (runs/release_1_1.rst) | not signed off: the sign-off command passes once its record is renewed, the project's clock report misses skew within clk_fs by 2.0 ps | the ECO keeps the wires it does not touch and holds hold at its own margins (no VT-swap step), SRAM derates carry OCV, hand-off models carry OCV and early output arcs, the trunk has double spacing, tree buffers leave the macro band by the nearest side, the unreachable align_buffer branch is gone |
 
 Release 1.0 still builds from its own checkout with the installed tools;
 its figures are in runs/release.rst.
@@ -45,9 +45,16 @@ main figures, a sign-off run with `--record` on the same database, from a
 second clean clone of 4f99f43 whose build folder is run 32's, renewed
 runs/signoff.csv (commit f86296d) and ended "SIGNOFF PASS nubrel_tae: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record".
-A sign-off run with the renewed record on the same database is under way. Release 1.0 (run 29) stays signed off as it was.
+A sign-off run with the renewed record on the same database was under way when these lines were written. Release 1.0 (run 29) stays signed off as it was.
 
-The project's own checks, their bad-input cases and the hand-off of run 32 were still running when these lines were written; their rows below say so.
+The project's own checks of `make signoff` passed but for one item: the
+clock report's skew within clk_fs at SS is 82.0 ps against the 80 ps
+limit. A pair of `u_farrow_engine.g_history[3]` registers hangs on two
+clones of the history bank gate, at taps 4 and 2, and the capturing
+branch has one tree level more, a BUFx8 leaf of 42 to 50 ps at the end of
+a 59 um net; run 30's first route had the same pair at 77.2 ps, so the
+ECO did not cause it. **Release 1.1 is therefore not signed off, and 1.0
+remains the signed-off release.** The bad-input cases and the hand-off were still running when these lines were written.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
@@ -71,23 +78,27 @@ of the checkout between stages (runs/release_1_1.rst); the commits after
 | Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF after a VT swap, +7.0 ps at TT, +13.9 ps at SS | +4.6 ps at FF, +14.6 ps at TT, +20.3 ps at SS, from the ECO's own margins | met |
 | Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 298.3 ps at SS, the clock mux's scan_clk input) | met |
 | Clock slew, TT | 60 ps | 33.9 ps | 26.8 ps | met |
-| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | own check of run 32 running | open |
-| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | own check of run 32 running | open |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | 305.8, 315.1, 319.1 ps | met |
+| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | 82.0, 76.7, 74.7 ps within; 45.4 to 73.8 ps between | **missed** within clk_fs by 2.0 ps |
 | Routing, LVS | clean | pass | pass (0 violations, opens, shorts) | met |
 | DRC | clean | pass (52 of 256 windows) | pass (0 markers in the judged rules, 52 of 256 windows) | met |
-| Cross-ratio table | six groups, SS and FF | every group positive | own check of run 32 running | open |
-| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | own check of run 32 running | open |
+| Cross-ratio table | six groups, SS and FF | every group positive | every group positive at SS and FF (clk_fs to clk_div4 hold +5.5 ps at FF; SRAM paths estimated) | met |
+| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | 2.1% of 69,001 cells | met |
 | Power with the bench's workload | reported | 65.2 mW | 65.2 mW | met |
 | Static IR drop | 3% per rail | 1.01% (6.37 mV) | 1.01% (6.37 mV), macro power estimated | met |
 | Starting utilization | 54% as rounded | 54.1% | 54.4% (12,887.8 um2, run 30's synthesis of the same RTL) | met |
 | Planned size | about 50,000 cells | 66,343 synthesised | 66,491 synthesised | corrected in the specification |
-| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | own check of run 32 running | open |
-| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | own check of run 32 running | open |
-| Hand-off views | each read back, every comparison judged | 21 of 21 steps, Liberty within 13.2 ps (tolerance 20 ps, OCV and output hold not judged) | own check of run 32 running | open |
+| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | met |
+| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | pass on the RTL and the final netlist | met |
+| Hand-off views | each read back, every comparison judged | 21 of 21 steps, Liberty within 13.2 ps (tolerance 20 ps, OCV and output hold not judged) | running | open |
 | Sign-off record | runs/signoff.csv | written by `signoff run --record` on run 29 | renewed by `signoff run --record` on run 32 | met |
 
 Open items and known weaknesses:
 
+* Skew within clk_fs misses its 80 ps limit by 2.0 ps at SS (above):
+  the tree builder balances the clones of a bank gate only through their
+  tap gates' padding, so one register group split over two taps can end a
+  tree level apart.
 * `make signoff` ran its record check against release 1.0's figures,
   which a release that moves them cannot pass; the record had to be
   renewed by a second sign-off run on the same database. A release whose
@@ -100,7 +111,7 @@ Open items and known weaknesses:
   FIXED wires have stalled it on this machine.
 * The worst hold of the block, +4.6 ps at FF in both modes, sits at the
   ECO's 5 ps target less the route's drift. The clk_fs-to-clk_div4
-  coincident-edge transfers (DR-9) hold +4.8 ps and more at FF: their
+  coincident-edge transfers (DR-9) hold +5.5 ps and more at FF: their
   capture leaf arrives about 35 ps after the launch leaf, and hold repair
   holds them at its target.
 * DRT-1231 did not occur in runs 30 and 32; the route step's retry, which
@@ -168,7 +179,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit 3703857 it passed 8 of 8 steps in 13.1 minutes.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit 3703857 it passed 8 of 8 steps in 13.1 minutes; the commits after it change only documents and run records.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
