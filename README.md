@@ -54,7 +54,8 @@ clones of the history bank gate, at taps 4 and 2, and the capturing
 branch has one tree level more, a BUFx8 leaf of 42 to 50 ps at the end of
 a 59 um net; run 30's first route had the same pair at 77.2 ps, so the
 ECO did not cause it. **Release 1.1 is therefore not signed off, and 1.0
-remains the signed-off release.** The bad-input cases and the hand-off were still running when these lines were written.
+remains the signed-off release.** The miss stands in signoff/pending
+under the clock report's key. The bad-input cases and the hand-off were still running when these lines were written.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
@@ -158,7 +159,7 @@ Open items and known weaknesses:
 | constraints/  | SDC for the func and shift modes, the flow's additions and the shared timing loader |
 | flow/         | OpenROAD-flow-scripts settings and stage scripts (tree, chain reorder, repair, ECO) |
 | scripts/      | coefficient generator, CI, floorplan, physical and hand-off checks, sign-off runner, route measurements |
-| signoff/      | sign-off configuration and locked limits                        |
+| signoff/      | sign-off configuration, locked limits and open items            |
 | runs/         | run table, run records, layout pictures and report excerpts     |
 
 ## Tools
