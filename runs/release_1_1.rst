@@ -248,4 +248,128 @@ every corner and mode from the ECO's own margins: no step runs after its
 route. The worst path sits at the ECO's 5 ps target less 0.4 ps of the
 route's drift.
 
-The own checks, their bad-input cases and the hand-off of run 32 were still running when this record was written.
+7 Own checks
+============
+
+``scripts/signoff.sh`` ran these steps after the sign-off command, on run
+32's final database and SPEF:
+
+.. table:: Own checks of run 32
+
+   ======================  ==========  ============================================================
+   Step                    Result      Figure
+   ======================  ==========  ============================================================
+   scan_shift              pass        8 of 8 chains, 6,915 flip-flops, 1,389 shift cycles
+   xcheck                  pass        four-state simulation of the final netlist
+   divider                 pass        ten div_sync pulses on the RTL
+   divider_net             pass        the same on the final netlist
+   physical                FAIL        clock_report slow: skew.clk_fs 82.0 ps (limit 80); the rest pass
+   cases and hand-off      running     still running when this record was written
+   ======================  ==========  ============================================================
+
+The physical step's items at SS (``scripts/clock_report.tcl``,
+``scripts/cross_ratio.tcl``, ``scripts/slvt_share.tcl``,
+``scripts/utilization.tcl``):
+
+.. code-block:: none
+
+   pass  insertion_delay.clk_fs         max  305.8  mean  275.9  sinks   4577  limit 350
+   pass  insertion_delay.clk_div2       max  315.1  mean  275.2  sinks     81  limit 420
+   pass  insertion_delay.clk_div4       max  319.1  mean  295.2  sinks   2267  limit 420
+   FAIL  skew.clk_fs                    worst   82.0  pairs    49695  limit 80
+   pass  skew.clk_div2                  worst   76.7  pairs      228  limit 80
+   pass  skew.clk_div4                  worst   74.7  pairs    84755  limit 80
+   pass  skew between clocks            45.4 to 73.8, limit 80
+   pass  cross_ratio                    every group positive at SS and FF (runs/cross_ratio_run32.rst)
+   pass  slvt_share                     2.1% of 69001 cells, limit 28%
+   pass  utilization.floorplan          54.4%; utilization.final 58.8%
+
+The skew miss: the worst pair is
+``u_farrow_engine.g_history[3].u_history.iq[0][16]`` launching into
+``iq[0][80]``. The launch hangs on the clone of the history bank gate at
+tap 4, two tree levels below it, and arrives 209.4 ps early; the capture
+hangs on the original gate at tap 2, three levels below it with a BUFx8
+leaf of 42 to 50 ps at the end of a 59 um net, and arrives 305.1 ps late.
+Less the 13.7 ps common-path credit, that is 82.0 ps. Run 30's first route
+(before any ECO) had the same pair at 77.2 ps and its final database at
+77.0 ps, so the skew comes from the tree and not from the ECO; run 32's
+tree and route, with the tree buffers moved off the macro band by the
+nearest side, give 82.0 ps. The tree builder balances a bank gate's clones only
+through their tap gates' padding, and one register group split over two
+taps can end a tree level apart. The next release must either keep one
+register group on one clone or balance the clones' trees against each
+other; the figure stands in signoff/pending.
+
+8 Clock tree and the trunk's rule
+=================================
+
+The eight trunk nets carry double spacing on M2 to M7 (review row CR-18).
+In run 32 they run 531 um on M4, 287 um on M5, 14 um on M3 and 4 um on M2
+and M6 (``6_final.def``). Double spacing takes about one track beside
+each wire on each side, so about 1,640 um of track, 0.4% of the block's
+395,088 um of wire. Sign-off's routing and DRC pass, and the ECO's route
+laid no trunk net again. The rule's own effect on insertion and skew is
+not isolated: against run 29 the synthesis, placement and tree also
+differ.
+
+.. table:: Clock figures, routed and extracted, SS (ps)
+
+   ========  ===================  ==================  ==============
+   Run       Insertion            Skew within         Skew between
+   ========  ===================  ==================  ==============
+   29 (1.0)  295.1, 311.3, 317.2  60.5, 64.3, 64.7    44.6 to 65.4
+   32 (1.1)  305.8, 315.1, 319.1  82.0, 76.7, 74.7    45.4 to 73.8
+   ========  ===================  ==================  ==============
+
+Clock slew at TT is 26.8 ps (run 29: 33.9 ps, run 30: 61.3 ps).
+
+9 DR-9: coincident edges
+========================
+
+The clk_fs-to-clk_div4 group holds +5.5 ps at FF in run 32 (run 29:
++4.3 ps). In run 30 its worst path was ``u_egress.staging[3][32]`` into
+``u_egress.egr_valid[3]``: the clk_fs launch leaf (tap 5 clones gate, the
+egress staging bank gate and two tree levels) arrives at 153.3 ps, the
+clk_div4 capture leaf (tap 5 gate and three tree levels) at 188.0 ps, and
+the data path is the flop and one NOR2 (37.9 ps) against 8 ps of
+uncertainty and a 4.7 ps hold time. The 35 ps by which the capture leaf
+is later comes from the deeper clk_div4 tree and its later padding target
+(334.5 against 313.1 ps at SS on the tree), so the path sits at the ECO's
+5 ps hold target. Release 1.1 moves neither the taps nor the targets, so
+the group stays at the hold target; it is the block's worst hold group in
+run 30 and its second worst in run 32.
+
+10 Release 1.0 against 1.1
+==========================
+
+.. table:: Figures of release 1.0 (run 29) and 1.1 (run 32)
+
+   ==============================  ==================  ==================  ==========================================
+   Figure                          1.0                 1.1                 Why it moved
+   ==============================  ==================  ==================  ==========================================
+   setup, SS                       +106.3 ps           +106.1 ps           another worst path (Farrow mu_stage)
+   hold, FF (both modes)           +0.25 ps            +4.6 ps             ECO keeps wires; no VT swap needed
+   hold, TT                        +7.0 ps             +14.6 ps            same
+   hold, SS                        +13.9 ps            +20.3 ps            same
+   worst slew, SS                  268.7 ps            298.3 ps            A2 input of the clock mux
+   clock slew, TT                  33.9 ps             26.8 ps             tree buffers kept near their sinks
+   skew within clk_fs, SS          60.5 ps             82.0 ps             split history bank (section 7)
+   power                           65.2 mW             65.2 mW
+   IR drop                         1.01% (6.37 mV)     1.01% (6.37 mV)
+   cells                           68,545              69,001              more hold buffers at the long endpoints
+   cell area                       9,482 um2           9,526 um2           same
+   wire length                     380,102 um          395,088 um          new placement and ECO buffers
+   coverage, lines and branches    99.7%, 99.6%        100%, 100%          unreachable branch removed
+   routes (flow and ECO)           72 + 87 min         31 + 25 min         12 threads; ECO lays touched nets only
+   ==============================  ==================  ==================  ==========================================
+
+11 Not run or not judged
+========================
+
+- The DRC deck ran on 52 of the die's 256 windows, as sign-off draws them.
+- The trunk rule's own effect on the clock figures was not isolated.
+- DRT-1231 did not occur, so the route step's retry has not run on a real
+  stop.
+- The hold drift of run 32's own ECO route was not measured; runs 27 and
+  30 are the two routes the margins rest on (``runs/eco_margins.rst``).
+

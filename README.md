@@ -77,7 +77,7 @@ of the checkout between stages (runs/release_1_1.rst); the commits after
 | Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | 7,127 of 7,235 proved, the rest equal over 64 random runs | met |
 | Setup, SS with OCV | slack not negative | +106.3 ps | +106.1 ps | met |
 | Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF after a VT swap, +7.0 ps at TT, +13.9 ps at SS | +4.6 ps at FF, +14.6 ps at TT, +20.3 ps at SS, from the ECO's own margins | met |
-| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 298.3 ps at SS, the clock mux's scan_clk input) | met |
+| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 298.3 ps at SS, an input of the clock mux) | met |
 | Clock slew, TT | 60 ps | 33.9 ps | 26.8 ps | met |
 | Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | 305.8, 315.1, 319.1 ps | met |
 | Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | 82.0, 76.7, 74.7 ps within; 45.4 to 73.8 ps between | **missed** within clk_fs by 2.0 ps |
