@@ -157,11 +157,14 @@ again. Its detailed route ended with no violation and no DRT-1231 stop.
    ECO route step                      25 min       0 violations, 99.45% of wires kept
    fill, extraction, GDS               3 min
    ``make signoff``: sign-off command  16 min       SIGNOFF FAIL on record alone
+   own checks and physical cases       14 min       physical fails one skew item
+   hand-off and its cases              14 min       23 of 23 steps, 10 of 10 cases
    ==================================  ===========  ======================================
 
 The flow took 92 minutes from the clean clone to GDS, against about three
 and a half hours for run 29 on 8 threads; the two routes took 61 minutes
-against 159.
+against 159. The whole ``make signoff`` took 2 hours 16 minutes (21:34 to
+23:50 on the run's clock).
 
 5 Sign-off
 ==========
@@ -184,7 +187,12 @@ figures and ended:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS nubrel_tae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A sign-off run with the renewed record on the same database was under way when this record was written.
+A third run on the same database, without ``--record`` and with the
+renewed file, ended:
+
+.. code-block:: none
+
+   SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check's figure in ``make signoff``'s run:
 
@@ -251,6 +259,10 @@ route's drift.
 7 Own checks
 ============
 
+``make signoff`` ended with 8 of its 10 steps passed; the two that failed
+are the sign-off command (record alone, section 5) and the physical step
+(one skew item, below).
+
 ``scripts/signoff.sh`` ran these steps after the sign-off command, on run
 32's final database and SPEF:
 
@@ -264,7 +276,10 @@ route's drift.
    divider                 pass        ten div_sync pulses on the RTL
    divider_net             pass        the same on the final netlist
    physical                FAIL        clock_report slow: skew.clk_fs 82.0 ps (limit 80); the rest pass
-   cases and hand-off      running     still running when this record was written
+   physical_cases          pass        7 of 7 bad inputs rejected
+   extract_cases           pass        1_synth.odb and 3_place.odb fail as expected
+   handoff                 pass        23 of 23 steps (section 7.1)
+   handoff_cases           pass        10 of 10 bad inputs rejected
    ======================  ==========  ============================================================
 
 The physical step's items at SS (``scripts/clock_report.tcl``,
@@ -300,6 +315,26 @@ taps can end a tree level apart. The next release must either keep one
 register group on one clone or balance the clones' trees against each
 other; the figure stands in signoff/pending.
 
+7.1 Hand-off
+------------
+
+``make handoff`` ran once, as a step of ``make signoff``, on the final
+database that sign-off judged, in 11 minutes. The model comparisons of the
+read-back, each judged against the derived tolerance of 0.012 ps:
+
+.. code-block:: none
+
+   pass  model.ss.inputs      178 ports, worst difference 0.002 ps at ing_iq[113] setup
+   pass  model.ss.outputs     173 ports, worst difference 0.001 ps at egr_iq[104] setup
+   pass  model.ss.output_hold 173 ports, worst difference 0.001 ps at egr_iq[109] hold
+   pass  model.ss.margin      tolerance 0.012 ps, smallest port hold slack 45.328 ps at div_sync
+   pass  model.ff.inputs      178 ports, worst difference 0.002 ps at ing_iq[14] setup
+   pass  model.ff.outputs     173 ports, worst difference 0.001 ps at egr_iq[0] setup
+   pass  model.ff.output_hold 173 ports, worst difference 0.001 ps at egr_iq[10] hold
+   pass  model.ff.margin      tolerance 0.012 ps, smallest port hold slack 15.567 ps at div_sync
+   pass  model.ff.corner      1 scenes, 17 libraries
+   pass  model.ff.driver      0 set_driving_cell lines in the constraints that wrote the model
+
 8 Clock tree and the trunk's rule
 =================================
 
@@ -308,7 +343,9 @@ In run 32 they run 531 um on M4, 287 um on M5, 14 um on M3 and 4 um on M2
 and M6 (``6_final.def``). Double spacing takes about one track beside
 each wire on each side, so about 1,640 um of track, 0.4% of the block's
 395,088 um of wire. Sign-off's routing and DRC pass, and the ECO's route
-laid no trunk net again. The rule's own effect on insertion and skew is
+laid no trunk net again. Sign-off's routing check notes that it holds nets
+with a non-default rule to the LEF's spacing, not to the rule's, so the
+double spacing itself rests on the router's own clean result. The rule's own effect on insertion and skew is
 not isolated: against run 29 the synthesis, placement and tree also
 differ.
 

@@ -22,8 +22,10 @@ that did not pass; run 24's DRC column fails after the ECO's route step
 and passes before it. Run 28 is the ECO's repair steps alone on run 27's
 route, with slack on estimates before a route. Run 29 is release 1.0,
 which passed sign-off. Run 30 is release 1.1's development build, judged
-by sign-off checks run separately (clocks failed on clock slew at TT), and
-run 31 a release attempt stopped in its detailed route.
+by sign-off checks run separately (clocks failed on clock slew at TT),
+run 31 a release attempt stopped in its detailed route, and run 32 release
+1.1, which passed the sign-off command once its record was renewed and
+missed skew within clk_fs by 2.0 ps in the project's clock report.
 
 .. table:: Runs
 
@@ -61,4 +63,5 @@ run 31 a release attempt stopped in its detailed route.
    29   GDS         3     68,545  +106.3    0         +0.25  0         0     9,482        release.rst
    30   GDS         3     69,037  +95.6     0         +4.8   0         0     9,527        release_1_1.rst
    31   routing     3                                                                     release_1_1.rst
+   32   GDS         3     69,001  +106.1    0         +4.6   0         0     9,526        release_1_1.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================

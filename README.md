@@ -45,7 +45,7 @@ main figures, a sign-off run with `--record` on the same database, from a
 second clean clone of 4f99f43 whose build folder is run 32's, renewed
 runs/signoff.csv (commit f86296d) and ended "SIGNOFF PASS nubrel_tae: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record".
-A sign-off run with the renewed record on the same database was under way when these lines were written. Release 1.0 (run 29) stays signed off as it was.
+A third sign-off run on the same database with the renewed record ended "SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults". Release 1.0 (run 29) stays signed off as it was.
 
 The project's own checks of `make signoff` passed but for one item: the
 clock report's skew within clk_fs at SS is 82.0 ps against the 80 ps
@@ -55,7 +55,7 @@ branch has one tree level more, a BUFx8 leaf of 42 to 50 ps at the end of
 a 59 um net; run 30's first route had the same pair at 77.2 ps, so the
 ECO did not cause it. **Release 1.1 is therefore not signed off, and 1.0
 remains the signed-off release.** The miss stands in signoff/pending
-under the clock report's key. The bad-input cases and the hand-off were still running when these lines were written.
+under the clock report's key. `make signoff` ended with 8 of its 10 steps passed (failed: the sign-off command's record check, and the physical step's skew item); every bad-input case was rejected (7 physical, 2 extraction, 10 hand-off).
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
@@ -91,7 +91,7 @@ of the checkout between stages (runs/release_1_1.rst); the commits after
 | Planned size | about 50,000 cells | 66,343 synthesised | 66,491 synthesised | corrected in the specification |
 | Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | met |
 | Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | pass on the RTL and the final netlist | met |
-| Hand-off views | each read back, every comparison judged | 21 of 21 steps, Liberty within 13.2 ps (tolerance 20 ps, OCV and output hold not judged) | running | open |
+| Hand-off views | each read back, every comparison judged | 21 of 21 steps, Liberty within 13.2 ps (tolerance 20 ps, OCV and output hold not judged) | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 15.6 ps at FF), 10 of 10 bad-input cases rejected | met |
 | Sign-off record | runs/signoff.csv | written by `signoff run --record` on run 29 | renewed by `signoff run --record` on run 32 | met |
 
 Open items and known weaknesses:
@@ -206,7 +206,7 @@ checks run beside the flow in two lanes (14 threads at most). On a clean clone o
 
 `make signoff` rebuilds everything from committed files; each stage reruns
 only when the content of its own scripts and its own section of
-flow/config.mk change, and then every stage after it. In run 32 the flow took 92 minutes on 12 threads from the clean clone to GDS, 61 of them in the two routes (the flow's and the ECO's), and the sign-off command 16 minutes (runs/release_1_1.rst).
+flow/config.mk change, and then every stage after it. In run 32 the flow took 92 minutes on 12 threads from the clean clone to GDS, 61 of them in the two routes (the flow's and the ECO's), the sign-off command 16 minutes, the project's own checks and their cases 14 minutes and the hand-off with its cases 14 minutes; the whole `make signoff` took 2 hours 16 minutes (runs/release_1_1.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -233,4 +233,4 @@ database and SPEF, and the hand-off figures from the `make handoff` that
 `make signoff` ran. Run 30 is the development build of 1.1, run 31 a
 release attempt stopped in its route once run 30 had shown the clock slew
 miss (runs/release_1_1.rst). Run 29 is release 1.0 (runs/release.rst),
-and runs 1 to 28 are listed in runs/runs.rst.
+and runs/runs.rst lists every run.
