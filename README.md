@@ -45,7 +45,9 @@ main figures, a sign-off run with `--record` on the same database, from a
 second clean clone of 4f99f43 whose build folder is run 32's, renewed
 runs/signoff.csv (commit f86296d) and ended "SIGNOFF PASS nubrel_tae: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record".
-A third sign-off run on the same database with the renewed record ended "SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults". Release 1.0 (run 29) stays signed off as it was.
+A third sign-off run on the same database with the renewed record ended
+"SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults". Release 1.0 (run 29) stays signed off as it was.
 
 The project's own checks of `make signoff` passed but for one item: the
 clock report's skew within clk_fs at SS is 82.0 ps against the 80 ps
@@ -55,7 +57,10 @@ branch has one tree level more, a BUFx8 leaf of 42 to 50 ps at the end of
 a 59 um net; run 30's first route had the same pair at 77.2 ps, so the
 ECO did not cause it. **Release 1.1 is therefore not signed off, and 1.0
 remains the signed-off release.** The miss stands in signoff/pending
-under the clock report's key. `make signoff` ended with 8 of its 10 steps passed (failed: the sign-off command's record check, and the physical step's skew item); every bad-input case was rejected (7 physical, 2 extraction, 10 hand-off).
+under the clock report's key. `make signoff` ended with 8 of its 10
+steps passed (failed: the sign-off command's record check, and the
+physical step's skew item); every bad-input case was rejected (7
+physical, 2 extraction, 10 hand-off).
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
@@ -63,7 +68,8 @@ and the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both
 of which the locked limits hold. The figures below are those of run 32,
 the build of commit 4f99f43 from a clean clone on 12 threads with no move
 of the checkout between stages (runs/release_1_1.rst); the commits after
-4f99f43 change only documents and run records.
+4f99f43 change only documents, run records (runs/signoff.csv among them)
+and signoff/pending.
 
 | Target | Limit | 1.0 (run 29) | 1.1 (run 32) | State |
 |---|---|---|---|---|
