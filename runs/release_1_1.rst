@@ -11,7 +11,7 @@ Nubrel-TAE: release 1.1
 =====
 
 Release 1.1 is run 32: a clean clone of commit 4f99f43 with its build
-folder inside the clone and ``../shared`` beside it, on 12 threads
+folder inside the clone, on 12 threads
 (``FLOW_CORES`` in ``flow.mk``, ``signoff run -j 8``), with one
 ``make signoff`` and no move of the checkout between stages.
 ``make signoff`` builds the flow to GDS, runs the sign-off command and the
@@ -201,7 +201,7 @@ Every check's figure in ``make signoff``'s run:
    ===========  =====  ==========================================================
    Check        Items  Figure
    ===========  =====  ==========================================================
-   lock         2      the locked limits equal the lead's
+   lock         2      the locked limits are unchanged
    design       14     design.json true of the sources
    bench        15     11 of 11 runs pass on the RTL
    coverage     3      649 of 649 lines, 274 of 274 branches
