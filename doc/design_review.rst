@@ -410,3 +410,37 @@ Run 32, release 1.1 (runs/release_1_1.rst), judged the rows left open.
 Run 32 misses skew within clk_fs at SS by 2.0 ps (82.0 ps against 80, a
 pair of Farrow history registers on two clones of their bank gate), a
 case no row above foresaw; integration notes section 3.2 gives the path.
+
+6 Review of the tap padding change
+==================================
+
+Run 32 missed skew within clk_fs at SS by 2.0 ps, and the tree stage had
+left 8 of its 33 tap gates 9 to 23 ps from their target. The padding now
+slows a gate by its own master before it adds a delay cell, so that every
+gap can be closed. The table gives the cases that the change could break
+and what judges them.
+
+.. table:: Tap padding change
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-22  A tap gate of RVT or of lower drive       moderate  Ladder of gate masters first, then delay    tree stage printout and its error,   open
+          gives its local tree's root a slower                cells each paired with three gate           sign-off slack (gating, hold at FF)
+          edge, so the step's delay differs from              masters; every step measured again on the   and clocks, clock_report.tcl skew
+          its table figure, and the derates act               tree; up to 20 rounds; a gate left more     and insertion at SS
+          on it. The gate's ENA check changes                 than 8 ps from its target fails the stage
+          with its master, and the clk_div2 and
+          clk_div4 tap gates take their ENA from
+          the divider count. LVT and RVT gates
+          scale to FF unlike the SLVT trunk (as
+          CR-6's pads). Steps that overshoot can
+          leave a gate stepping between two of
+          them, and the stage then fails
+   =====  ========================================  ========  ==========================================  ===================================  ========
+
+On the tree database of run 33, before routing, every gate ends within
+8 ps of its target after six rounds (the widest gap 7.5 ps), and
+``scripts/clock_report.tcl`` on placement parasitics gives skew within
+clk_fs of 58.9 ps at SS against 77.3 ps on run 32's tree database. CR-5 and
+CR-22 stay open until a routed run and its sign-off have judged them.

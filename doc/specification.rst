@@ -220,21 +220,31 @@ end of a long climb. The mean arrivals of section 2.5 count the registers,
 or the SRAMs where a gate clocks SRAMs alone.
 
 The stage then pads the early tap gates. The mean arrival of each tap
-gate's registers is measured at SS on placement parasitics. A gate at
-least 27 ps earlier than its target, the delay of the smallest cell, gets
-one delay cell on its clock pin. The cells are BUFx2 and HB1xp67 to HB4xp67
-of the kit in the SLVT, LVT and RVT flavours, about 10 ps apart from 27 to
-120 ps at SS. Each pad is sized again, one step at a time, in up to 12
-rounds until its gate lies within 8 ps of the target, because a pad changes
-the load on its tap's wire and moves the other gates of the tap. A gate
-less than 27 ps early is left without a pad. Each clock is padded to its
-latest gate, and clk_div2 to the clk_fs target at least. clk_div2 has few
-sinks, and most of its crossings are the align buffers' SRAM reads into
-clk_fs capture registers. Its SRAM clock pins arrive 18 to 35 ps after the
-mean of its gates, so clk_div2 padded to the latest of the three clocks
-missed the 80 ps skew limit against early clk_fs capture registers (runs
-24 and 25). One cell closes a gap of at most 128 ps (the largest pad
-and the tolerance), and a larger gap stays open.
+gate's registers is measured at SS on placement parasitics, and each early
+gate climbs one ladder of added delay until it lies within 8 ps of its
+clock's target. The first steps slow the tap gate itself: ICGx8DC in the
+LVT and RVT flavours (about 5 and 13 ps more than SLVT at SS), then ICGx4DC
+and ICGx2p67DC (9 to 23 ps). The later steps put a delay cell on the gate's
+clock pin, BUFx2 in the three flavours and HB1xp67 to HB4xp67 in LVT and
+RVT, from 27 to 120 ps at SS, each paired with the first three gate
+masters.
+The ladder climbs to 133 ps in steps of at most 10 ps. Each gate is
+stepped up or down again in up to 20 rounds, because its delay depends on
+the slew at the tap and a step changes the load on its tap's wire, which
+moves the other gates of the tap. A gate that ends more than 8 ps from its
+target fails the stage. A tolerance of 5 ps left three gates stepping
+between two steps for 20 rounds (run 33), so the tolerance stays at 8 ps.
+Each clock is padded to its latest gate, and clk_div2 to the clk_fs target
+at least. clk_div2 has few sinks, and most of its crossings are the align
+buffers' SRAM reads into clk_fs capture registers. Its SRAM clock pins
+arrive 18 to 35 ps after the mean of its gates, so clk_div2 padded to the
+latest of the three clocks missed the 80 ps skew limit against early clk_fs
+capture registers (runs 24 and 25).
+
+With delay cells alone, the smallest of which takes 27 ps, a gate less
+than 27 ps early kept its gap. Run 32 left 8 of 33 gates 9 to 23 ps from
+their target, and a Farrow history register pair across taps 4 and 2 then
+missed the skew limit within clk_fs by 2.0 ps at SS.
 
 2.5 Insertion delay and skew budgets
 ------------------------------------
@@ -271,9 +281,7 @@ centre buffer, about 90 ps, so about 240 ps is uncommon and OCV costs
 local tree, and OCV costs 10 to 13 ps. The pads bring every padded tap
 gate's mean within 8 ps of its target, so two padded taps differ by up to
 16 ps. That leaves 40 ps for the spread of a local tree, or 20 ps either
-side of its tap's mean, as the table shows. A gate left without a pad may
-lie up to 27 ps early, and its excess over 8 ps comes out of the local-tree
-share.
+side of its tap's mean, as the table shows.
 
 .. table:: Skew budget at SS
 

@@ -540,30 +540,90 @@ proc mean_arrival {gate} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# One delay cell ahead of each early gate's clock pin, padding it to the
-# latest gate of its own clock. The cell is sized again after each
-# measurement, because its delay depends on the slew at the tap and the
-# load of the gate, so a table chosen at one slew misses at another.
-# Cells and their delay in ps at SS into 4 fF from a 30 ps slew, about
-# 10 ps apart
+# Each early gate is padded to the latest gate of its own clock along one
+# ladder of added delay. The first steps slow the gate itself, by threshold
+# voltage and then by drive, and the later ones put a delay cell ahead of
+# its clock pin. With delay cells alone, whose smallest takes 27 ps at SS,
+# run 32 left 8 of 33 gates 9 to 23 ps early, and a Farrow history pair
+# across taps 4 and 2 missed the skew limit by 2 ps. A step is chosen again
+# after each measurement, because its delay depends on the slew at the tap
+# and the load of the gate.
+# Tap gate masters and cells ahead of the clock pin, each with its added
+# delay in ps at SS from a 30 ps slew (gates into 8 fF, cells into 4 fF).
+# The ladder pairs every cell with the first three gates, in order of
+# delay. In place, HB1xp67_L came 22 ps after BUFx2_R rather than 10, and
+# a gate stepped between the two for twelve rounds (run 33).
+set gate_cells {
+    ICGx8DC_ASAP7_75t_SL     0
+    ICGx8DC_ASAP7_75t_L      5
+    ICGx8DC_ASAP7_75t_R     13
+    ICGx4DC_ASAP7_75t_L      9
+    ICGx4DC_ASAP7_75t_R     18
+    ICGx2p67DC_ASAP7_75t_R  23
+}
 set delay_cells {
     BUFx2_ASAP7_75t_SL    27
     BUFx2_ASAP7_75t_L     33
     BUFx2_ASAP7_75t_R     42
     HB1xp67_ASAP7_75t_L   52
-    HB2xp67_ASAP7_75t_SL  54
     HB2xp67_ASAP7_75t_L   65
-    HB1xp67_ASAP7_75t_R   67
     HB3xp67_ASAP7_75t_L   78
-    HB2xp67_ASAP7_75t_R   83
     HB3xp67_ASAP7_75t_R  101
     HB4xp67_ASAP7_75t_R  120
 }
-set pad_sizes [llength [dict keys $delay_cells]]
+set pad_ladder {}
+foreach {gate_cell gate_delay} $gate_cells {
+    lappend pad_ladder [list $gate_cell none $gate_delay]
+}
+foreach {cell delay} $delay_cells {
+    foreach {gate_cell gate_delay} [lrange $gate_cells 0 5] {
+        lappend pad_ladder [list $gate_cell $cell [expr {$delay + $gate_delay}]]
+    }
+}
+set pad_ladder [concat {*}[lsort -integer -index 2 $pad_ladder]]
+set pad_steps [expr {[llength $pad_ladder] / 3}]
 set pad_tolerance 8.0
 
 proc gate_clock {key} {
     return [lindex [split $key ,] 0]
+}
+
+# A gate's step: its own master, and the cell ahead of its clock pin made,
+# swapped or taken out. The pads dict holds every gate above the first step.
+proc set_step {key step} {
+    global pad_ladder tap_gates pads block dbu
+    lassign [lrange $pad_ladder [expr {3 * $step}] [expr {3 * $step + 1}]] gate_cell pad_cell
+    set gate [dict get $tap_gates $key]
+    $gate swapMaster [master $gate_cell]
+    set clock_pin [$gate findITerm CLK]
+    set pad [expr {[dict exists $pads $key] ? [lindex [dict get $pads $key] 0] : ""}]
+    if {$pad_cell eq "none" && $pad ne ""} {
+        set net [[$pad findITerm A] getNet]
+        set pad_net [$clock_pin getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $clock_pin connect $net
+        set pad ""
+    } elseif {$pad_cell ne "none" && $pad eq ""} {
+        set net [$clock_pin getNet]
+        lassign [$clock_pin getAvgXY] ok x y
+        $clock_pin disconnect
+        set name clock_pad_[string map {, _} $key]
+        set pad [odb::dbInst_create $block [master $pad_cell] $name]
+        place_at $pad [expr {$x - 2 * $dbu}] $y
+        [$pad findITerm A] connect $net
+        set pad_net [new_net $name]
+        [$pad findITerm Y] connect $pad_net
+        $clock_pin connect $pad_net
+    } elseif {$pad ne ""} {
+        $pad swapMaster [master $pad_cell]
+    }
+    if {$step == 0} {
+        dict unset pads $key
+    } else {
+        dict set pads $key [list $pad $step]
+    }
 }
 
 set means [dict create]
@@ -603,11 +663,11 @@ dict for {clock target} $targets {
     puts [format "clock_tree: %-4s padded to %.1f ps" $clock $target]
 }
 
-# A gate's pad changes the load on its tap's wire, which moves the other
+# A gate's step changes the load on its tap's wire, which moves the other
 # gates of the tap, so the target is taken afresh each round as the latest
-# mean of the gates still without a pad
+# mean of the gates still on the first step
 set pads [dict create]
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
     if {$round > 0} {
         set targets [clock_targets $means $pads $targets]
     }
@@ -618,51 +678,21 @@ for {set round 0} {$round < 12} {incr round} {
             continue
         }
         if {![dict exists $pads $key]} {
-            if {$gap < [lindex $delay_cells 1]} {
-                continue
-            }
-            set clock_pin [$gate findITerm CLK]
-            set net [$clock_pin getNet]
-            lassign [$clock_pin getAvgXY] ok x y
-            $clock_pin disconnect
-            set name clock_pad_[string map {, _} $key]
-            set size 0
-            foreach {cell delay} $delay_cells {
-                if {$delay <= $gap} {
-                    set size [lsearch [dict keys $delay_cells] $cell]
+            set step 0
+            for {set index 1} {$index < $pad_steps} {incr index} {
+                if {[lindex $pad_ladder [expr {3 * $index + 2}]] <= $gap} {
+                    set step $index
                 }
             }
-            set pad [odb::dbInst_create $block [master [lindex [dict keys $delay_cells] $size]] $name]
-            place_at $pad [expr {$x - 2 * $dbu}] $y
-            [$pad findITerm A] connect $net
-            set pad_net [new_net $name]
-            [$pad findITerm Y] connect $pad_net
-            $clock_pin connect $pad_net
-            dict set pads $key [list $pad $size]
-            incr changed
-            continue
-        }
-
-        # Sized one step up or down, or taken out when even the smallest
-        # cell is too slow
-        lassign [dict get $pads $key] pad size
-        set size [expr {$gap > 0 ? $size + 1 : $size - 1}]
-        if {$size >= $pad_sizes} {
-            continue
-        }
-        if {$size < 0} {
-            set clock_pin [$gate findITerm CLK]
-            set net [[$pad findITerm A] getNet]
-            set pad_net [$clock_pin getNet]
-            $clock_pin disconnect
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $pad_net
-            $clock_pin connect $net
-            dict unset pads $key
         } else {
-            $pad swapMaster [master [lindex [dict keys $delay_cells] $size]]
-            dict set pads $key [list $pad $size]
+            set step [lindex [dict get $pads $key] 1]
+            set step [expr {$gap > 0 ? $step + 1 : $step - 1}]
         }
+        if {$step < 0 || $step >= $pad_steps
+            || ($step == 0 && ![dict exists $pads $key])} {
+            continue
+        }
+        set_step $key $step
         incr changed
     }
     if {$changed == 0} {
@@ -674,25 +704,27 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 
-# Each gate's remaining gap, against the padding's tolerance. The smallest
-# pad cell (27 ps at SS) cannot mend a gap of less than about half its
-# delay, and a gate late against its clock's target has no mend, so the
-# gates outside the tolerance are listed and do not stop the stage. Skew
-# and insertion are judged on the tree by scripts/clock_report.tcl.
+puts "clock_tree: padding stopped after [expr {min($round + 1, 20)}] rounds"
+
+# Each gate's remaining gap, against the padding's tolerance. A gate left
+# outside it fails the stage, since the taps set the skew between regions.
 set targets [clock_targets $means $pads $targets]
 set missed {}
 dict for {key gate} $tap_gates {
-    set pad [expr {[dict exists $pads $key]
+    set pad [expr {[dict exists $pads $key] && [lindex [dict get $pads $key] 0] ne ""
         ? [[[lindex [dict get $pads $key] 0] getMaster] getName] : "none"}]
     set gap [expr {[dict get $targets [gate_clock $key]] - [dict get $means $key]}]
-    puts [format "clock_tree: %-14s mean %6.1f ps, gap %6.1f ps, pad %s" \
-        $key [dict get $means $key] $gap $pad]
+    puts [format "clock_tree: %-14s mean %6.1f ps, gap %6.1f ps, gate %-22s pad %s" \
+        $key [dict get $means $key] $gap [[$gate getMaster] getName] $pad]
     if {abs($gap) > $pad_tolerance} {
         lappend missed $key
     }
 }
-puts "clock_tree: [dict size $pads] pad cells, [llength $missed] gates more than $pad_tolerance ps\
-    from their target: $missed"
+puts "clock_tree: [dict size $pads] gates padded, [llength $missed] gates more than $pad_tolerance ps\
+    from their target"
+if {[llength $missed] > 0} {
+    error "clock_tree: gates more than $pad_tolerance ps from their target: $missed"
+}
 
 # ----------------------------------------------------------------------------
 # Legalisation and results
