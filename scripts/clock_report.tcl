@@ -5,6 +5,7 @@
 set script_name clock_report
 source [file join [file dirname [info script]] verdict.tcl]
 source [file join [file dirname [info script]] load_corner.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 # The limits are judged at SS. At FF the same figures are printed as info,
 # while a figure that cannot be measured fails at either corner.
@@ -255,8 +256,11 @@ proc common_pessimism {first second} {
 # Register pairs of timed paths
 # ----------------------------------------------------------------------------
 
-# A pair is a launching and a capturing sink joined by a timed data path.
-# Its skew is the larger of the setup view (late launch less early capture)
+# A pair is a launching sink in the fan-in of a capturing sink's data pin
+# that has a timed path. The fan-in is traced through the netlist, so a
+# false path between two sinks of such a pin still makes a pair, and the
+# comparison with OpenSTA below fails on it where it is a group's worst.
+# A pair's skew is the larger of the setup view (late launch less early capture)
 # and the hold view (late capture less early launch), each less the common
 # pessimism, so OCV counts only on the uncommon part of the two clock paths.
 # Clock gate enables are timed as gating checks and are not sinks here.
@@ -371,15 +375,24 @@ foreach group $groups {
     } else {
         set item skew.${launch}_to_$capture
     }
+    set group_name ${launch}_to_$capture
+    set listed [dict exists $empty_groups $group_name]
     if {$pair_count($key) == 0} {
         if {$launch eq $capture} {
             verdict 0 $item "no register pairs found"
+        } elseif {$listed} {
+            verdict 1 $item "no register pairs, none expected: [dict get $empty_groups $group_name]"
         } else {
-            note $item "no register pairs"
+            verdict 0 $item "no register pairs, and the group is not listed as empty"
         }
         continue
     }
     lassign $worst_pair($key) start data
+    if {$listed} {
+        verdict 0 $item [format "%d pairs in a group listed as empty, %s to %s" $pair_count($key) \
+            [get_full_name $start] [get_full_name $data]]
+        continue
+    }
     judge [expr {$worst_skew($key) <= $skew_limit}] $item \
         [format "worst %6.1f  pairs %8d  limit %d  %s to %s" $worst_skew($key) $pair_count($key) \
             $skew_limit [get_full_name $start] [get_full_name $data]]

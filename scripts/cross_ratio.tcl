@@ -18,11 +18,7 @@ foreach name $clock_names {
     }
 }
 
-# A group without paths passes only when it is listed here with its reason.
-# Any other empty group points at a lost constraint or a broken netlist.
-set empty_groups {
-    clk_div2_to_clk_div4 "no clk_div2 register feeds a clk_div4 register"
-}
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 # ----------------------------------------------------------------------------
 # Groups

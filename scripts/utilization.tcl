@@ -7,9 +7,10 @@ source [file join [file dirname [info script]] verdict.tcl]
 
 # The starting utilization fixes the outline. It counts the synthesised
 # cells and macros (the synthesis report's chip area, before the scan swap)
-# over the floorplan's core. At the final stage the figure is reported only.
+# over the floorplan's core, and must round to the frozen 54%. At the final
+# stage the figure is reported only.
 set target    54.0
-set tolerance 1.0
+set tolerance 0.5
 
 foreach name {CHECK_DB CHECK_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -104,5 +105,5 @@ if {$synth_area eq ""} {
 set utilization [expr {100.0 * $synth_area / $core_area}]
 note synthesised_area [format "%10.1f um2" $synth_area]
 verdict [expr {abs($utilization - $target) <= $tolerance}] utilization.floorplan \
-    [format "%5.1f%%, %.0f%% +/- %.0f required" $utilization $target $tolerance]
+    [format "%5.1f%%, %.1f%% +/- %.1f required" $utilization $target $tolerance]
 finish
