@@ -39,12 +39,7 @@ foreach library [split [string trim [read $in]] "\n"] {
 close $in
 read_liberty $raw
 
-set harness $work/model_harness_$label.v
-write_harness $harness $design $ports
-read_verilog $harness
-if {[catch {link_design ${design}_harness} message]} {
-    fail model.$label "the harness does not link: $message"
-}
+link_harness $work/model_harness_$label.v $design $ports model.$label
 read_sdc $reference
 set clock [get_full_name [lindex [all_clocks] 0]]
 set excluded [read_exclusions $work/model_exclusions_$label.txt]

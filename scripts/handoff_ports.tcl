@@ -61,23 +61,33 @@ proc write_port_figures {path} {
     return $count
 }
 
-proc read_port_figures {path} {
+# The non-empty lines of a figures file, each a list of COUNT fields, the
+# last one a number where NUMERIC is set
+proc read_figure_lines {path what count {numeric 0}} {
     if {![file readable $path]} {
-        fail inputs "no port figures in $path"
+        fail inputs "no $what in $path"
     }
-    set figures [dict create]
+    set lines {}
     set in [open $path]
     foreach line [split [read $in] "\n"] {
         if {[string trim $line] eq ""} {
             continue
         }
-        if {[llength $line] != 4} {
+        if {[llength $line] != $count || ($numeric && ![string is double -strict [lindex $line end]])} {
             fail inputs "unreadable line in [file tail $path]: $line"
         }
+        lappend lines $line
+    }
+    close $in
+    return $lines
+}
+
+proc read_port_figures {path} {
+    set figures [dict create]
+    foreach line [read_figure_lines $path "port figures" 4] {
         lassign $line name direction setup hold
         dict set figures $name [list $direction $setup $hold]
     }
-    close $in
     return $figures
 }
 
@@ -217,21 +227,10 @@ proc write_characterisation {path clock excluded} {
 
 # {port {kind {clock_edge {transition value}}}}
 proc read_characterisation {path} {
-    if {![file readable $path]} {
-        fail inputs "no characterisation figures in $path"
-    }
     set figures [dict create]
-    set in [open $path]
-    foreach line [split [read $in] "\n"] {
-        if {[string trim $line] eq ""} {
-            continue
-        }
-        if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
-            fail inputs "unreadable line in [file tail $path]: $line"
-        }
+    foreach line [read_figure_lines $path "characterisation figures" 5 1] {
         dict set figures {*}$line
     }
-    close $in
     return $figures
 }
 
@@ -268,6 +267,15 @@ proc write_harness {path design ports} {
     puts $out "  $design u_block ([join $connections {, }]);"
     puts $out "endmodule"
     close $out
+}
+
+# The harness written, read and linked over a model already read
+proc link_harness {path design ports item} {
+    write_harness $path $design $ports
+    read_verilog $path
+    if {[catch {link_design ${design}_harness} message]} {
+        fail $item "the harness does not link: $message"
+    }
 }
 
 # Ports that the model leaves without arcs

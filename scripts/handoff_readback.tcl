@@ -182,12 +182,7 @@ switch -- $::env(HANDOFF_VIEW) {
         # --------------------------------------------------------------------
 
         read_liberty $model
-        set harness $work/model_harness_$label.v
-        write_harness $harness $design $ports
-        read_verilog $harness
-        if {[catch {link_design ${design}_harness} message]} {
-            fail model.$label "the harness does not link: $message"
-        }
+        link_harness $work/model_harness_$label.v $design $ports model.$label
         read_sdc $sdc
         foreach from_clock [all_clocks] {
             set_clock_uncertainty -setup 0 $from_clock

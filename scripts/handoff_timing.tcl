@@ -417,15 +417,20 @@ foreach clock $port_clocks {
     }
 }
 
-set model_generation [open $work/model_generation_$label.sdc w]
-foreach clock $port_clocks {
-    foreach line $lines {
-        if {[regexp "^create_clock -name $clock " $line]} {
-            puts $model_generation $line
+# The SDC's clocks of the ports, propagated
+proc write_port_clocks {channel clocks lines} {
+    foreach clock $clocks {
+        foreach line $lines {
+            if {[regexp "^create_clock -name $clock " $line]} {
+                puts $channel $line
+            }
         }
+        puts $channel "set_propagated_clock \[get_clocks {$clock}\]"
     }
-    puts $model_generation "set_propagated_clock \[get_clocks {$clock}\]"
 }
+
+set model_generation [open $work/model_generation_$label.sdc w]
+write_port_clocks $model_generation $port_clocks $lines
 foreach line $lines {
     if {[regexp {^(set_logic_dc|set_case_analysis|set_load|set_input_transition) } $line]} {
         puts $model_generation $line
@@ -459,14 +464,7 @@ close $model_generation
 # delayed by 0 against clk_fs. The two give the figures that correct the
 # model port by port.
 set reference [open $work/model_reference_$label.sdc w]
-foreach clock $port_clocks {
-    foreach line $lines {
-        if {[regexp "^create_clock -name $clock " $line]} {
-            puts $reference $line
-        }
-    }
-    puts $reference "set_propagated_clock \[get_clocks {$clock}\]"
-}
+write_port_clocks $reference $port_clocks $lines
 foreach line [concat $environment_lines $derate_lines] {
     puts $reference $line
 }
