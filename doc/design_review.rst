@@ -411,16 +411,18 @@ Run 32 misses skew within clk_fs at SS by 2.0 ps (82.0 ps against 80, a
 pair of Farrow history registers on two clones of their bank gate), a
 case no row above foresaw; integration notes section 3.2 gives the path.
 
-6 Review of the tap padding change
-==================================
+6 Review of the tap padding and scan-enable route changes
+=========================================================
 
 Run 32 missed skew within clk_fs at SS by 2.0 ps, and the tree stage had
 left 8 of its 33 tap gates 9 to 23 ps from their target. The padding now
 slows a gate by its own master before it adds a delay cell, so that every
-gap can be closed. The table gives the cases that the change could break
-and what judges them.
+gap can be closed. On run 33's database the ECO's route then stopped twice
+with DRT-1231 at the SE pin of an untouched scan flip-flop, on kept
+scan-enable nets, so the route step now lays those nets again. The table
+gives the cases that the changes could break and what judges them.
 
-.. table:: Tap padding change
+.. table:: Tap padding and scan-enable route changes
 
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
@@ -437,6 +439,15 @@ and what judges them.
           CR-6's pads). Steps that overshoot can
           leave a gate stepping between two of
           them, and the stage then fails
+   CR-23  The ECO's route step lays the 159 to      moderate  The route step takes up the wires of every  ECO route log (nets taken up, kept,   open
+          175 scan-enable nets again with the                 net with a scan flip-flop's SE pin before   DRT-1231 retries), sign-off
+          touched nets, so fewer wires are kept               it routes; the DRT-1231 retry stays         electrical, routing and drc
+          and the router has more to lay. Their
+          new wires change the slew and load at
+          the SE pins. scan_en is held by case
+          analysis in each mode, so no timed path
+          crosses them, and only the electrical
+          limits judge them
    =====  ========================================  ========  ==========================================  ===================================  ========
 
 On the tree database of run 33, before routing, every gate ends within

@@ -73,13 +73,35 @@ if {$step eq "route"} {
     read_db $input
     set block [ord::get_db_block]
     set before [wire_lengths $block]
+
+    # The scan-enable nets are laid again with the touched nets. Kept, they
+    # stopped the router at an untouched scan flop's SE pin without an access
+    # point three times (run 27, and twice in run 33, one with no ECO cell
+    # within a micron). Case analysis holds scan_en in each mode, so their
+    # wires time no path.
+    set enable_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SE"
+                && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbWire_destroy [$net getWire]
+                incr enable_nets
+                break
+            }
+        }
+    }
+    puts "eco: $enable_nets scan-enable nets taken up"
+
     set unrouted 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr unrouted
         }
     }
-    puts "eco: [dict size $before] nets keep their wires, $unrouted to route"
+    puts "eco: [expr {[dict size $before] - $enable_nets}] nets keep their wires, $unrouted to route"
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/eco_maze.log -drc_report_iter_step 5 -verbose 1]
