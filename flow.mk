@@ -113,7 +113,16 @@ $(FLOW_STAMPS)/eco_shift.sum: $(FLOW_STAMPS)/eco_shift_ff.sum FORCE
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/eco_shift.sum FORCE
 	$(call flow_fingerprint,$@,$<,1d)
 
-$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/eco.sum FORCE
+$(FLOW_STAMPS)/closing_hold.sum: $(FLOW_STAMPS)/eco.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/closing_shift.sum: $(FLOW_STAMPS)/closing_hold.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/closing.sum: $(FLOW_STAMPS)/closing_shift.sum FORCE
+	$(call flow_fingerprint,$@,$<,1d)
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/closing.sum FORCE
 	$(call flow_fingerprint,$@,$<,/^# Reports$$/$(comma)$$p)
 
 # ----------------------------------------------------------------------------
@@ -240,7 +249,31 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_shift.done
 	cp $(FLOW_RESULTS)/5_9_eco_route.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/eco.done
+# Closing round: hold at FF in both modes once more, on the ECO's routed
+# database and its own extraction, and a route of what that touched. An
+# ECO step times a long port net with the coupling of its neighbours'
+# wires, which later steps and the route take up or lay again. Run 33's
+# ing_iq[121] net had 19.4 fF in the extraction of its shift-mode FF step
+# (+18.2 ps) and 8.9 fF after the route, where it signed off at -16.7 ps.
+# A round that changes nothing routes nothing.
+$(FLOW_STAMPS)/closing_hold.done: $(FLOW_STAMPS)/closing_hold.sum $(FLOW_STAMPS)/eco.done
+	$(call flow_eco_step,5_10_closing_hold,5_9_eco_route.odb,BC,hold)
+	cp $< $@
+
+$(FLOW_STAMPS)/closing_shift.done: $(FLOW_STAMPS)/closing_shift.sum $(FLOW_STAMPS)/closing_hold.done
+	$(call flow_eco_step,5_11_closing_shift,5_10_closing_hold.odb,BC,shift_ff)
+	cp $< $@
+
+$(FLOW_STAMPS)/closing.done: $(FLOW_STAMPS)/closing.sum $(FLOW_STAMPS)/closing_shift.done
+	rm -f $(FLOW_RESULTS)/5_12_closing_route.odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_12_closing_route \
+		ECO_STEP=route ECO_CHANGES=$(FLOW_ECO_CHANGES) \
+		ECO_INPUT=5_11_closing_shift.odb ECO_OUTPUT=5_12_closing_route.odb
+	test -s $(FLOW_RESULTS)/5_12_closing_route.odb
+	cp $(FLOW_RESULTS)/5_12_closing_route.odb $(FLOW_RESULTS)/5_route.odb
+	cp $< $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/closing.done
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_ORFS) do-gds
 	cp $< $@

@@ -26,6 +26,18 @@ proc ::nubrel::read_mode {mode} {
     source $constraints/flow.sdc
 }
 
+# Signal nets with pins to join and no wires
+proc ::nubrel::unwired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # A timing session's database, wire parasitics and mode. The SPEF goes in
 # ahead of the SDC, as sign-off reads it. Without a SPEF the placement
 # estimate follows the SDC, so that the clock nets get the clock wire.
@@ -33,11 +45,13 @@ proc ::nubrel::read_mode {mode} {
 #
 # spef: a path, or empty for placement estimates; mode: func, shift or
 # empty. Options: -unwired gives the nets without wires (those an ECO step
-# took up) a placement estimate ahead of the SPEF; -free_scan_en leaves
+# took up) a placement estimate ahead of the SPEF, and is dropped on a
+# database without such nets, where the estimate under a full SPEF stopped
+# repair_design with EST-0104 (run 33's closing round); -free_scan_en leaves
 # scan_en free for the flow's repairs of the chains.
 proc ::nubrel::load_timing {db spef mode args} {
     read_db $db
-    set unwired [expr {"-unwired" in $args}]
+    set unwired [expr {"-unwired" in $args && [::nubrel::unwired_nets] > 0}]
     if {$spef eq "" || $unwired} {
         if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
             source $::env(LAYER_PARASITICS_FILE)

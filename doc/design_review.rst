@@ -448,6 +448,15 @@ gives the cases that the changes could break and what judges them.
           analysis in each mode, so no timed path
           crosses them, and only the electrical
           limits judge them
+   CR-24  The ECO's steps judged a long port net    serious   Closing round: hold at FF in both modes     sign-off slack at SS, TT and FF in   open
+          with the coupling of neighbour wires                repaired again on the ECO's routed          both modes, the round's log
+          that later steps took up: run 33's                  database and its own extraction, then a
+          ing_iq[121] net fell from 19.4 to 8.9               route of what it touched; a round that
+          fF and signed off at -16.7 ps (FF,                  touches nothing routes nothing. The timing
+          shift). The round repairs on the                    loader drops the placement estimate on a
+          routed wires, but its own route can                 database without unwired nets, where it
+          move a neighbour again, and it adds a               stopped repair_design with EST-0104
+          route whenever it changes a cell
    =====  ========================================  ========  ==========================================  ===================================  ========
 
 On the tree database of run 33, before routing, every gate ends within

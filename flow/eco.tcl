@@ -74,6 +74,12 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set before [wire_lengths $block]
 
+    if {[::nubrel::unwired_nets] == 0} {
+        puts "eco: no net to route, the database is written unchanged"
+        write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+        exit
+    }
+
     # The scan-enable nets are laid again with the touched nets. Kept, they
     # stopped the router at an untouched scan flop's SE pin without an access
     # point three times (run 27, and twice in run 33, one with no ECO cell
@@ -95,12 +101,7 @@ if {$step eq "route"} {
     }
     puts "eco: $enable_nets scan-enable nets taken up"
 
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-        }
-    }
+    set unrouted [::nubrel::unwired_nets]
     puts "eco: [expr {[dict size $before] - $enable_nets}] nets keep their wires, $unrouted to route"
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
