@@ -130,7 +130,7 @@ routed run and sign-off have run on it. The table lists the cases.
           um. An ENA that changes too early or too            no hold buffer lands on the count (the run
           late passes or drops one divided pulse              11 fault). Setup is estimated at +400 ps
           and breaks the phase contract                       at SS
-   CR-5   Each early gate gets one pad cell of at   moderate  Chain a second cell where the gap exceeds   stage printout of each gate's mean,  open
+   CR-5   Each early gate gets one pad cell of at   moderate  Chain a second cell where the gap exceeds   stage printout of each gate's mean,  closed
           most 120 ps at SS (HB4xp67_ASAP7_75t_R).            the largest cell, and print each gate's     clock_report.tcl skew on the tree
           A gate more than 128 ps under its                   remaining gap against the 8 ps tolerance    database
           clock's target keeps the rest of its
@@ -427,7 +427,7 @@ gives the cases that the changes could break and what judges them.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   CR-22  A tap gate of RVT or of lower drive       moderate  Ladder of gate masters first, then delay    tree stage printout and its error,   open
+   CR-22  A tap gate of RVT or of lower drive       moderate  Ladder of gate masters first, then delay    tree stage printout and its error,   closed
           gives its local tree's root a slower                cells each paired with three gate           sign-off slack (gating, hold at FF)
           edge, so the step's delay differs from              masters; every step measured again on the   and clocks, clock_report.tcl skew
           its table figure, and the derates act               tree; up to 20 rounds; a gate left more     and insertion at SS
@@ -439,7 +439,7 @@ gives the cases that the changes could break and what judges them.
           CR-6's pads). Steps that overshoot can
           leave a gate stepping between two of
           them, and the stage then fails
-   CR-23  The ECO's route step lays the 159 to      moderate  The route step takes up the wires of every  ECO route log (nets taken up, kept,   open
+   CR-23  The ECO's route step lays the 159 to      moderate  The route step takes up the wires of every  ECO route log (nets taken up, kept,   closed
           175 scan-enable nets again with the                 net with a scan flip-flop's SE pin before   DRT-1231 retries), sign-off
           touched nets, so fewer wires are kept               it routes; the DRT-1231 retry stays         electrical, routing and drc
           and the router has more to lay. Their
@@ -448,7 +448,7 @@ gives the cases that the changes could break and what judges them.
           analysis in each mode, so no timed path
           crosses them, and only the electrical
           limits judge them
-   CR-24  The ECO's steps judged a long port net    serious   Closing round: hold at FF in both modes     sign-off slack at SS, TT and FF in   open
+   CR-24  The ECO's steps judged a long port net    serious   Closing round: hold at FF in both modes     sign-off slack at SS, TT and FF in   closed
           with the coupling of neighbour wires                repaired again on the ECO's routed          both modes, the round's log
           that later steps took up: run 33's                  database and its own extraction, then a
           ing_iq[121] net fell from 19.4 to 8.9               route of what it touched; a round that
@@ -459,8 +459,20 @@ gives the cases that the changes could break and what judges them.
           route whenever it changes a cell
    =====  ========================================  ========  ==========================================  ===================================  ========
 
-On the tree database of run 33, before routing, every gate ends within
-8 ps of its target after six rounds (the widest gap 7.5 ps), and
-``scripts/clock_report.tcl`` on placement parasitics gives skew within
-clk_fs of 58.9 ps at SS against 77.3 ps on run 32's tree database. CR-5 and
-CR-22 stay open until a routed run and its sign-off have judged them.
+Run 33, a development build of these changes (runs/run33.rst), judged the
+rows. Its release build from one clean checkout has not run.
+
+* CR-5 and CR-22 are closed: every gate ends within 7.5 ps of its target
+  after six rounds; skew within clk_fs is 65.9 ps at SS on the final
+  database (run 32: 82.0 ps), within the other clocks 70.9 and 74.0 ps;
+  sign-off's slack (gating and hold included) and clocks pass in both
+  modes, hold +5.0 ps at FF.
+* CR-23 is closed: the route step took up 159 scan-enable nets and
+  stopped on no pin; sign-off's electrical check passes with the worst SE
+  pin at 232.9 ps of slew at TT against 320.
+* CR-24 is closed: the closing round changed 36 cells on the routed
+  database, its route laid 248 nets with no violation, and sign-off
+  passes slack 36 of 36, the worst hold +5.0 ps at FF on a Farrow
+  register path.
+* CR-19 stays open for the clock nets: the two routes laid 141 and 115
+  clock nets again where new wires met them.

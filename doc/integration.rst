@@ -16,11 +16,13 @@ from 1.08 to 77.22 um in y. Signals use M2 to M7 inside the block, and M8
 and M9 carry the supplies only. The block is placed between the fronthaul
 deframer to the north and the digital front end to the south.
 
-Release 1.0 (run 29) is signed off. Release 1.1 (run 32) passed every
-check of the sign-off command once its record was renewed, but misses the
-80 ps skew limit within clk_fs by 2.0 ps in the project's clock report,
-so it is not signed off (section 10). Every figure in this document names
-the run that it comes from.
+Release 1.0 (run 29) is signed off. Release 1.1's first build (run 32)
+passed every check of the sign-off command once its record was renewed,
+but misses the 80 ps skew limit within clk_fs by 2.0 ps in the project's
+clock report, so it is not signed off. The development build of the
+changes since (run 33) passes sign-off and every check of the project's
+own, and its release build has not run (section 10). Every figure in this
+document names the run that it comes from.
 
 2 Pins
 ======
@@ -154,6 +156,8 @@ parasitics.
    extracted
    run 32, routed,       305.8     315.1     319.1     82.0, 76.7, 74.7     45.4 to 73.8
    extracted (1.1)
+   run 33, routed,       306.0     312.4     319.2     65.9, 70.9, 74.0     44.0 to 71.5
+   extracted
    ====================  ========  ========  ========  ===================  =============
 
 All figures are in ps. Runs 13, 24, 27 and 29 come from
@@ -173,6 +177,10 @@ history bank gate, at taps 4 and 2, and the capture branch has one tree
 level more, a BUFx8 leaf of 42 to 50 ps at the end of a 59 um net. The
 launch is 209.4 ps early and the capture 305.1 ps late, 82.0 ps after the
 common-path credit. Run 30's first route had the same pair at 77.2 ps.
+Run 33 pads each early tap gate along a ladder of slower gate masters and
+delay cells, which leaves every tap gate within 7.5 ps of its clock's
+target (run 32: 9 to 23 ps early at 8 of 33 gates), and the same pair
+comes to 65.9 ps (specification section 2.4).
 
 3.3 clk_div4 phase contract
 ---------------------------
@@ -647,13 +655,16 @@ it, so its views are not signed off.
 ==============
 
 Release 1.0 (run 29, runs/release.rst) passed every check of the
-sign-off command (SIGNOFF PASS) and every check of the project's own, and
-``signoff/pending`` holds no row. Release 1.1 (run 32,
+sign-off command (SIGNOFF PASS) and every check of the project's own, with
+no row in ``signoff/pending``. Release 1.1's first build (run 32,
 runs/release_1_1.rst) passed every check of the sign-off command once its
 record was renewed, and misses one item of the project's own: skew within
-clk_fs at SS is 82.0 ps against 80 (section 3.2). 1.1 is therefore not
-signed off, and 1.0 remains the signed-off release. What the block cannot confirm by itself
-stays with the top: the clk_div4 phase contract of section 3.3 and the
+clk_fs at SS is 82.0 ps against 80 (section 3.2). The development build
+of the changes since (run 33, runs/run33.rst) passes the sign-off command
+(SIGNOFF PASS) and every check of the project's own, but it is no
+release, and the release build of its commit has not run. 1.1 is
+therefore not signed off, and 1.0 remains the signed-off release. What
+the block cannot confirm by itself stays with the top: the clk_div4 phase contract of section 3.3 and the
 clock balancing of section 3.2. The figures that rest on the SRAM
 macros' typical-only model (SRAM path slack, power and IR drop) are
 estimates.

@@ -25,7 +25,9 @@ which passed sign-off. Run 30 is release 1.1's development build, judged
 by sign-off checks run separately (clocks failed on clock slew at TT),
 run 31 a release attempt stopped in its detailed route, and run 32 release
 1.1, which passed the sign-off command once its record was renewed and
-missed skew within clk_fs by 2.0 ps in the project's clock report.
+missed skew within clk_fs by 2.0 ps in the project's clock report. Run 33
+is a development build of the changes after run 32, rerun in place from
+the clock tree as each change was made.
 
 .. table:: Runs
 
@@ -64,4 +66,5 @@ missed skew within clk_fs by 2.0 ps in the project's clock report.
    30   GDS         3     69,037  +95.6     0         +4.8   0         0     9,527        release_1_1.rst
    31   routing     3                                                                     release_1_1.rst
    32   GDS         3     69,001  +106.1    0         +4.6   0         0     9,526        release_1_1.rst
+   33   GDS         3     69,072  +104.3    0         +5.0   0         0     9,529        run33.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
