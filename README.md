@@ -187,7 +187,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit b821c85 it passed 8 of 8 steps in 12.4 minutes (and on one of 3703857 in 13.1 minutes); the commits after b821c85 change only this sentence and the wording of the release record.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit db08971 it passed 8 of 8 steps in 14.0 minutes; the commit after db08971 changes only this sentence.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
