@@ -203,7 +203,7 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/global_route.
 # the ing_iq registers. The port buffers go in ahead of the first
 # extraction, in a step of their own, because a net rewired in a session
 # that holds its extracted parasitics stops the repairs there (EST-0104).
-# The route step's result takes the place of the routed database.
+# The closing round's route (below) takes the place of the routed database.
 FLOW_ECO_CHANGES = 5_eco_changes.txt
 
 # flow_eco_step: result stem, input database, corner, step
@@ -213,6 +213,14 @@ define flow_eco_step
 	$(FLOW_RUN) CORNER=$(3) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
 		ECO_STEP=$(4) ECO_SPEF=$(1).spef ECO_CHANGES=$(FLOW_ECO_CHANGES) \
 		ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb
+	test -s $(FLOW_RESULTS)/$(1).odb
+endef
+
+# flow_eco_route: result stem, input database
+define flow_eco_route
+	rm -f $(FLOW_RESULTS)/$(1).odb
+	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
+		ECO_STEP=route ECO_CHANGES=$(FLOW_ECO_CHANGES) ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb
 	test -s $(FLOW_RESULTS)/$(1).odb
 endef
 
@@ -241,12 +249,7 @@ $(FLOW_STAMPS)/eco_shift.done: $(FLOW_STAMPS)/eco_shift.sum $(FLOW_STAMPS)/eco_s
 	cp $< $@
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/eco_shift.done
-	rm -f $(FLOW_RESULTS)/5_9_eco_route.odb
-	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_9_eco_route \
-		ECO_STEP=route ECO_CHANGES=$(FLOW_ECO_CHANGES) \
-		ECO_INPUT=5_8_eco_shift.odb ECO_OUTPUT=5_9_eco_route.odb
-	test -s $(FLOW_RESULTS)/5_9_eco_route.odb
-	cp $(FLOW_RESULTS)/5_9_eco_route.odb $(FLOW_RESULTS)/5_route.odb
+	$(call flow_eco_route,5_9_eco_route,5_8_eco_shift.odb)
 	cp $< $@
 
 # Closing round: hold at FF in both modes once more, on the ECO's routed
@@ -265,11 +268,7 @@ $(FLOW_STAMPS)/closing_shift.done: $(FLOW_STAMPS)/closing_shift.sum $(FLOW_STAMP
 	cp $< $@
 
 $(FLOW_STAMPS)/closing.done: $(FLOW_STAMPS)/closing.sum $(FLOW_STAMPS)/closing_shift.done
-	rm -f $(FLOW_RESULTS)/5_12_closing_route.odb
-	$(FLOW_RUN) CORNER=WC RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_12_closing_route \
-		ECO_STEP=route ECO_CHANGES=$(FLOW_ECO_CHANGES) \
-		ECO_INPUT=5_11_closing_shift.odb ECO_OUTPUT=5_12_closing_route.odb
-	test -s $(FLOW_RESULTS)/5_12_closing_route.odb
+	$(call flow_eco_route,5_12_closing_route,5_11_closing_shift.odb)
 	cp $(FLOW_RESULTS)/5_12_closing_route.odb $(FLOW_RESULTS)/5_route.odb
 	cp $< $@
 
