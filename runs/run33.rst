@@ -264,4 +264,5 @@ not touch them (the ECO's repair steps, when only its route step and the
 timing loader changed), so its ``make`` did not rebuild it from committed
 files in one pass. The release build of the commit that holds these
 changes, one clean checkout and one ``make signoff``, has not run. The
-layout picture in runs/ is still run 32's.
+layout picture runs/routed_layout.png is run 33's final GDS
+(``flow/render_final.py``).

@@ -11,9 +11,9 @@ is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
 own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
 apply, because there is no hierarchy of hardened blocks.
 
-![Routed layout, run 32](runs/routed_layout.png)
+![Routed layout, run 33](runs/routed_layout.png)
 
-The picture is the routed block of run 32, 1.1's first build (M1 to M7; the supply
+The picture is the routed block of run 33, the development build of this head (M1 to M7; the supply
 straps on M5 to M7 show as the regular grid): the Farrow engine in the
 full-height centre, the eight alignment macros in two groups of four at the
 north edge, and the two capture macros at the east end.
@@ -187,7 +187,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit db08971 it passed 8 of 8 steps in 14.0 minutes; the commit after db08971 changes only this sentence.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit db08971 it passed 8 of 8 steps in 14.0 minutes; of the commits after it, one changes flow.mk's recipes after placement (which CI does not reach) and the others documents and runs/.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
@@ -233,13 +233,14 @@ below the smallest port hold slack (doc/integration.rst, section 9).
 ## Source of the figures
 
 Run 33 is the development build of this head (runs/run33.rst): its
-build inputs are those of commit 8627733, and the commits after it change
-documents, runs/signoff.csv and signoff/pending only. Its
+build inputs are those of commit 8627733. The commits after it change
+documents, runs/ and signoff/pending, and fold flow.mk's two ECO route
+recipes into one macro that issues the same commands, less a copy of the
+ECO route's database that the closing round overwrote. Its
 bench, coverage, mutant, rtl, timing, power, IR and layout figures come
 from `signoff run --record` on its final database, and the clock,
 cross-ratio, SLVT, scan, divider and hand-off figures from the own steps
 of `scripts/signoff.sh`, run on the same database with this head's
 scripts. Run 32 is 1.1's first build (runs/release_1_1.rst), a clean
-clone of 4f99f43 with one `make signoff`, and the layout picture above is
-its. Run 29 is release 1.0 (runs/release.rst), and runs/runs.rst lists
+clone of 4f99f43 with one `make signoff`. Run 29 is release 1.0 (runs/release.rst), and runs/runs.rst lists
 every run.
