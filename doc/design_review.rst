@@ -460,19 +460,23 @@ gives the cases that the changes could break and what judges them.
    =====  ========================================  ========  ==========================================  ===================================  ========
 
 Run 33, a development build of these changes (runs/run33.rst), judged the
-rows. Its release build from one clean checkout has not run.
+rows first, and release 1.1's build, run 34 (one clean checkout of
+4585c6a and one ``make signoff``, runs/release_run34.rst), judged them
+again; the figures below are run 33's, then run 34's.
 
 * CR-5 and CR-22 are closed: every gate ends within 7.5 ps of its target
   after six rounds; skew within clk_fs is 65.9 ps at SS on the final
-  database (run 32: 82.0 ps), within the other clocks 70.9 and 74.0 ps;
-  sign-off's slack (gating and hold included) and clocks pass in both
-  modes, hold +5.0 ps at FF.
+  database (run 32: 82.0 ps; run 34: 66.2 ps), within the other clocks
+  70.9 and 74.0 ps (run 34: 71.4 and 74.0 ps); sign-off's slack (gating
+  and hold included) and clocks pass in both modes, hold +5.0 ps at FF in
+  both runs.
 * CR-23 is closed: the route step took up 159 scan-enable nets and
-  stopped on no pin; sign-off's electrical check passes with the worst SE
+  stopped on no pin (run 34: the same 159, and 175 in the closing round,
+  no stop); sign-off's electrical check passes with the worst SE
   pin at 232.9 ps of slew at TT against 320.
 * CR-24 is closed: the closing round changed 36 cells on the routed
   database, its route laid 248 nets with no violation, and sign-off
   passes slack 36 of 36, the worst hold +5.0 ps at FF on a Farrow
-  register path.
+  register path (run 34: 31 cells, 238 nets, the same worst hold).
 * CR-19 stays open for the clock nets: the two routes laid 141 and 115
-  clock nets again where new wires met them.
+  clock nets again where new wires met them (run 34: 142 and 116).

@@ -1,11 +1,15 @@
 ..
    ===========================================================================
-   release_1_1.rst : release 1.1, runs 30 to 32
+   release_1_1.rst : release 1.1, first build and development (runs 30 to 32)
    ===========================================================================
 
 =========================================
 Nubrel-TAE: release 1.1
 =========================================
+
+This file records release 1.1's first build, run 32, which was not
+signed off. Release 1.1 is run 34, a clean clone of commit 4585c6a,
+recorded in runs/release_run34.rst.
 
 1 Run
 =====

@@ -24,10 +24,12 @@ route, with slack on estimates before a route. Run 29 is release 1.0,
 which passed sign-off. Run 30 is release 1.1's development build, judged
 by sign-off checks run separately (clocks failed on clock slew at TT),
 run 31 a release attempt stopped in its detailed route, and run 32 release
-1.1, which passed the sign-off command once its record was renewed and
-missed skew within clk_fs by 2.0 ps in the project's clock report. Run 33
-is a development build of the changes after run 32, rerun in place from
-the clock tree as each change was made.
+1.1's first build, which passed the sign-off command once its record was
+renewed and missed skew within clk_fs by 2.0 ps in the project's clock
+report. Run 33 is a development build of the changes after run 32, rerun
+in place from the clock tree as each change was made. Run 34 is release
+1.1, a clean clone of 4585c6a with one ``make signoff``, which passed
+sign-off and every step of the project's own.
 
 .. table:: Runs
 
@@ -67,4 +69,5 @@ the clock tree as each change was made.
    31   routing     3                                                                     release_1_1.rst
    32   GDS         3     69,001  +106.1    0         +4.6   0         0     9,526        release_1_1.rst
    33   GDS         3     69,072  +104.3    0         +5.0   0         0     9,529        run33.rst
+   34   GDS         3     69,068  +104.1    0         +5.0   0         0     9,528        release_run34.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================

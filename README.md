@@ -11,12 +11,12 @@ is one flat level in ASAP7, built with OpenROAD-flow-scripts and the project's
 own Tcl hooks, with ten SRAM macros. Flat timing across a hierarchy does not
 apply, because there is no hierarchy of hardened blocks.
 
-![Routed layout, run 33](runs/routed_layout.png)
+![Routed layout, run 34](runs/routed_layout.png)
 
-The picture is the routed block of run 33, the development build of this head (M1 to M7; the supply
-straps on M5 to M7 show as the regular grid): the Farrow engine in the
-full-height centre, the eight alignment macros in two groups of four at the
-north edge, and the two capture macros at the east end.
+The picture is the routed block of run 34, release 1.1 (M1 to M7; the
+supply straps on M5 to M7 show as the regular grid): the Farrow engine in
+the full-height centre, the eight alignment macros in two groups of four
+at the north edge, and the two capture macros at the east end.
 
 ## Releases
 
@@ -28,95 +28,67 @@ the flow's pinned thread count.
 |---|---|---|---|---|
 | 1.0 | 688f678 | 29, and a repeat of `make signoff` from a clean checkout of 688f678 on another machine, which gave the same verdict and figures | SIGNOFF PASS | first signed-off release |
 | 1.1, first build | 4f99f43 | 32 (runs/release_1_1.rst) | not signed off: the sign-off command passes once its record is renewed, the project's clock report misses skew within clk_fs by 2.0 ps | the ECO keeps the wires it does not touch and holds hold at its own margins (no VT-swap step), SRAM derates carry OCV, hand-off models carry OCV and early output arcs, the trunk has double spacing, tree buffers leave the macro band by the nearest side, the unreachable align_buffer branch is gone |
+| 1.1 | 4585c6a | 34 (runs/release_run34.rst) | SIGNOFF PASS (29 checks), and 10 of 10 steps of `make signoff` with every bad-input case rejected | the first build's changes, and tap gates padded along a ladder of gate masters and delay cells, the scan-enable nets laid again in the ECO's route, and a closing round of hold repair at FF in both modes on the routed database (runs/run33.rst) |
 
 Release 1.0 still builds from its own checkout with the installed tools;
 its figures are in runs/release.rst.
 
 ## State
 
-Release 1.0 (commit 688f678, run 29) is the signed-off release. Release
-1.1's first build, run 32 of commit 4f99f43, is not signed off: its
-sign-off command passed once its record was renewed, but the project's
-clock report missed skew within clk_fs at SS by 2.0 ps
-(runs/release_1_1.rst).
-
-The commits after 4f99f43 mend that miss and what their development build,
-run 33, found (runs/run33.rst). Run 33 started from run 32's placement and
-reran its stages in place as each change was made, so it is no release.
-
-* The tree stage pads each early tap gate along a ladder of slower gate
-  masters and delay cells, so every gate ends within 7.5 ps of its target
-  (run 32: 8 of 33 gates 9 to 23 ps off), and a gate outside the 8 ps
-  tolerance fails the stage. Skew within clk_fs fell from 82.0 to 65.9 ps
-  at SS on the final database.
-* The ECO's route stopped twice with DRT-1231 at the SE pin of an
-  untouched scan flip-flop on a kept scan-enable net, as run 27's had.
-  The route step now lays every scan-enable net again, and stopped on no
-  pin.
-* Sign-off then missed hold in shift mode at one port endpoint
-  (ing_iq[121] to u_ingress.port_iq[121], -16.7 ps at FF): its 92 um port
-  net lost 13 fF of coupling after the ECO step that judged it. A closing
-  round now repairs hold at FF in both modes once more on the ECO's
-  routed database and routes what it touched.
-* The project's clock report fails an empty cross-ratio group unless it
-  is listed, the starting utilization is held to 54% as rounded, and the
-  hand-off scripts read their figures through shared procedures.
-
-On its final database, run 33's sign-off ended "SIGNOFF PASS nubrel_tae:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record", run with `--record`, which renewed runs/signoff.csv. The
-project's own steps of `make signoff` passed on the same database, their
-bad-input cases included. **The release build of this head, one clean
-checkout and one `make signoff`, has not run, so 1.1 is not signed off
-and 1.0 remains the signed-off release.** Run 32's `make signoff` took
-2 hours 16 minutes on 12 threads, and run 33's closing round adds 31
-minutes to the flow.
+Release 1.1 (commit 4585c6a, run 34) is signed off: one clean clone, one
+`make signoff` on 12 threads, 3 hours 7 minutes, which ended "SIGNOFF PASS
+nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults" and passed all 10 of its steps: the scan shift, four-state and
+divider simulations, the physical checks, the hand-off views with their
+read-back, and the bad-input cases of the physical, extraction and
+hand-off checks (runs/release_run34.rst). Hold closes at every corner and
+mode from the ECO's own margins and its closing round, with no step after
+the closing round's route but fill, extraction and GDS.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
 and the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both
-of which the locked limits hold. The table gives release 1.0 (run 29),
-1.1's first build (run 32, a clean clone of 4f99f43) and the development
-build of this head (run 33).
+of which the locked limits hold. The table gives release 1.0 (run 29) and
+release 1.1 (run 34).
 
-| Target | Limit | 1.0 (run 29) | 1.1 first build (run 32) | Run 33 (development) | State at run 33 |
-|---|---|---|---|---|---|
-| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | 4.000 | 4.000 | met |
-| Ingress to egress latency, zero delay | at most 12 cycles | 9 | 9 | 9 | met |
-| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | 3,072 | 3,072 | met |
-| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | 11 of 11 (15 of 15 items) | 11 of 11 (15 of 15 items) | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 649 of 649 lines, 274 of 274 branches | 649 of 649 lines, 274 of 274 branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | met |
-| Gate-level bench, equivalence, structure | pass | pass | pass (22 of 22 gate-level items) | pass (22 of 22 gate-level items) | met |
-| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | 7,127 of 7,235 proved, the rest equal over 64 random runs | 7,127 of 7,235 proved, the rest equal over 64 random runs | met |
-| Setup, SS with OCV | slack not negative | +106.3 ps | +106.1 ps | +104.3 ps | met |
-| Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF after a VT swap, +7.0 ps at TT, +13.9 ps at SS | +4.6 ps at FF, +14.6 ps at TT, +20.3 ps at SS | +5.0 ps at FF, +15.2 ps at TT, +25.2 ps at SS, after the closing round | met |
-| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 298.3 ps at SS) | 0 pins over (worst 296.4 ps at SS) | met |
-| Clock slew, TT | 60 ps | 33.9 ps | 26.8 ps | 27.2 ps | met |
-| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | 305.8, 315.1, 319.1 ps | 306.0, 312.4, 319.2 ps | met |
-| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | 82.0 (missed), 76.7, 74.7 ps within; 45.4 to 73.8 ps between | 65.9, 70.9, 74.0 ps within; 44.0 to 71.5 ps between | met |
-| Routing, LVS | clean | pass | pass | pass (0 violations, opens, shorts) | met |
-| DRC | clean | pass (52 of 256 windows) | pass (52 of 256 windows) | pass (0 markers in the judged rules, 52 of 256 windows) | met |
-| Cross-ratio table | six groups, SS and FF | every group positive | every group positive (clk_fs to clk_div4 hold +5.5 ps at FF) | every group positive (clk_fs to clk_div4 hold +5.2 ps at FF; SRAM paths estimated) | met |
-| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | 2.1% of 69,001 cells | 2.0% of 69,072 cells | met |
-| Power with the bench's workload | reported | 65.2 mW | 65.2 mW | 65.1 mW | met |
-| Static IR drop | 3% per rail | 1.01% (6.37 mV) | 1.01% (6.37 mV) | 1.01% (6.37 mV), macro power estimated | met |
-| Starting utilization | 54% as rounded | 54.1% | 54.4% | 54.4% (12,887.8 um2, run 30's synthesis of the same RTL) | met |
-| Planned size | about 50,000 cells | 66,343 synthesised | 66,491 synthesised | 66,491 synthesised | corrected in the specification |
-| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | met |
-| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | pass on the RTL and the final netlist | pass on the RTL and the final netlist | met |
-| Hand-off views | each read back, every comparison judged | 21 of 21 steps (tolerance 20 ps, OCV and output hold not judged) | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps), 10 of 10 bad-input cases rejected | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 23.4 ps at FF), 10 of 10 bad-input cases rejected | met |
-| Sign-off record | runs/signoff.csv | written on run 29 | renewed on run 32 | renewed on run 33 | met |
+| Target | Limit | 1.0 (run 29) | 1.1 (run 34) | State |
+|---|---|---|---|---|
+| Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | 4.000 | met |
+| Ingress to egress latency, zero delay | at most 12 cycles | 9 | 9 | met |
+| Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | 3,072 | met |
+| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | 15 of 15 items | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 649 of 649 lines, 274 of 274 branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | 30 of 30, 20 of 20 | met |
+| Gate-level bench, equivalence, structure | pass | pass | pass (22 of 22 gate-level items, 6,920 of 6,920 registers equal to the synthesis) | met |
+| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | 7,127 of 7,235 proved, the rest equal over 64 random runs | met |
+| Setup, SS with OCV | slack not negative | +106.3 ps | +104.1 ps | met |
+| Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF after a VT swap, +7.0 ps at TT, +13.9 ps at SS | +5.0 ps at FF, +15.1 ps at TT, +25.2 ps at SS | met |
+| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 294.9 ps at SS) | met |
+| Clock slew, TT | 60 ps | 33.9 ps | 27.2 ps | met |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | 306.3, 312.8, 319.2 ps | met |
+| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | 66.2, 71.4, 74.0 ps within; 44.1 to 71.6 ps between | met |
+| Routing, LVS | clean | pass | pass (0 violations, 0 of 68,991 nets open, 0 shorts; LVS traced) | met |
+| DRC | clean | pass | pass (0 markers in the judged rules) | met |
+| Cross-ratio table | six groups, SS and FF | every group positive | every group positive (clk_fs to clk_div4 hold +5.2 ps at FF; SRAM paths estimated) | met |
+| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | 2.0% of 69,068 cells | met |
+| Power with the bench's workload | reported | 65.2 mW | 65.13 mW | met |
+| Static IR drop | 3% per rail | 1.01% (6.37 mV) | 1.01% (6.37 mV), macro power estimated | met |
+| Starting utilization | 54% as rounded | 54.1% | 54.4% | met |
+| Planned size | about 50,000 cells | 66,343 synthesised | 66,491 synthesised | corrected in the specification |
+| Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | met |
+| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | pass on the RTL and the final netlist | met |
+| Hand-off views | each read back, every comparison judged | 21 of 21 steps (tolerance 20 ps, OCV and output hold not judged) | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 23.4 ps at FF), 10 of 10 bad-input cases rejected | met |
+| Sign-off record | runs/signoff.csv | written on run 29 | 19 of 19 figures within their bands of the record written on run 33 | met |
 
 Open items and known weaknesses:
 
-* Release 1.1 has no signed-off build yet: the clean-checkout
-  `make signoff` of this head has not run (above).
-* The ECO's routes keep most wires (run 33: 66,404 of 66,911 and 68,524
-  of 68,858 routed nets), but the router laid 141 and 115 clock nets
-  again where new wires met them, although no repair touched a clock
-  net. `detailed_route` has no setting that keeps a net's wires, and
-  FIXED wires have stalled it on this machine (CR-19).
+* The ECO's routes keep most wires (run 34: 66,407 of 66,910 and 68,529
+  of 68,864 routed nets), but the detailed router laid 142 and 115 to 116
+  clock nets again where new wires met them, although no repair touched
+  a clock net: its search and repair takes up any ROUTED wire in its way
+  (CR-19). Run 27's route of every net and the incremental route of runs
+  30 and 32 to 34 are the forms tried up to release 1.1, which carries
+  the second.
 * The ECO still judges a long port net with the coupling of neighbour
   wires that it may take up; the closing round mends what that leaves on
   the routed wires, at the cost of a third route, rather than the ECO
@@ -124,7 +96,7 @@ Open items and known weaknesses:
 * The worst hold of the block, +5.0 ps at FF in both modes, sits at the
   ECO's 5 ps target. The clk_fs-to-clk_div4 coincident-edge transfers
   (DR-9) hold +5.2 ps and more at FF: their capture leaf arrives about
-  35 ps after the launch leaf, and hold repair holds them at its target.
+  45 ps after the launch leaf, and hold repair holds them at its target.
 * Skew within clk_div4 is 74.0 ps at SS against 80, from the ingress port
   registers at tap 6 to the reply queue entries under the tap 0 gate
   cluster; the tap padding does not reach it.
@@ -132,8 +104,7 @@ Open items and known weaknesses:
   estimate assumes M5; the rule's own effect on insertion and skew is
   not isolated.
 * The router does not know the deck's V1 corner-to-corner rule with M2
-  end-caps (V1.S.2); run 27 had one such marker, runs 29, 30, 32 and 33
-  none.
+  end-caps (V1.S.2); run 27 had one such marker, runs 29 and later none.
 * The ECO calls `rsz::repair_hold_pin`, a resizer command outside the
   documented set. Its move of new cells off the macro band repeats the
   tree stage's obstruction list and moves only south, where the tree
@@ -154,6 +125,9 @@ Open items and known weaknesses:
 * Icarus cannot read the coefficient package (unpacked array parameters),
   so the four-state simulation runs on netlists, not on the RTL, and the
   divider bench runs the RTL in Verilator.
+* The extraction cases pass when extraction fails for any reason; the
+  3_place.odb case fails because nothing is extracted from unrouted nets,
+  which the case does not check by name.
 
 ## Layout of the repository
 
@@ -213,7 +187,13 @@ checks run beside the flow in two lanes (14 threads at most). On a clean clone o
 
 `make signoff` rebuilds everything from committed files; each stage reruns
 only when the content of its own scripts and its own section of
-flow/config.mk change, and then every stage after it. In run 32 the flow took 92 minutes on 12 threads from the clean clone to GDS, 61 of them in the two routes (the flow's and the ECO's), the sign-off command 16 minutes, the project's own checks and their cases 14 minutes and the hand-off with its cases 14 minutes; the whole `make signoff` took 2 hours 16 minutes (runs/release_1_1.rst).
+flow/config.mk change, and then every stage after it. In run 34, release
+1.1, the flow took 2 hours 17 minutes on 12 threads from the clean clone
+to GDS, 101 minutes of them in the three detailed routes (the flow's, the
+ECO's and the closing round's), the sign-off command 17 minutes, the
+project's own checks and their cases 16 minutes and the hand-off with its
+cases 17 minutes; the whole `make signoff` took 3 hours 7 minutes
+(runs/release_run34.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -232,15 +212,12 @@ below the smallest port hold slack (doc/integration.rst, section 9).
 
 ## Source of the figures
 
-Run 33 is the development build of this head (runs/run33.rst): its
-build inputs are those of commit 8627733. The commits after it change
-documents, runs/ and signoff/pending, and fold flow.mk's two ECO route
-recipes into one macro that issues the same commands, less a copy of the
-ECO route's database that the closing round overwrote. Its
-bench, coverage, mutant, rtl, timing, power, IR and layout figures come
-from `signoff run --record` on its final database, and the clock,
-cross-ratio, SLVT, scan, divider and hand-off figures from the own steps
-of `scripts/signoff.sh`, run on the same database with this head's
-scripts. Run 32 is 1.1's first build (runs/release_1_1.rst), a clean
-clone of 4f99f43 with one `make signoff`. Run 29 is release 1.0 (runs/release.rst), and runs/runs.rst lists
-every run.
+Run 34 is release 1.1 (runs/release_run34.rst): a clean clone of commit
+4585c6a and one `make signoff`. Its bench, coverage, mutant, rtl, timing,
+power, IR and layout figures come from the sign-off command's report in
+that run, and the clock, cross-ratio, SLVT, scan, divider and hand-off
+figures from the own steps of `scripts/signoff.sh` in the same run. The
+commits after 4585c6a change documents and runs/ only. Run 29 is release
+1.0 (runs/release.rst), run 32 is 1.1's first build
+(runs/release_1_1.rst), run 33 the development build of the changes after
+it (runs/run33.rst), and runs/runs.rst lists every run.
