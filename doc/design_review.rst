@@ -480,3 +480,46 @@ again; the figures below are run 33's, then run 34's.
   register path (run 34: 31 cells, 238 nets, the same worst hold).
 * CR-19 stays open for the clock nets: the two routes laid 141 and 115
   clock nets again where new wires met them (run 34: 142 and 116).
+
+7 Review of the clock nets held FIXED in the route steps (run 35)
+=================================================================
+
+Release 1.1's routes (run 34) laid 142 and 116 clock nets again although
+no repair touched one (CR-19): the detailed router's search and repair
+takes up any ROUTED wire in its way. Run 35 tried route steps that hold
+every routed clock net FIXED while the router runs and set it back to
+ROUTED after (runs/run35.rst). The change was not adopted; the table
+keeps the cases it raised.
+
+.. table:: Clock nets held FIXED
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-25  The flow's Tcl cannot set a wire's type,  serious   Replay each opcode, read rectangle offsets  the replay's read-back check,        closed
+          so each clock net's wire is decoded and             from the wire's data, and stop unless the   sign-off routing, drc, lvs, equiv
+          encoded again; a replay that drops or               wire reads back with the same opcodes,
+          moves a shape changes the clock net                 points, layers and vias
+          that sign-off times, and a rectangle
+          the binding cannot read would be lost
+   CR-26  A held clock wire over a new cell can     serious   Not built: keep held wires off the new      sign-off routing and lvs             open
+          leave that cell's net in a short that               cells before the route (let go the clock
+          the router neither clears nor counts                nets whose wires cross a new or moved
+                                                              cell), and check the routed database for
+                                                              shorts against held wires
+   =====  ========================================  ========  ==========================================  ===================================  ========
+
+Run 35 judged the rows.
+
+* CR-25 is closed for the replay: both route steps replayed every clock
+  net (1,049 and 1,057) without a read-back stop, and sign-off's equiv,
+  clocks and slack checks passed on the result. The read-back check
+  stopped a replay of one of run 34's clock nets with a point left out,
+  and without the check the same replay was accepted.
+* CR-26 is open: both routes kept a short on M2 between a held clock
+  wire and the output net of the hold buffer ``hold8560`` under it for
+  16 to 18 iterations; the router's count then fell to 0, the short
+  stayed, and sign-off failed its routing and LVS checks on it.
+* CR-19 stays open: run 35 laid no clock net again, but the form that
+  did so fails sign-off. This was the third attempt at a route that
+  keeps the clock wires (run 27, runs 30 and 32 to 34, run 35).

@@ -714,7 +714,10 @@ nor resizes is locked while the new cells are legalised, each step adds its
 changes to the first route's global route incrementally, and the ECO's
 route step lays only the nets whose pins changed. Run 30 kept 99.5% of the
 signal wires, and the router laid 139 of 1,051 clock nets again where new
-wires met them. The repairs keep margins measured on two routes
+wires met them (release 1.1, run 34: 142 and 116 in its two routes).
+Holding the clock nets FIXED while the router runs (run 35,
+runs/run35.rst) kept them, but left a short against a held wire that the
+router did not report, and was not adopted. The repairs keep margins measured on two routes
 (``runs/eco_margins.rst``): 5 ps of hold over the uncertainty, 15 ps at the
 SRAM inputs, the registers behind ``ing_*``, ``div_sync`` and ``scan_in``
 and the scan inputs launched from another leaf clock net, slew 25% under

@@ -379,7 +379,11 @@ figure is the DR-9 group's +5.2 ps hold at FF (section 7).
   repair touched a clock net. Run 27's route of every net (DRT-1231
   stop) and the incremental route of runs 30 and 32 to 34 (clock nets
   laid again) are the two forms tried up to this release; release 1.1
-  carries the second.
+  carries the second. The third, the clock nets held FIXED while the
+  router runs, was built after the release from this run's ECO database
+  (run 35, runs/run35.rst): it laid no clock net again, but left a short
+  against a held wire that the router did not report, failed sign-off's
+  routing and LVS checks, and was not adopted.
 - The DRC deck ran as sign-off draws it; 0 markers in the judged rules.
 - The trunk rule's own effect on the clock figures was not isolated.
 - DRT-1231 did not occur, so the route step's retry has not run on a real

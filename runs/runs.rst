@@ -29,7 +29,10 @@ renewed and missed skew within clk_fs by 2.0 ps in the project's clock
 report. Run 33 is a development build of the changes after run 32, rerun
 in place from the clock tree as each change was made. Run 34 is release
 1.1, a clean clone of 4585c6a with one ``make signoff``, which passed
-sign-off and every step of the project's own.
+sign-off and every step of the project's own. Run 35 is a development
+build from run 34's ECO database with the clock nets held FIXED in the
+route steps, whose sign-off failed routing and LVS on one short against
+a held clock wire.
 
 .. table:: Runs
 
@@ -70,4 +73,5 @@ sign-off and every step of the project's own.
    32   GDS         3     69,001  +106.1    0         +4.6   0         0     9,526        release_1_1.rst
    33   GDS         3     69,072  +104.3    0         +5.0   0         0     9,529        run33.rst
    34   GDS         3     69,068  +104.1    0         +5.0   0         0     9,528        release_run34.rst
+   35   GDS         3     69,068  +104.4    0         +4.8   0         0     9,528        run35.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================

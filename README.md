@@ -45,6 +45,13 @@ hand-off checks (runs/release_run34.rst). Hold closes at every corner and
 mode from the ECO's own margins and its closing round, with no step after
 the closing round's route but fill, extraction and GDS.
 
+After the release, run 35 tried a third form of the ECO's route from
+run 34's ECO database: every clock net held FIXED while the router runs.
+It laid no clock net again, but it left a short on M2 between a held
+clock wire and a hold buffer's net that the router did not report, and
+sign-off failed its routing and LVS checks on it (runs/run35.rst). The
+change was not adopted; this head's flow is release 1.1's.
+
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
 and the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both
@@ -82,13 +89,18 @@ release 1.1 (run 34).
 
 Open items and known weaknesses:
 
-* The ECO's routes keep most wires (run 34: 66,407 of 66,910 and 68,529
-  of 68,864 routed nets), but the detailed router laid 142 and 115 to 116
+* Release 1.1's routes keep most wires (run 34: 66,407 of 66,910 and
+  68,529 of 68,864 routed nets), but the detailed router laid 142 and 116
   clock nets again where new wires met them, although no repair touched
   a clock net: its search and repair takes up any ROUTED wire in its way
   (CR-19). Run 27's route of every net and the incremental route of runs
   30 and 32 to 34 are the forms tried up to release 1.1, which carries
-  the second.
+  the second. The third, the clock nets held FIXED while the router
+  runs (run 35), kept every clock wire but ended with a short against a
+  held wire that the router's own count passed over, and failed sign-off
+  (CR-26). A next form would keep held wires off the new cells before
+  the route and check for shorts against held wires itself; none is
+  built.
 * The ECO still judges a long port net with the coupling of neighbour
   wires that it may take up; the closing round mends what that leaves on
   the routed wires, at the cost of a third route, rather than the ECO
@@ -217,7 +229,10 @@ Run 34 is release 1.1 (runs/release_run34.rst): a clean clone of commit
 power, IR and layout figures come from the sign-off command's report in
 that run, and the clock, cross-ratio, SLVT, scan, divider and hand-off
 figures from the own steps of `scripts/signoff.sh` in the same run. The
-commits after 4585c6a change documents and runs/ only. Run 29 is release
+commits after 4585c6a change documents and runs/ only, so this head
+builds release 1.1. Run 35 (runs/run35.rst) is a development build of a
+route change that was not adopted; its figures are given there, not in
+the table above. Run 29 is release
 1.0 (runs/release.rst), run 32 is 1.1's first build
 (runs/release_1_1.rst), run 33 the development build of the changes after
 it (runs/run33.rst), and runs/runs.rst lists every run.
