@@ -497,7 +497,7 @@ keeps the cases it raised.
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
    CR-25  The flow's Tcl cannot set a wire's type,  serious   Replay each opcode, read rectangle offsets  the replay's read-back check,        closed
-          so each clock net's wire is decoded and             from the wire's data, and stop unless the   sign-off routing, drc, lvs, equiv
+          so each clock net's wire is decoded and             from the wire's data, and stop unless the   sign-off equiv, clocks, slack
           encoded again; a replay that drops or               wire reads back with the same opcodes,
           moves a shape changes the clock net                 points, layers and vias
           that sign-off times, and a rectangle

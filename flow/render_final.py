@@ -7,7 +7,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# An optional window, x0 y0 x1 y1 in um, draws that part of the block alone
 gds, picture = sys.argv[1], sys.argv[2]
+window = [float(value) for value in sys.argv[3:7]] if len(sys.argv) >= 7 else None
 
 # Metal layers of the ASAP7 GDS map and their colours; M8 and M9 carry
 # only the supply straps and are left out so that the signals show
@@ -42,5 +44,10 @@ view.insert_layer(view.end_layers(), node)
 
 view.set_config("background-color", "#000000")
 view.max_hier()
-view.zoom_fit()
-view.save_image(picture, 2400, 640)
+if window:
+    x0, y0, x1, y1 = window
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    view.save_image(picture, 1000, int(1000 * (y1 - y0) / (x1 - x0)))
+else:
+    view.zoom_fit()
+    view.save_image(picture, 2400, 640)

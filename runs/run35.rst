@@ -97,7 +97,7 @@ route and 1,057 in the closing round's.
 ==========
 
 ``signoff run signoff/nubrel_tae.toml -j 8`` on run 35's final database
-(18 minutes) ended:
+(17 minutes) ended:
 
 .. code-block:: none
 
@@ -109,7 +109,12 @@ route and 1,057 in the closing round's.
    SIGNOFF FAIL nubrel_tae (not signed off): 27 passed; failed: routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The short is the one the router held for 16 to 18 iterations, at
-``hold8560``. The router's count of 0 at its 23rd iteration did not
+``hold8560``. runs/run35_short.png draws run 35's final GDS from 210.765
+to 211.965 um in x and 23.895 to 24.795 um in y (M1 grey, M2 blue, M3
+green, M4 orange, M5 red), with the short at the picture's centre;
+runs/run34_short_window.png draws the same window of run 34, which has no
+M2 wire at that spot. Both are made by
+``flow/render_final.py GDS PICTURE 210.765 23.895 211.965 24.795``. The router's count of 0 at its 23rd iteration did not
 include it, while sign-off's routing and LVS checks trace every shape.
 The router's check has a rule that passes over some shorts against fixed
 shapes (``checkMetalSpacing_short_skipFixed`` among the symbols of the
