@@ -229,8 +229,9 @@ Run 34 is release 1.1 (runs/release_run34.rst): a clean clone of commit
 power, IR and layout figures come from the sign-off command's report in
 that run, and the clock, cross-ratio, SLVT, scan, divider and hand-off
 figures from the own steps of `scripts/signoff.sh` in the same run. The
-commits after 4585c6a change documents and runs/ only, so this head
-builds release 1.1. Run 35 (runs/run35.rst) is a development build of a
+commits after 4585c6a change documents, runs/ and an optional window of
+flow/render_final.py, a picture tool that no build target runs, so this
+head builds release 1.1. Run 35 (runs/run35.rst) is a development build of a
 route change that was not adopted; its figures are given there, not in
 the table above. Run 29 is release
 1.0 (runs/release.rst), run 32 is 1.1's first build
