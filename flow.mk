@@ -46,7 +46,7 @@ final:        $(FLOW_STAMPS)/final.done
 # Each fingerprint holds the previous stage's, so a change flows downstream.
 # Each stage reads its own section of config.mk.
 FLOW_CONFIG           = $(FLOW_ROOT)/flow/config.mk
-FLOW_SYNTH_INPUTS     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/flow/synth.tcl
+FLOW_SYNTH_INPUTS     = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(addprefix $(FLOW_ROOT)/flow/,synth.tcl abc_area.script)
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc flow.sdc) \
 	$(addprefix $(FLOW_ROOT)/flow/,geometry.tcl pins.tcl \
 	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)

@@ -523,3 +523,43 @@ Run 35 judged the rows.
 * CR-19 stays open: run 35 laid no clock net again, but the form that
   did so fails sign-off. This was the third attempt at a route that
   keeps the clock wires (run 27, runs 30 and 32 to 34, run 35).
+
+8 Review of the release 1.2 power and area changes
+==================================================
+
+Release 1.2 takes power and cell area off release 1.1 without moving a
+port, a latency or a locked limit. The changes were judged at the tree
+stage first (run 36, runs/run36.rst). The table gives the cases that they
+could break and what judges them.
+
+.. table:: Release 1.2 changes
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-27  A macro's clock now passes a gate, so     serious   The gate stands in the macro wrapper, with  bench, coverage and mutants on the   open
+          the macro is clocked about one gate                 scan_en on its test enable; the tree        RTL; the clock report's skew at
+          delay later than the registers that                 stage hangs it on the tap's gate branch     SS; sign-off slack (hold at FF at
+          drive its pins. Hold at the macro pins              and pads that branch to its clock's         the macro pins), gatesim, equiv
+          (55 ps of macro hold at FF) needs more              target; the ECO keeps 15 ps of hold at      and rtl
+          buffers, the clk_div2-to-clk_fs skew                the SRAM inputs
+          from the macro to the Farrow capture
+          registers grows (80.7 ps at SS on the
+          tree stage, 79.0 ps for release 1.1),
+          and a macro that is not enabled keeps
+          its read data instead of driving
+          unknown values
+   CR-28  Mapping a unit for area slows a path      moderate  Only units whose worst setup slack at SS    sign-off setup at SS and the         open
+          that crosses to a faster clock: the                 was 400 ps or more are mapped for area;     cross-ratio table
+          align buffer's slot address path to                 align_buffer keeps the delay mapping
+          clk_div2 fell from +399 to +13 ps
+   CR-29  RVT scan flip-flops have a slower         moderate  Timing repair may still resize a register   sign-off setup at SS and hold at     open
+          clock-to-output and a longer setup                  on a short path                             FF in both modes
+          time, so the Farrow engine's paths
+          lose setup slack
+   CR-30  Leaf clusters of up to 30 sinks and no    moderate  The tap padding balances the taps as        the clock report's insertion and     open
+          dummy loads give the local trees                    before, and every gate is held within 8 ps  skew at SS, sign-off clocks (slew
+          longer leaf wires and unequal leaf                  of its target                               at TT)
+          loads, so skew within a clock and
+          leaf slew can grow
+   =====  ========================================  ========  ==========================================  ===================================  ========

@@ -853,15 +853,21 @@ The RTL has one module per file. The table lists the units.
    capture           clk_div4     window control, two capture macros
    correlator        clk_div4     LAGS complex correlators, powers, discriminator
    tracker           clk_div4     round schedule, PI update, targets, reports
-   sram_256x34       clk_div2     wrapper of fakeram7_256x34
-   sram_256x64       clk_div4     wrapper of fakeram_256x64
+   sram_256x34       clk_div2     wrapper of fakeram7_256x34 and its clock gate
+   sram_256x64       clk_div4     wrapper of fakeram_256x64 and its clock gate
    clock_gate        any          wrapper of ICGx1_ASAP7_75t_R
    clock_mux         root         scan clock mux from kit cells
    sync_cell         clk_div4     two-register synchroniser
    ================  ===========  ======================================================
 
 Register banks with an enable are clock-gated through ``clock_gate`` with
-``scan_en`` on the test enable. Every register has a synchronous reset or
+``scan_en`` on the test enable. Each macro wrapper gates the macro's clock
+with its chip enable as well, because the macro's Liberty view charges its
+clock-pin energy on every edge, enabled or not. An alignment macro is
+enabled in three of every four clk_div2 cycles (each read slot and every
+second write slot) and a capture macro in about half the clk_div4 cycles
+of the workload. A macro that is not enabled keeps its last read data,
+which no unit reads in that cycle. Every register has a synchronous reset or
 none. The scan ports stand in the RTL, with ``scan_out`` tied low, and the
 flow inserts and stitches the chains.
 

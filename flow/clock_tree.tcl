@@ -471,12 +471,21 @@ source $::env(PROJECT_FLOW_SDC)
 # The SRAM clock pins stay with the tree builder. Hung by hand one level
 # below their tap gate (run 19) or on the nearest leaf net (run 22), the
 # align buffer's SRAMs came 70 to 120 ps off their address registers.
+#
+# Clustered by buffer capacitance, as in release 1.1, the leaves took 7
+# sinks each, and 932 tree buffers with 659 dummy loads drew 6.2 mW of the
+# block's 22.8 mW of standard-cell power. Clusters of up to 30 sinks within
+# 40 um, and no dummy loads, take the tree stage to about 600 cells; the
+# tap padding balances the taps, as before.
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis \
     -clk_nets [join $clock_nets " "] \
     -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 40 \
+    -dont_use_dummy_load \
     -balance_levels \
     -repair_clock_nets
 

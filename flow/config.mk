@@ -47,6 +47,13 @@ export SYNTH_ARGS             = -noabc
 # Maps each unit on its own, so that ABC keeps the clk_fs logic fast
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 
+# Units whose worst setup slack at SS was 400 ps or more in release 1.1
+# are mapped for area. The Farrow engine, egress and clock root keep the
+# delay mapping, and so does align_buffer: mapped for area, its slot
+# address path to clk_div2 fell from +399 to +13 ps at the tree stage.
+export SYNTH_AREA_UNITS       = capture config_regs correlator ingress reset_sync tracker
+export SYNTH_AREA_SCRIPT      = $(FLOW_DIR)/abc_area.script
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -16,13 +16,19 @@ if {$scan_enable eq "NULL"} {
 
 # odb cannot swap to a master with more pins, so each flip-flop is rebuilt
 # under its own name. SI stays open until the chains are stitched.
+#
+# Synthesis maps registers in the platform's first flavour (LVT). The scan
+# twins are RVT: at the tree stage they cost the Farrow engine 1.3 ps of
+# setup, took 0.6 mW off the registers and 580 hold buffers off the tree
+# stage's repair. Timing repair may still resize a register on a short path.
+set scan_flavour ASAP7_75t_R
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_[A-Z]+$} $master -> drive]} {
         continue
     }
-    set scan_master [$db findMaster SDFHx${drive}_$flavour]
+    set scan_master [$db findMaster SDFHx${drive}_$scan_flavour]
     if {$scan_master eq "NULL"} {
         utl::error FLW 912 "no scan twin for $master"
     }

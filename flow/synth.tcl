@@ -53,7 +53,23 @@ setundef -zero
 
 # SLVT is left to timing repair, which spends it only where slack is short,
 # to keep it under 28% of the cells
-abc {*}$abc_args -dont_use *_ASAP7_75t_SL
+set speed_units [list $::env(DESIGN_NAME)]
+set area_units  {}
+foreach unit $units {
+    set module [lindex [split [string trimleft $unit \\] {$}] 0]
+    set pattern [string map {[ ? ] ?} $unit]
+    if {$module in $::env(SYNTH_AREA_UNITS)} {
+        lappend area_units $pattern
+    } else {
+        lappend speed_units $pattern
+    }
+}
+abc {*}$abc_args -dont_use *_ASAP7_75t_SL {*}$speed_units
+
+# Units whose every path has room are mapped for area. Mapped for delay,
+# they carried the Farrow engine's cell mix at a quarter of its clock.
+set area_args [lreplace $abc_args 1 1 $::env(SYNTH_AREA_SCRIPT)]
+abc {*}$area_args -dont_use *_ASAP7_75t_SL {*}$area_units
 
 setattr -mod -unset keep_hierarchy
 flatten

@@ -248,6 +248,7 @@ module align_buffer (
     sram_256x34 u_sram_even (
         .clk          (div2_clk),
         .chip_enable  (even_chip_enable),
+        .test_enable  (scan_en),
         .write_enable (macro_write),
         .address      (even_address),
         .write_data   (write_sample),
@@ -257,6 +258,7 @@ module align_buffer (
     sram_256x34 u_sram_odd (
         .clk          (div2_clk),
         .chip_enable  (odd_chip_enable),
+        .test_enable  (scan_en),
         .write_enable (macro_write),
         .address      (odd_address),
         .write_data   (write_sample),

@@ -123,6 +123,7 @@ module capture (
     sram_256x64 u_sram_ref (
         .clk          (clk),
         .chip_enable  (chip_enable),
+        .test_enable  (scan_en),
         .write_enable (write),
         .address      (address),
         .write_data   ({ref_sample, ref_even}),
@@ -132,6 +133,7 @@ module capture (
     sram_256x64 u_sram_test (
         .clk          (clk),
         .chip_enable  (chip_enable),
+        .test_enable  (scan_en),
         .write_enable (write),
         .address      (address),
         .write_data   ({test_sample, test_even}),

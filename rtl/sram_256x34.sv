@@ -5,14 +5,26 @@
 module sram_256x34 (
     input  logic        clk,
     input  logic        chip_enable,
+    input  logic        test_enable,
     input  logic        write_enable,
     input  logic [7:0]  address,
     input  logic [33:0] write_data,
     output logic [33:0] read_data
 );
 
+    logic gated_clk;
+
+    // The macro draws its clock-pin energy on every edge, enabled or not,
+    // so its clock stops in the cycles where it is not enabled
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (chip_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
     fakeram7_256x34 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (chip_enable),
         .we_in   (write_enable),
         .addr_in (address),

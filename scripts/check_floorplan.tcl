@@ -81,13 +81,22 @@ if {$synth_area eq ""} {
 }
 
 # The outline was frozen for cells and macros filling 54% of the core. The
-# figure is given to the whole point, so the synthesised area must round to
-# it. A larger drift means the outline no longer fits the netlist.
+# die and core keep their frozen size, and a smaller netlist starts lower in
+# the same outline. A netlist that starts above 54% as rounded no longer
+# fits the outline that was frozen for it.
 set frozen_start 54.0
+set frozen_die   {313.20 78.30}
+set frozen_core  {311.04 76.14}
+verdict [expr {abs($die_width - [lindex $frozen_die 0]) < 0.005
+    && abs($die_height - [lindex $frozen_die 1]) < 0.005
+    && abs($core_width - [lindex $frozen_core 0]) < 0.005
+    && abs(($core_uy - $core_ly) - [lindex $frozen_core 1]) < 0.005}] outline_frozen \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um; frozen die %.2f x %.2f um, core %.2f x %.2f um" \
+        $die_width $die_height $core_width [expr {$core_uy - $core_ly}] {*}$frozen_die {*}$frozen_core]
 set start [expr {100.0 * $synth_area / $core_area}]
-verdict [expr {abs($start - $frozen_start) <= 0.5}] starting_utilization \
-    [format "%.2f%% of the core from %.1f um2 synthesised, %.1f to %.1f required" \
-        $start $synth_area [expr {$frozen_start - 0.5}] [expr {$frozen_start + 0.5}]]
+verdict [expr {$start < $frozen_start + 0.5}] starting_utilization \
+    [format "%.2f%% of the core from %.1f um2 synthesised, %.1f%% at RTL freeze, at most %.1f%% allowed" \
+        $start $synth_area $frozen_start [expr {$frozen_start + 0.5}]]
 
 set cell_area  0.0
 set macro_area 0.0

@@ -5,12 +5,13 @@
 set script_name utilization
 source [file join [file dirname [info script]] verdict.tcl]
 
-# The starting utilization fixes the outline. It counts the synthesised
+# The starting utilization fixed the outline at RTL freeze: the synthesised
 # cells and macros (the synthesis report's chip area, before the scan swap)
-# over the floorplan's core, and must round to the frozen 54%. At the final
-# stage the figure is reported only.
-set target    54.0
-set tolerance 0.5
+# filled 54% of the core. The core is held to its frozen size, and a netlist
+# may start below the freeze's figure but not above it as rounded. At the
+# final stage the figure is reported only.
+set frozen_start 54.0
+set frozen_core  {311.04 76.14}
 
 foreach name {CHECK_DB CHECK_STAGE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -103,7 +104,11 @@ if {$synth_area eq ""} {
     fail inputs "no chip area line in $::env(CHECK_SYNTH_STAT)"
 }
 set utilization [expr {100.0 * $synth_area / $core_area}]
+set core_size [list [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+set same_core [expr {abs([lindex $core_size 0] - [lindex $frozen_core 0]) < 0.005
+    && abs([lindex $core_size 1] - [lindex $frozen_core 1]) < 0.005}]
 note synthesised_area [format "%10.1f um2" $synth_area]
-verdict [expr {abs($utilization - $target) <= $tolerance}] utilization.floorplan \
-    [format "%5.1f%%, %.1f%% +/- %.1f required" $utilization $target $tolerance]
+verdict [expr {$same_core && $utilization < $frozen_start + 0.5}] utilization.floorplan \
+    [format "%5.1f%% at the start (%.1f%% at RTL freeze, at most %.1f%% allowed), core %.2f x %.2f um (%.2f x %.2f um frozen)" \
+        $utilization $frozen_start [expr {$frozen_start + 0.5}] {*}$core_size {*}$frozen_core]
 finish

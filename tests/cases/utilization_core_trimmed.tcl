@@ -2,9 +2,9 @@
 # utilization_core_trimmed.tcl : core one percent shorter, for utilization
 # ============================================================================
 
-# The core loses one percent of its height, so the starting utilization
-# moves from 54.4% to about 54.9%, inside the old one-point bound and
-# outside the frozen figure's rounding
+# The core loses one percent of its height. The starting utilization stays
+# under the frozen 54% for a netlist that starts below it, so only the
+# core's frozen size rejects this case.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set short [odb::Rect]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The core loses the top fifth of its height, so the starting utilization
-# rises to about 68%
+# rises by a quarter and the core leaves its frozen size
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set short [odb::Rect]
