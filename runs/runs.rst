@@ -32,7 +32,8 @@ in place from the clock tree as each change was made. Run 34 is release
 sign-off and every step of the project's own. Run 35 is a development
 build from run 34's ECO database with the clock nets held FIXED in the
 route steps, whose sign-off failed routing and LVS on one short against
-a held clock wire.
+a held clock wire. Run 36 is the set of tree-stage trials of release 1.2's
+power and area changes; its row gives the adopted trial F.
 
 .. table:: Runs
 
@@ -74,4 +75,5 @@ a held clock wire.
    33   GDS         3     69,072  +104.3    0         +5.0   0         0     9,529        run33.rst
    34   GDS         3     69,068  +104.1    0         +5.0   0         0     9,528        release_run34.rst
    35   GDS         3     69,068  +104.4    0         +4.8   0         0     9,528        run35.rst
+   36   clock tree  3     62,791  +108.6    0         -2.7                     8,868        run36.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
