@@ -690,8 +690,6 @@ its database. The table lists the make targets of the flow.
    ``eco``               output port buffers; setup, slew and hold at SS and hold at FF in
                          the functional mode; hold at FF and hold and slew at SS in shift
                          mode; a new route
-   ``eco-vt``            the RVT twin for buffers on hold paths that the ECO's route left
-                         short, with setup checked at SS; no wire changes
    ``extract-cases``     ``flow/extract.tcl`` on its bad inputs, each of which must fail
    ``final``             metal fill, extraction, final netlist, GDS
    ``handoff``           the views of section 9 and their read-back
@@ -727,10 +725,15 @@ The flow runs on twelve threads (``FLOW_CORES``), so that runs repeat
 exactly; CI holds it to eight. Synthesis maps
 at SS without the stock adder map, and each unit under the top is mapped by
 ABC on its own and flattened afterwards, because ABC relaxes every path of a
-module to the longest one in it. Synthesis maps with LVT and RVT cells only.
-SLVT is left to timing repair, which spends it where slack is short, and to
-the clock path, to keep SLVT under 28% of the cells. DFFHQx4 is kept out of
-synthesis because it has no scan twin. The Farrow subfilters' carry-save
+module to the longest one in it. The Farrow engine, egress, the clock root
+and the alignment buffers are mapped for delay, and the units whose every
+path had 400 ps or more of setup slack at SS in release 1.1 (capture,
+configuration, correlator, ingress, reset synchroniser and tracker) with
+the area script ``flow/abc_area.script``. Synthesis maps with LVT and RVT
+cells only. SLVT is left to timing repair, which spends it where slack is
+short, and to the clock path, to keep SLVT under 28% of the cells. DFFHQx4
+is kept out of synthesis because it has no scan twin, and the scan swap
+places the RVT twin of each register. The Farrow subfilters' carry-save
 arrays are mapped to flip-flops ahead of the coarse pass, because the
 memory passes would otherwise drop the carry's constant bit and pack the
 words, and the flops would no longer carry the RTL's register names.

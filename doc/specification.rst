@@ -208,16 +208,17 @@ of more than 16 sinks drives a local tree.
 The local trees are built by TritonCTS from the tap-gate nets and the
 bank-gate nets that drive a tree, given as its list of clock nets, so the
 trunk is not buffered again. It uses BUFx4f, BUFx8 and BUFx12f of the SLVT
-flavour, BUFx12f at each root, sink clustering and balanced levels. A tap
-gate that feeds four clones or fewer drives them directly.
+flavour, BUFx12f at each root, leaf clusters of up to 30 sinks within
+40 um, no dummy loads and balanced levels. A tap gate that feeds four
+clones or fewer drives them directly.
 
-The SRAM clock pins stay sinks of their tap's register gate, and the tree
-builder gives them a branch of their own. Hung by hand on the register
-trees instead, one level above the leaves (run 19) or on the nearest leaf
-net (run 22), the align buffer's SRAMs arrived 70 to 120 ps away from
-their address registers, because their pins lie at the north edge at the
-end of a long climb. The mean arrivals of section 2.5 count the registers,
-or the SRAMs where a gate clocks SRAMs alone.
+Each SRAM's clock passes the clock gate of its wrapper, which the stage
+treats as a bank gate of one sink, so it hangs on its tap's gate branch.
+Hung by hand on the register trees, one level above the leaves (run 19) or
+on the nearest leaf net (run 22), the align buffer's SRAMs arrived 70 to
+120 ps away from their address registers, because their pins lie at the
+north edge at the end of a long climb. The mean arrivals of section 2.5
+count the registers, or the SRAMs where a gate clocks SRAMs alone.
 
 The stage then pads the early tap gates. The mean arrival of each tap
 gate's registers is measured at SS on placement parasitics, and each early
