@@ -68,6 +68,19 @@ handoff: $(if $(filter command line,$(origin HANDOFF_RESULTS)),,final)
 handoff-cases:
 	scripts/handoff.sh --cases build/handoff
 
+# Power and area breakdown of the final and placed databases, with the
+# workload activity of each netlist. POWER_RESULTS given on the command line
+# names another results folder, without the flow.
+.PHONY: power-breakdown power-cases
+POWER_RESULTS = $(FINAL)
+
+power-breakdown: $(if $(filter command line,$(origin POWER_RESULTS)),,final)
+	scripts/power_breakdown.sh $(POWER_RESULTS) build/power
+
+# The breakdown on its bad inputs, each of which must fail
+power-cases: $(if $(filter command line,$(origin POWER_RESULTS)),,final)
+	scripts/power_breakdown.sh --cases $(POWER_RESULTS) build/power_cases
+
 # Sign-off: the flow to GDS, the sign-off command and the project's checks
 signoff: final
 	scripts/signoff.sh

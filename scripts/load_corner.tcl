@@ -9,7 +9,8 @@
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 
-set_thread_count 3
+# The runner's NUM_CORES, which physical_checks.sh sets to 3
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 3}]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -24,16 +25,33 @@ if {![file readable $::env(CHECK_DB)]} {
     fail inputs "CHECK_DB $::env(CHECK_DB) is not a readable file"
 }
 
+# The flow's settings name no TT list, so TT takes the platform's own list
+# and the macro libraries
 set corner $::env(CHECK_CORNER)
 switch -- $corner {
-    slow    { set corner_label SS }
-    fast    { set corner_label FF }
-    default { fail inputs "CHECK_CORNER is $corner, slow or fast expected" }
+    slow    { set corner_label SS; set library_variables SLOW_LIB_FILES }
+    typical { set corner_label TT; set library_variables {TC_NLDM_LIB_FILES ADDITIONAL_LIBS} }
+    fast    { set corner_label FF; set library_variables FAST_LIB_FILES }
+    default { fail inputs "CHECK_CORNER is $corner, slow, typical or fast expected" }
 }
 
-set library_variable [string toupper $corner]_LIB_FILES
-if {![info exists ::env($library_variable)] || $::env($library_variable) eq ""} {
-    fail inputs "$library_variable is not set: run inside the flow's environment"
+set libraries {}
+foreach library_variable $library_variables {
+    if {![info exists ::env($library_variable)] || $::env($library_variable) eq ""} {
+        fail inputs "$library_variable is not set: run inside the flow's environment"
+    }
+    lappend libraries {*}$::env($library_variable)
+}
+
+# A session may read its own copy of a library in place of the kit's
+if {[info exists ::env(CHECK_LIBRARY_COPIES)]} {
+    foreach copy $::env(CHECK_LIBRARY_COPIES) {
+        set index [lsearch -exact [lmap library $libraries {file tail $library}] [file tail $copy]]
+        if {$index < 0 || ![file readable $copy]} {
+            fail inputs "library copy $copy replaces no library of the corner"
+        }
+        lset libraries $index $copy
+    }
 }
 
 set parasitics $::env(CHECK_PARASITICS)
@@ -45,7 +63,7 @@ if {$parasitics ne "placement" && ![file readable $parasitics]} {
 # Libraries, database, parasitics and mode
 # ----------------------------------------------------------------------------
 
-foreach library $::env($library_variable) {
+foreach library $libraries {
     read_liberty $library
 }
 
