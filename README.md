@@ -52,6 +52,12 @@ clock wire and a hold buffer's net that the router did not report, and
 sign-off failed its routing and LVS checks on it (runs/run35.rst). The
 change was not adopted; this head's flow is release 1.1's.
 
+Of run 34's 65.13 mW at SS, 28.0 mW is the macro power stated for IR
+analysis, 14.37 mW the macros' Liberty power and 22.75 mW the standard
+cells, 9.95 mW of the block's power being the clock network's and 19.36 mW
+the Farrow engine's (runs/power_breakdown_run34.rst). Its placed database
+gives 59.81 mW, without the tree.
+
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
 and the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both
@@ -196,6 +202,8 @@ checks run beside the flow in two lanes (14 threads at most). On a clean clone o
 | `make signoff`      | the flow to GDS, the sign-off run, all the project's checks and their bad-input cases, and the hand-off views |
 | `make handoff`      | GDS, LEF, Liberty models at SS and FF, netlists, SPEF and SDC of both modes in build/handoff/, each read back |
 | `make handoff-cases` | the hand-off read-back on its bad inputs, each of which must fail |
+| `make power-breakdown` | power by group, unit and kind, and cell area, of the final database at SS and TT and of the placed database at SS, each with the workload activity of its own netlist |
+| `make power-cases`  | the power breakdown on its bad inputs, each of which must fail |
 
 `make signoff` rebuilds everything from committed files; each stage reruns
 only when the content of its own scripts and its own section of
