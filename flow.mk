@@ -51,10 +51,11 @@ FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/constraints/,func.sdc flow.sdc)
 	$(addprefix $(FLOW_ROOT)/flow/,geometry.tcl pins.tcl \
 	scan_swap.tcl floorplan.tcl tapcell.tcl pdn.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_ROOT)/flow/scan_stitch.tcl
-FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl parasitics.tcl)
+FLOW_TREE_INPUTS      = $(addprefix $(FLOW_ROOT)/flow/,clock_tree.tcl macro_band.tcl parasitics.tcl)
 FLOW_REORDER_INPUTS   = $(FLOW_ROOT)/flow/scan_reorder.tcl
 FLOW_REPAIR_INPUTS    = $(addprefix $(FLOW_ROOT)/,flow/clock_repair.tcl constraints/read_mode.tcl)
-FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/extract.tcl constraints/shift.sdc)
+FLOW_ECO_INPUTS       = $(addprefix $(FLOW_ROOT)/,flow/eco.tcl flow/macro_band.tcl flow/extract.tcl \
+	scripts/wire_compare.tcl constraints/shift.sdc)
 
 # Parasitics of a routed database for the ECO step that follows, in a
 # session that writes only the SPEF (flow/extract.tcl says why)

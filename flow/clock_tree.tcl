@@ -730,83 +730,15 @@ if {[llength $missed] > 0} {
 # Legalisation and results
 # ----------------------------------------------------------------------------
 
-# The tree builder puts buffers at the SRAM clock pins, on the core's north
-# edge over the macros, out of the legaliser's reach. Each is moved to the
-# nearest free side of its obstruction: beside it where the band ends, else
-# just south of it. Moved south from the band's west end (development run),
-# one leaf buffer left its twelve ingress registers 43 um away, with 61.3 ps
-# of clock slew at TT against 60.
-set obstructions {}
+# Buffers at the SRAM clock pins lie over the macro band
+source [file join [file dirname [info script]] macro_band.tcl]
+set movable {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend obstructions [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend movable $inst
     }
 }
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        lappend obstructions [$blockage getBBox]
-    }
-}
-
-proc blocked {x y dx dy} {
-    global obstructions core_lx core_ly core_ux core_uy
-    if {$x < $core_lx || $y < $core_ly || $x + $dx > $core_ux || $y + $dy > $core_uy} {
-        return 1
-    }
-    foreach box $obstructions {
-        if {$x + $dx > [$box xMin] && $x < [$box xMax] && $y + $dy > [$box yMin] && $y < [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        continue
-    }
-    set cell [$inst getBBox]
-    set dx [$cell getDX]
-    set dy [$cell getDY]
-    set x [expr {max($core_lx, min([$cell xMin], $core_ux - $dx))}]
-    set y [expr {max($core_ly, min([$cell yMin], $core_uy - $dy))}]
-    if {![blocked $x $y $dx $dy]} {
-        if {$x != [$cell xMin] || $y != [$cell yMin]} {
-            place_at $inst $x $y
-        }
-        continue
-    }
-    set best {}
-    foreach box $obstructions {
-        if {!($x + $dx > [$box xMin] && $x < [$box xMax] && $y + $dy > [$box yMin] && $y < [$box yMax])} {
-            continue
-        }
-        foreach candidate [list [list [expr {[$box xMin] - $dx - $dbu}] $y] \
-                               [list [expr {[$box xMax] + $dbu}] $y] \
-                               [list $x [expr {[$box yMin] - $dy - $dbu}]]] {
-            lassign $candidate cx cy
-            if {[blocked $cx $cy $dx $dy]} {
-                continue
-            }
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-                set best [list $distance $cx $cy]
-            }
-        }
-    }
-    if {$best eq {}} {
-        set best [list 0 $x $y]
-        foreach box $obstructions {
-            if {$x + $dx > [$box xMin] && $x < [$box xMax] && $y + $dy > [$box yMin] && $y < [$box yMax]} {
-                set best [list 0 $x [expr {[$box yMin] - $dy - $dbu}]]
-                break
-            }
-        }
-    }
-    place_at $inst [lindex $best 1] [lindex $best 2]
-    incr moved
-}
+set moved [::nubrel::move_off_macros $movable]
 puts "clock_tree: $moved cells moved off the macros"
 
 set_placement_padding -global \

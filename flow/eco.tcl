@@ -4,7 +4,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file dirname $::env(PROJECT_SDC)]/read_mode.tcl
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/constraints/read_mode.tcl
+source $project_dir/flow/macro_band.tcl
 set_thread_count $::env(NUM_CORES)
 
 set step    $::env(ECO_STEP)
@@ -18,17 +20,6 @@ set changes $::env(RESULTS_DIR)/$::env(ECO_CHANGES)
 # Detailed route of the nets that the repair steps took up, on the guides
 # their incremental global routes left. Every other wire, the clock nets
 # among them, stays as the first route laid it.
-# A wire's shape count and code length stand for its shapes, which the
-# flow's Tcl cannot iterate (scripts/wire_compare.tcl measures the same)
-proc wire_lengths {block} {
-    set lengths [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set lengths [$net getName] [list [[$net getWire] count] [[$net getWire] length]]
-        }
-    }
-    return $lengths
-}
 
 # The instance and pin that a DRT-1231 message names, as inst/pin
 proc access_pin {message} {
@@ -72,7 +63,9 @@ proc changes_near {iterm changes} {
 if {$step eq "route"} {
     read_db $input
     set block [ord::get_db_block]
-    set before [wire_lengths $block]
+    set wire_compare_procs 1
+    source $project_dir/scripts/wire_compare.tcl
+    set before [::nubrel::wire_shapes $block]
 
     if {[::nubrel::unwired_nets] == 0} {
         puts "eco: no net to route, the database is written unchanged"
@@ -148,25 +141,8 @@ if {$step eq "route"} {
         error "eco: the route step left nets unrouted"
     }
 
-    # Wires the route laid again, by kind of net
-    set after [wire_lengths $block]
-    set kept 0
-    set relaid {}
-    dict for {name length} $before {
-        if {[dict exists $after $name] && [dict get $after $name] eq $length} {
-            incr kept
-        } else {
-            lappend relaid $name
-        }
-    }
-    set clock_relaid 0
-    foreach name $relaid {
-        if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-            incr clock_relaid
-        }
-    }
-    puts "eco: $kept of [dict size $before] routed nets kept their wires, [llength $relaid] laid again\
-        ($clock_relaid clock nets)"
+    # Wires the route laid again, counted as scripts/wire_compare.tcl counts
+    puts "eco: [::nubrel::kept_line [::nubrel::compare_wires $before $block]]"
 
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -339,49 +315,21 @@ if {$step eq "ports"} {
     repair_hold_all
 }
 
-# The resizer puts a port's hold buffer at the port, which on the north
-# edge lies over the macro band, out of the legaliser's reach. Such cells
-# are moved inside the core and just south of the obstruction first.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set obstructions {}
+# New cells at the north ports lie over the macro band
+set new_cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend obstructions [$inst getBBox]
+    if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend new_cells $inst
     }
 }
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        lappend obstructions [$blockage getBBox]
-    }
-}
-set moved_in 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set cell [$inst getBBox]
-    set x [expr {min(max([$cell xMin], [$core xMin]), [$core xMax] - [$cell getDX])}]
-    set y [expr {min(max([$cell yMin], [$core yMin]), [$core yMax] - [$cell getDY])}]
-    foreach box $obstructions {
-        if {$x + [$cell getDX] > [$box xMin] && $x < [$box xMax]
-            && $y + [$cell getDY] > [$box yMin] && $y < [$box yMax]} {
-            set y [expr {[$box yMin] - [$cell getDY] - $dbu}]
-        }
-    }
-    if {$x != [$cell xMin] || $y != [$cell yMin]} {
-        $inst setLocation $x $y
-        incr moved_in
-    }
-}
-puts "eco: $moved_in new cells moved off the macros and into the core"
+puts "eco: [::nubrel::move_off_macros $new_cells] new cells moved off the macros"
 
 # Every cell that the repairs neither added nor resized stays on its site,
 # so that its pins keep their access points and its nets their wires. A
 # new buffer that finds no free site among them (DPL-0036, five hold
 # buffers at once in the development run) frees the cells around it, first
 # within 5 um and then within 20 um, and the legaliser runs again.
+set dbu [$block getDbUnitsPerMicron]
 set locked [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -7,6 +7,65 @@
 # same in both databases: the flow's Tcl has no shape iterator, and a
 # wire laid again anywhere changes both in practice. Run as
 #   WIRE_BEFORE=a.odb WIRE_AFTER=b.odb openroad -no_init -exit wire_compare.tcl
+# The ECO's route step sources it for its procs alone, with
+# wire_compare_procs set.
+
+namespace eval ::nubrel {}
+
+# Shape count, code length and signal type of every routed signal net
+proc ::nubrel::wire_shapes {block} {
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            dict set shapes [$net getName] [list [$wire count] [$wire length] [$net getSigType]]
+        }
+    }
+    return $shapes
+}
+
+# Nets of the earlier wire_shapes that keep their wires in a block
+proc ::nubrel::compare_wires {before block} {
+    set kept 0
+    set changed {}
+    set clock_routed 0
+    set clock_changed {}
+    dict for {name shape} $before {
+        lassign $shape count length type
+        if {$type eq "CLOCK"} {
+            incr clock_routed
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"
+            && [[$net getWire] count] == $count && [[$net getWire] length] == $length} {
+            incr kept
+            continue
+        }
+        lappend changed $name
+        if {$type eq "CLOCK"} {
+            lappend clock_changed $name
+        }
+    }
+    return [dict create routed [dict size $before] kept $kept changed $changed \
+        clock_routed $clock_routed clock_changed $clock_changed]
+}
+
+proc ::nubrel::kept_line {result} {
+    set routed [dict get $result routed]
+    return [format "%d of %d routed signal nets kept (%.2f%%), %d laid again,\
+        %d of %d clock nets" [dict get $result kept] $routed \
+        [expr {$routed ? 100.0 * [dict get $result kept] / $routed : 0.0}] \
+        [llength [dict get $result changed]] [llength [dict get $result clock_changed]] \
+        [dict get $result clock_routed]]
+}
+
+if {[info exists wire_compare_procs]} {
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Two databases
+# ----------------------------------------------------------------------------
 
 foreach name {WIRE_BEFORE WIRE_AFTER} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -21,45 +80,12 @@ proc open_block {path} {
     return [[$db getChip] getBlock]
 }
 
-set before [open_block $::env(WIRE_BEFORE)]
-set after  [open_block $::env(WIRE_AFTER)]
-
-set routed  0
-set kept    0
-set changed {}
-foreach net [$before getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    incr routed
-    set other [$after findNet [$net getName]]
-    if {$other ne "NULL" && [$other getWire] ne "NULL"
-        && [[$other getWire] count] == [$wire count]
-        && [[$other getWire] length] == [$wire length]} {
-        incr kept
-    } else {
-        lappend changed $net
-    }
-}
-if {$routed == 0} {
+set before [::nubrel::wire_shapes [open_block $::env(WIRE_BEFORE)]]
+if {[dict size $before] == 0} {
     puts "wire_compare: no routed signal net in [file tail $::env(WIRE_BEFORE)]"
     exit 1
 }
-
-set clock_changed {}
-foreach net $changed {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_changed [$net getName]
-    }
-}
-set clock_routed 0
-foreach net [$before getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        incr clock_routed
-    }
-}
-puts [format "wire_compare: %d of %d routed signal nets kept (%.2f%%), %d laid again" \
-    $kept $routed [expr {100.0 * $kept / $routed}] [llength $changed]]
-puts "wire_compare: clock nets laid again: [llength $clock_changed] of $clock_routed $clock_changed"
+set result [::nubrel::compare_wires $before [open_block $::env(WIRE_AFTER)]]
+puts "wire_compare: [::nubrel::kept_line $result]"
+puts "wire_compare: clock nets laid again: [dict get $result clock_changed]"
 exit 0
