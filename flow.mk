@@ -296,18 +296,43 @@ check-floorplan: place
 	CHECK_SYNTH_STAT=$(FLOW_REPORTS)/synth_stat.txt \
 		$(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# flow/extract.tcl on its bad inputs (tests/cases/extract_cases.txt), each
-# of which must fail and leave no SPEF
+# flow/extract.tcl on its bad inputs, each of which must fail with the
+# message its line names and leave no SPEF. A session that passes, fails
+# without that message or reports any other error fails the case.
+EXTRACT_CASES = $(FLOW_ROOT)/tests/cases/extract_cases.txt
+
 extract-cases: place
-	for input in 1_synth.odb 3_place.odb; do \
+	@mkdir -p $(FLOW_WORK)/extract_cases
+	@cases=0; missed=0; \
+	while read -r input expected; do \
+		case $$input in ''|'#'*) continue ;; esac; \
+		cases=$$((cases + 1)); \
+		log=$(FLOW_WORK)/extract_cases/$${input%.odb}.log; \
 		rm -f $(FLOW_RESULTS)/extract_case.spef; \
-		if $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_case \
-			EXTRACT_INPUT=$$input EXTRACT_SPEF=extract_case.spef > /dev/null 2>&1; then \
-			echo "extract-cases: $$input passed, a failure expected"; exit 1; fi; \
-		if [ -e $(FLOW_RESULTS)/extract_case.spef ]; then \
-			echo "extract-cases: $$input left a SPEF"; exit 1; fi; \
-		echo "extract-cases: $$input fails as expected"; \
-	done
+		if [ -z "$$expected" ]; then \
+			echo "extract-cases: $$input names no expected message"; \
+			missed=$$((missed + 1)); \
+			continue; \
+		elif $(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=extract_case \
+			EXTRACT_INPUT=$$input EXTRACT_SPEF=extract_case.spef < /dev/null > $$log 2>&1; then \
+			result="passed, a failure expected"; \
+		elif [ -e $(FLOW_RESULTS)/extract_case.spef ]; then \
+			result="left a SPEF"; \
+		elif ! grep -qF -- "$$expected" $$log; then \
+			result="failed without \"$$expected\""; \
+		elif grep -E '^(\[ERROR |Error: )' $$log | grep -vqF -- "$$expected"; then \
+			result="failed with another error: $$(grep -E '^(\[ERROR |Error: )' $$log \
+				| grep -vF -- "$$expected" | head -n 1)"; \
+		else \
+			echo "extract-cases: $$input fails with \"$$expected\" as expected"; \
+			continue; \
+		fi; \
+		missed=$$((missed + 1)); \
+		echo "extract-cases: $$input $$result (log $$log)"; \
+	done < $(EXTRACT_CASES); \
+	rm -f $(FLOW_RESULTS)/extract_case.spef; \
+	echo "extract-cases: $$((cases - missed)) of $$cases cases rejected as expected"; \
+	[ $$cases -gt 0 ] && [ $$missed -eq 0 ]
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

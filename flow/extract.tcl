@@ -18,6 +18,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/$::env(EXTRACT_SPEF)
 write_spef $spef
 
+# With no extraction data, write_spef reports RCX-0134 as info and returns
+if {![file exists $spef]} {
+    puts "extract: FAIL, write_spef wrote no file"
+    exit 1
+}
+
 # Every routed signal net must reach the SPEF
 set routed 0
 foreach net [$block getNets] {
