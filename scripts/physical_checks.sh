@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# physical_checks.sh : clock, cross-ratio, SLVT and utilization checks
+# physical_checks.sh : clock, cross-ratio, DR-9, SLVT and utilization checks
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -60,7 +60,7 @@ database_script() {
 run_script() {
     local script=$1 setting=$2 log=$3
     case $script in
-        clock_report|cross_ratio)
+        clock_report|cross_ratio|dr9_path)
             timing_script "$script" "$setting" "$log" ;;
         slvt_share)
             database_script "$script" "$final_db" "$log" ;;
@@ -87,8 +87,11 @@ if [ $cases -eq 1 ]; then
     missed=0
     while read -r script kind case_file item; do
         case $script in ''|'#'*) continue ;; esac
-        setting=slow
-        [ "$script" = utilization ] && setting=floorplan
+        case $script in
+            utilization) setting=floorplan ;;
+            dr9_path)    setting=fast ;;
+            *)           setting=slow ;;
+        esac
         run_parasitics=placement
         log=$out/case_${case_file%.tcl}.log
         echo "=== $script with $case_file"
@@ -150,9 +153,11 @@ step clock_report slow
 step clock_report fast
 step cross_ratio  slow
 step cross_ratio  fast
+step dr9_path     fast
 
 echo
 [ -f "$out/cross_ratio.rst" ] && echo "cross-ratio table: $out/cross_ratio.rst"
+[ -f "$out/dr9_path.rst" ] && echo "DR-9 path report: $out/dr9_path.rst"
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
