@@ -246,6 +246,9 @@ leaf at FF (191.2 against 146.4 ps), one tree level deeper and padded to
 the later clk_div4 target, so hold repair holds these paths at its 5 ps
 target and no more (runs/release_run34.rst, section 7). The changes of release
 1.1 keep that: they move neither the taps nor the padding targets.
+``make physical`` reports the group's worst hold path at FF figure by
+figure (``scripts/dr9_path.tcl``, ``dr9_path.rst`` in its out folder), and
+fails when the group has no path or a figure cannot be read from it.
 
 4 Constraints
 =============
@@ -693,6 +696,7 @@ its database. The table lists the make targets of the flow.
    ``eco-vt``            the RVT twin for buffers on hold paths that the ECO's route left
                          short, with setup checked at SS; no wire changes
    ``extract-cases``     ``flow/extract.tcl`` on its bad inputs, each of which must fail
+                         with the message its case names
    ``final``             metal fill, extraction, final netlist, GDS
    ``handoff``           the views of section 9 and their read-back
    ``place-report``      setup per clock pair at SS, area, pictures

@@ -50,7 +50,24 @@ run 34's ECO database: every clock net held FIXED while the router runs.
 It laid no clock net again, but it left a short on M2 between a held
 clock wire and a hold buffer's net that the router did not report, and
 sign-off failed its routing and LVS checks on it (runs/run35.rst). The
-change was not adopted; this head's flow is release 1.1's.
+change was not adopted.
+
+After run 35 the ECO moves its new cells off the macro band by the tree
+stage's rule, to the nearest free side of the obstruction, where it
+moved them south before (flow/macro_band.tcl, which both stages source).
+Its count of kept wires comes from scripts/wire_compare.tcl. The tree
+stage with the shared file gave every one of run 34's 68,116 cells the
+same place and master on run 34's 3_place.odb. On a copy
+of run 34's 5_3_fillcell.odb the ports and setup steps changed the same
+158 cells as run 34 and moved the same 91 off the macros, with the same
+slack after the setup step (+104.57 ps setup, +15.39 ps hold at SS). Of
+the 158, 36 were placed in the band's rows beside a macro, against 24 in
+run 34. The route step on a copy of run 34's 5_8_eco_shift.odb took up
+the same 159 scan-enable nets and left the same 2,145 nets to route, but
+its session was terminated twice before the router finished, so its
+count of kept wires against run 34's (66,407 of 66,910) is not measured.
+No flow with this change has been built from a clean clone, so this head
+no longer builds release 1.1 exactly.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
@@ -109,6 +126,9 @@ Open items and known weaknesses:
   ECO's 5 ps target. The clk_fs-to-clk_div4 coincident-edge transfers
   (DR-9) hold +5.2 ps and more at FF: their capture leaf arrives about
   45 ps after the launch leaf, and hold repair holds them at its target.
+  `make physical` writes the group's worst path, figure by figure, to
+  dr9_path.rst in its out folder (run 34's database: +5.2 ps, capture
+  leaf 44.8 ps after the launch leaf).
 * Skew within clk_div4 is 74.0 ps at SS against 80, from the ingress port
   registers at tap 6 to the reply queue entries under the tap 0 gate
   cluster; the tap padding does not reach it.
@@ -118,10 +138,7 @@ Open items and known weaknesses:
 * The router does not know the deck's V1 corner-to-corner rule with M2
   end-caps (V1.S.2); run 27 had one such marker, runs 29 and later none.
 * The ECO calls `rsz::repair_hold_pin`, a resizer command outside the
-  documented set. Its move of new cells off the macro band repeats the
-  tree stage's obstruction list and moves only south, where the tree
-  stage moves to the nearest free side; its count of kept wires repeats
-  scripts/wire_compare.tcl.
+  documented set.
 * The hand-off models' port corrections assume the reference driver and
   load; with another, the top sees each port net as a plain capacitance.
   The sign-off bench does not carry the seed_write check (a sign-off
@@ -137,9 +154,6 @@ Open items and known weaknesses:
 * Icarus cannot read the coefficient package (unpacked array parameters),
   so the four-state simulation runs on netlists, not on the RTL, and the
   divider bench runs the RTL in Verilator.
-* The extraction cases pass when extraction fails for any reason; the
-  3_place.odb case fails because nothing is extracted from unrouted nets,
-  which the case does not check by name.
 
 ## Layout of the repository
 
@@ -187,11 +201,11 @@ checks run beside the flow in two lanes (14 threads at most). On a clean clone o
 | `make cts`          | clock trees, chain reorder, setup repair at SS and hold repair at FF |
 | `make route`        | global and detailed routing, antenna repair              |
 | `make eco`          | output port buffers, repair at SS and FF in both modes on extracted wires, and a route of the touched nets and the scan-enable nets |
-| `make extract-cases` | the ECO's extraction session on its bad inputs, each of which must fail |
+| `make extract-cases` | the ECO's extraction session on its bad inputs, each of which must fail with the message its case names |
 | `make final`        | the closing round (hold at FF in both modes on the ECO's routed wires, and a route of what it touched), fill, extraction, final netlist and GDS |
 | `make xcheck`       | four-state simulation of the synthesised netlist         |
 | `make scan`         | scan shift simulation of the final netlist               |
-| `make physical`     | insertion delay, skew, cross-ratio table, SLVT, utilization |
+| `make physical`     | insertion delay, skew, cross-ratio table, DR-9 path report, SLVT, utilization |
 | `make physical-cases` | the physical checks on their bad inputs, each of which must fail |
 | `make signoff`      | the flow to GDS, the sign-off run, all the project's checks and their bad-input cases, and the hand-off views |
 | `make handoff`      | GDS, LEF, Liberty models at SS and FF, netlists, SPEF and SDC of both modes in build/handoff/, each read back |
@@ -229,9 +243,11 @@ Run 34 is release 1.1 (runs/release_run34.rst): a clean clone of commit
 power, IR and layout figures come from the sign-off command's report in
 that run, and the clock, cross-ratio, SLVT, scan, divider and hand-off
 figures from the own steps of `scripts/signoff.sh` in the same run. The
-commits after 4585c6a change documents, runs/ and an optional window of
-flow/render_final.py, a picture tool that no build target runs, so this
-head builds release 1.1. Run 35 (runs/run35.rst) is a development build of a
+commits from 4585c6a to 9c6e3c4 change documents, runs/ and an optional
+window of flow/render_final.py, a picture tool that no build target runs.
+Those after 9c6e3c4 change the ECO's move of new cells off the macro band
+and the own checks, so the table gives release 1.1's figures, not this
+head's. Run 35 (runs/run35.rst) is a development build of a
 route change that was not adopted; its figures are given there, not in
 the table above. Run 29 is release
 1.0 (runs/release.rst), run 32 is 1.1's first build
