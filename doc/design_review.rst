@@ -549,17 +549,33 @@ could break and what judges them.
           and a macro that is not enabled keeps
           its read data instead of driving
           unknown values
-   CR-28  Mapping a unit for area slows a path      moderate  Only units whose worst setup slack at SS    sign-off setup at SS and the         open
+   CR-28  Mapping a unit for area slows a path      moderate  Only units whose worst setup slack at SS    sign-off setup at SS and the         closed
           that crosses to a faster clock: the                 was 400 ps or more are mapped for area;     cross-ratio table
           align buffer's slot address path to                 align_buffer keeps the delay mapping
           clk_div2 fell from +399 to +13 ps
-   CR-29  RVT scan flip-flops have a slower         moderate  Timing repair may still resize a register   sign-off setup at SS and hold at     open
+   CR-29  RVT scan flip-flops have a slower         moderate  Timing repair may still resize a register   sign-off setup at SS and hold at     closed
           clock-to-output and a longer setup                  on a short path                             FF in both modes
           time, so the Farrow engine's paths
           lose setup slack
-   CR-30  Leaf clusters of up to 30 sinks and no    moderate  The tap padding balances the taps as        the clock report's insertion and     open
+   CR-30  Leaf clusters of up to 30 sinks and no    moderate  The tap padding balances the taps as        the clock report's insertion and     closed
           dummy loads give the local trees                    before, and every gate is held within 8 ps  skew at SS, sign-off clocks (slew
           longer leaf wires and unequal leaf                  of its target                               at TT)
           loads, so skew within a clock and
           leaf slew can grow
    =====  ========================================  ========  ==========================================  ===================================  ========
+
+Run 37, release 1.2's first build (runs/run37.rst), judged the rows.
+
+* CR-27 is open: the bench, coverage, mutants, gate-level runs, equiv and
+  rtl passed with the gated macros, and hold at the macro pins closed at
+  FF in both modes, but the clock report reads 85.8 ps from an alignment
+  macro's clock to a Farrow capture register at SS, over the 80 ps limit
+  (release 1.1: 71.6 ps).
+* CR-28 is closed: setup at SS is +107.2 ps and every cross-ratio group is
+  positive at SS and FF.
+* CR-29 is closed: setup at SS is +107.2 ps, hold at FF +4.7 ps in both
+  modes, and in run 36 the RVT registers took the tree stage's hold
+  buffers from 1,886 to 1,306.
+* CR-30 is closed: skew within the clocks is 60.6, 64.5 and 71.8 ps at
+  SS, insertion 293.4 to 326.7 ps, and clock slew at TT 42.3 ps against
+  60.
