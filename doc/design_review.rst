@@ -570,7 +570,12 @@ Run 37, release 1.2's first build (runs/run37.rst), judged the rows.
   rtl passed with the gated macros, and hold at the macro pins closed at
   FF in both modes, but the clock report reads 85.8 ps from an alignment
   macro's clock to a Farrow capture register at SS, over the 80 ps limit
-  (release 1.1: 71.6 ps).
+  (release 1.1: 71.6 ps). The two SRAM gates of a tap had a tree of
+  their own, the latest branch of clk_div2, which set the clock's padding
+  target 20 ps later. A tap gate of four bank gates or fewer now drives
+  them straight; run 38 (runs/run38.rst) read 70.6 ps for the group at
+  the tree stage, against 80.7 ps for run 37, and no routed build has
+  judged it.
 * CR-28 is closed: setup at SS is +107.2 ps and every cross-ratio group is
   positive at SS and FF.
 * CR-29 is closed: setup at SS is +107.2 ps, hold at FF +4.7 ps in both

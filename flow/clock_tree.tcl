@@ -400,9 +400,12 @@ foreach clock $clocks {
             }
             dict set tap_gates $clock,$tap$suffix $gate
 
-            # A gate that feeds a few clones drives them straight, which saves
-            # the tree builder's root buffer on the late branch
-            if {$kind ne "clones" || [llength [dict get $sink_dict $clock,$tap]] > 4} {
+            # A gate that feeds a few clones or bank gates drives them
+            # straight, which saves the tree builder's buffers on the late
+            # branch. The SRAM clock gates are two a tap on clk_div2; with a
+            # tree of their own they set the clock's padding target 20 ps
+            # later and missed the clk_div2-to-clk_fs skew (run 37).
+            if {$kind eq "registers" || [llength [dict get $sink_dict $clock,$tap]] > 4} {
                 lappend clock_nets [$gated_net getName]
             }
         }

@@ -247,9 +247,30 @@ margins stay as they are.
 8 DR-9 path
 ===========
 
-``make physical`` at the head after bd404c5 (``scripts/dr9_path.tcl``)
-was run on run 37's final database and SPEF; its figures are in
-section 9.
+``scripts/physical_checks.sh`` of the head after bd404c5, which runs
+``scripts/dr9_path.tcl`` as a step of ``make physical``, was run on run
+37's final database and SPEF (its other steps gave run 37's own figures,
+the clock report's miss among them). The clk_fs-to-clk_div4 group holds
++4.7 ps at FF (release 1.1: +5.2 ps):
+
+.. table:: DR-9 worst hold path at FF, run 37
+
+   ==============================  ==========  ==========================================
+   Figure                          Value (ps)  Pin
+   ==============================  ==========  ==========================================
+   hold slack                      +4.7
+   launch leaf arrival, clk_fs     148.9       ``u_egress.staging[2][29]`` CLK
+   capture leaf arrival, clk_div4  190.0       ``u_egress.egr_iq[93]`` CLK
+   capture after launch            41.1        (release 1.1: 44.8)
+   data path                       47.2        flop 39.7, NOR2 7.4
+   uncertainty                     8.0
+   hold time                       7.0
+   common-path credit              13.7
+   ==============================  ==========  ==========================================
+
+The RVT flop's slower clock-to-output (39.7 ps against 29.8 ps) took the
+place of the ECO's hold buffer on this path. The five worst endpoints of
+the group hold +4.7 to +5.2 ps.
 
 9 Own steps
 ===========

@@ -33,7 +33,11 @@ sign-off and every step of the project's own. Run 35 is a development
 build from run 34's ECO database with the clock nets held FIXED in the
 route steps, whose sign-off failed routing and LVS on one short against
 a held clock wire. Run 36 is the set of tree-stage trials of release 1.2's
-power and area changes; its row gives the adopted trial F.
+power and area changes; its row gives the adopted trial F. Run 37 is
+release 1.2's first build, a clean clone of bd404c5 with one ``make
+signoff``, whose sign-off failed its record alone (release 1.1's figures)
+and whose clock report missed the clk_div2-to-clk_fs skew by 5.8 ps. Run
+38 is a tree-stage trial of the fix from run 37's placement.
 
 .. table:: Runs
 
@@ -76,4 +80,6 @@ power and area changes; its row gives the adopted trial F.
    34   GDS         3     69,068  +104.1    0         +5.0   0         0     9,528        release_run34.rst
    35   GDS         3     69,068  +104.4    0         +4.8   0         0     9,528        run35.rst
    36   clock tree  3     62,791  +108.6    0         -2.7                     8,868        run36.rst
+   37   GDS         3     63,798  +107.2    0         +4.7   0         0     8,965        run37.rst
+   38   clock tree  3             +102.9    0         -4.9                     8,861        run38.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
