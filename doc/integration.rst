@@ -478,6 +478,9 @@ uses is its own measured drop against 3%.
    share of the 3% limit           1.01%
    ==============================  ==========
 
+Run 37, the first build of release 1.2, draws 57.60 mW with the same
+workload and drops 5.86 mV (0.93%), because the macro clocks stop while a
+macro is not enabled and the clock trees are smaller (runs/run37.rst).
 The block uses about a third of the chip's 3% budget, which leaves about
 2% to the top's grid. The macros' power comes from their Liberty and the
 stated figures alone, so the power and the drop are estimates.

@@ -275,4 +275,63 @@ the group hold +4.7 to +5.2 ps.
 9 Own steps
 ===========
 
-Filled in section 10 once ``make signoff`` had ended.
+``make signoff`` ended at 01:09:50 after 3 hours 9 minutes, with 8 of its
+10 steps passed. The table gives each step.
+
+.. table:: Steps of ``make signoff``, run 37
+
+   ===============  ======  =========================================================
+   Step             Time    Result
+   ===============  ======  =========================================================
+   signoff          952 s   FAIL: record alone (section 1), 28 checks passed
+   scan_shift       152 s   pass: 8 of 8 chains, 6,915 flip-flops, 1,389 shift cycles
+   xcheck           103 s   pass: no unknown control output after reset
+   divider          23 s    pass on the RTL, with its bad-input runs failing as expected
+   divider_net      117 s   pass on the final netlist
+   physical         157 s   FAIL: skew.clk_div2_to_clk_fs 85.8 ps against 80 at SS;
+                            utilization, SLVT share (1.0%), the clock report at FF and
+                            the cross-ratio table pass
+   physical_cases   224 s   pass: 10 of 10 bad inputs rejected
+   extract_cases    2 s     pass: 1_synth.odb and 3_place.odb fail as expected
+   handoff          652 s   pass: 23 of 23 steps, models within 0.003 ps of flat
+                            timing (tolerance 0.012 ps), smallest port hold slack
+                            26.2 ps at FF
+   handoff_cases    143 s   pass: 10 of 10 bad inputs rejected
+   ===============  ======  =========================================================
+
+The cross-ratio table (``scripts/cross_ratio.tcl``) gives every group
+positive at SS and FF; the smallest figure is the DR-9 group's +4.7 ps of
+hold at FF.
+
+.. table:: Cross-ratio path groups, run 37 (slack in ps)
+
+   ======================  =====  ========  ========  =====  ========  ========
+   Launch to capture       SS     SS setup  SS hold   FF     FF setup  FF hold
+                           paths                      paths
+   ======================  =====  ========  ========  =====  ========  ========
+   clk_fs to clk_div2      2      +386.8    +68.3     2      +615.0    +26.2
+   clk_fs to clk_div4      144    +459.1    +29.8     144    +596.8    +4.7
+   clk_div2 to clk_fs      273    +309.1    +131.7    273    +436.2    +121.1
+   clk_div2 to clk_div4    0      no paths            0      no paths
+   clk_div4 to clk_fs      75     +425.5    +73.9     75     +655.5    +21.4
+   clk_div4 to clk_div2    421    +136.4    +117.7    421    +991.7    +15.0
+   ======================  =====  ========  ========  =====  ========  ========
+
+A third run of the sign-off command on run 37's database, in the second
+clone with the renewed record, ended "SIGNOFF PASS nubrel_tae: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults".
+
+10 Not run, not judged, open
+============================
+
+- Run 37 is no release: its clock report misses the clk_div2-to-clk_fs
+  skew (CR-27), and the record it passed against was renewed after it.
+  Run 38 tried a fix at the tree stage; no routed build carries it.
+- The head after bd404c5 also changes the ECO's move of new cells off the
+  macro band; its route step has not run to the end on any database.
+- The power figures rest on the macros' typical-only Liberty and on the
+  stated macro power, as in release 1.1; glitch power is left out.
+- The detailed router laid 145 clock nets again in the ECO's route, where
+  new wires met them (CR-19, as in release 1.1).
+- The route drift of section 7 spans the ECO's route and the closing
+  round together; it was not split between the two routes.

@@ -29,89 +29,121 @@ the flow's pinned thread count.
 | 1.0 | 688f678 | 29, and a repeat of `make signoff` from a clean checkout of 688f678 on another machine, which gave the same verdict and figures | SIGNOFF PASS | first signed-off release |
 | 1.1, first build | 4f99f43 | 32 (runs/release_1_1.rst) | not signed off: the sign-off command passes once its record is renewed, the project's clock report misses skew within clk_fs by 2.0 ps | the ECO keeps the wires it does not touch and holds hold at its own margins (no VT-swap step), SRAM derates carry OCV, hand-off models carry OCV and early output arcs, the trunk has double spacing, tree buffers leave the macro band by the nearest side, the unreachable align_buffer branch is gone |
 | 1.1 | 4585c6a | 34 (runs/release_run34.rst) | SIGNOFF PASS (29 checks), and 10 of 10 steps of `make signoff` with every bad-input case rejected | the first build's changes, and tap gates padded along a ladder of gate masters and delay cells, the scan-enable nets laid again in the ECO's route, and a closing round of hold repair at FF in both modes on the routed database (runs/run33.rst) |
+| 1.2, first build | bd404c5 | 37 (runs/run37.rst) | not signed off: the sign-off command failed its record check alone (the record held 1.1's figures) and passes once the record is renewed; the project's clock report misses the clk_div2-to-clk_fs skew by 5.8 ps | macro clocks gated by their chip enable, units with 400 ps of slack mapped for area, RVT scan flip-flops, leaf clusters of 30 sinks without dummy loads (runs/run36.rst); power 57.60 mW, cell area 8,965 um2, setup +107.2 ps |
 
 Release 1.0 still builds from its own checkout with the installed tools;
 its figures are in runs/release.rst.
 
 ## State
 
-Release 1.1 (commit 4585c6a, run 34) is signed off: one clean clone, one
-`make signoff` on 12 threads, 3 hours 7 minutes, which ended "SIGNOFF PASS
-nubrel_tae: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults" and passed all 10 of its steps: the scan shift, four-state and
-divider simulations, the physical checks, the hand-off views with their
-read-back, and the bad-input cases of the physical, extraction and
-hand-off checks (runs/release_run34.rst). Hold closes at every corner and
-mode from the ECO's own margins and its closing round, with no step after
-the closing round's route but fill, extraction and GDS.
+Release 1.1 (commit 4585c6a, run 34) is the signed-off release: one clean
+clone, one `make signoff` on 12 threads, 3 hours 7 minutes, which ended
+"SIGNOFF PASS nubrel_tae: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults" and passed all 10 of its steps: the scan shift,
+four-state and divider simulations, the physical checks, the hand-off
+views with their read-back, and the bad-input cases of the physical,
+extraction and hand-off checks (runs/release_run34.rst).
 
-After the release, run 35 tried a third form of the ECO's route from
-run 34's ECO database: every clock net held FIXED while the router runs.
-It laid no clock net again, but it left a short on M2 between a held
-clock wire and a hold buffer's net that the router did not report, and
-sign-off failed its routing and LVS checks on it (runs/run35.rst). The
-change was not adopted.
+**Release 1.2 is not signed off.** Its first build, run 37 (a clean clone
+of bd404c5, one `make signoff`, runs/run37.rst), meets the release's own
+targets: 57.60 mW of power with the workload at SS (at most 61.0 mW; 1.1:
+65.13 mW), 8,965.3 um2 of cells (at most 9,050; 1.1: 9,528.5 um2) and
++107.2 ps of setup at SS (at least +25 ps). Hold closes at every corner
+and mode (+4.7 ps at FF, held at the ECO's 5 ps target). The sign-off
+command failed its record check alone, because runs/signoff.csv held
+release 1.1's figures; the record was renewed from run 37's database, on
+which the sign-off command then passed. The project's clock report misses
+one limit: the clk_div2-to-clk_fs skew is 85.8 ps at SS against 80, from
+an alignment macro's clock, which now passes its wrapper's clock gate, to
+the Farrow engine's capture registers (CR-27, signoff/pending). Run 38
+tried a fix at the tree stage (70.6 ps there, against 80.7 ps for run
+37), which the head carries; a release needs a clean-clone build of the
+head that passes the clock report too.
 
-After run 35 the ECO moves its new cells off the macro band by the tree
-stage's rule, to the nearest free side of the obstruction, where it
-moved them south before (flow/macro_band.tcl, which both stages source).
-Its count of kept wires comes from scripts/wire_compare.tcl. The tree
-stage with the shared file gave every one of run 34's 68,116 cells the
-same place and master on run 34's 3_place.odb. On a copy
-of run 34's 5_3_fillcell.odb the ports and setup steps changed the same
-158 cells as run 34 and moved the same 91 off the macros, with the same
-slack after the setup step (+104.57 ps setup, +15.39 ps hold at SS). Of
-the 158, 36 were placed in the band's rows beside a macro, against 24 in
-run 34. The route step on a copy of run 34's 5_8_eco_shift.odb took up
-the same 159 scan-enable nets and left the same 2,145 nets to route, but
-its session was terminated twice before the router finished, so its
-count of kept wires against run 34's (66,407 of 66,910) is not measured.
-No flow with this change has been built from a clean clone, so this head
-no longer builds release 1.1 exactly.
+The power came from four changes, judged at the tree stage in run 36
+(runs/run36.rst) and chosen from the breakdown of release 1.1
+(runs/power_breakdown_run34.rst): the macros' clocks stop while a macro
+is not enabled (-3.65 mW of macro power), the local trees take clusters
+of up to 30 sinks and no dummy loads (673 tree cells and gates for
+1,722; clock power -3.03 mW), the scan flip-flops are RVT (-0.62 mW) and the units
+with 400 ps of setup slack are mapped for area (-434 um2 at synthesis).
+Of run 37's 57.60 mW, 28.0 mW is the macro power stated for IR analysis,
+10.73 mW the macros' Liberty power and 18.88 mW the standard cells, 6.68
+mW of it the clock network's. Power recovery by resizing after setup
+repair was tried and gave nothing measurable (run 36).
 
-Of run 34's 65.13 mW at SS, 28.0 mW is the macro power stated for IR
-analysis, 14.37 mW the macros' Liberty power and 22.75 mW the standard
-cells, 9.95 mW of the block's power being the clock network's and 19.36 mW
-the Farrow engine's (runs/power_breakdown_run34.rst). Its placed database
-gives 59.81 mW, without the tree.
+The head after bd404c5 changes the flow in two places. The tree stage
+carries run 38's fix. The ECO moves its new cells off the macro band by
+the tree stage's rule, to the nearest free side, where it moved them
+south before (flow/macro_band.tcl, which both stages source), and counts
+kept wires with scripts/wire_compare.tcl. On run 34's databases the tree
+stage with the shared file placed every cell as before, and the ECO's
+ports and setup steps changed the same 158 cells; its route step was not
+run to the end. No clean clone of the head has been built, so the head
+builds neither release 1.1 nor run 37 exactly. The head also adds the
+power breakdown (`make power-breakdown`), the DR-9 path report in `make
+physical`, extraction cases that name their failure, and the renewed
+sign-off record.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
-`flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17),
-and the outline at 313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both
-of which the locked limits hold. The table gives release 1.0 (run 29) and
-release 1.1 (run 34).
+`flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17) and
+the clock gate in each macro wrapper (CR-27), and the outline stays at
+313.20 x 78.30 um (die area 24,523.56 um2, 4:1), both of which the locked
+limits hold. The smaller netlist of release 1.2 starts at 52.6% in the
+same outline, against 54% at RTL freeze; the floorplan checks hold the
+die and core to their frozen size and allow a start at or below the
+freeze's figure, and no cell is added to raise it. The table gives
+release 1.1 (run 34) and release 1.2's first build (run 37); the state is
+run 37's.
 
-| Target | Limit | 1.0 (run 29) | 1.1 (run 34) | State |
+| Target | Limit | 1.1 (run 34) | 1.2, first build (run 37) | State |
 |---|---|---|---|---|
 | Throughput | at least 4.0 samples per clk_div4 cycle | 4.000 | 4.000 | met |
 | Ingress to egress latency, zero delay | at most 12 cycles | 9 | 9 | met |
 | Correction refresh, non-reference panel | at most 3,500 cycles | 3,072 | 3,072 | met |
-| Testbench on RTL | every run passes | 11 of 11 (15 of 15 items) | 15 of 15 items | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | 649 of 649 lines, 274 of 274 branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% of both draws | 30 of 30, 20 of 20 | met |
-| Gate-level bench, equivalence, structure | pass | pass | pass (22 of 22 gate-level items, 6,920 of 6,920 registers equal to the synthesis) | met |
-| Register next states against the RTL | every register | 7,126 of 7,235 proved, the rest equal over 64 random runs | 7,127 of 7,235 proved, the rest equal over 64 random runs | met |
-| Setup, SS with OCV | slack not negative | +106.3 ps | +104.1 ps | met |
-| Hold, SS, TT, FF, both modes | slack not negative | +0.25 ps at FF after a VT swap, +7.0 ps at TT, +13.9 ps at SS | +5.0 ps at FF, +15.1 ps at TT, +25.2 ps at SS | met |
-| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 268.7 ps at SS) | 0 pins over (worst 294.9 ps at SS) | met |
-| Clock slew, TT | 60 ps | 33.9 ps | 27.2 ps | met |
-| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 295.1, 311.3, 317.2 ps (worst sink) | 306.3, 312.8, 319.2 ps | met |
-| Skew within and between clocks, SS | 80 ps | 60.5, 64.3, 64.7 ps within; 44.6 to 65.4 ps between | 66.2, 71.4, 74.0 ps within; 44.1 to 71.6 ps between | met |
-| Routing, LVS | clean | pass | pass (0 violations, 0 of 68,991 nets open, 0 shorts; LVS traced) | met |
-| DRC | clean | pass | pass (0 markers in the judged rules) | met |
-| Cross-ratio table | six groups, SS and FF | every group positive | every group positive (clk_fs to clk_div4 hold +5.2 ps at FF; SRAM paths estimated) | met |
-| SLVT share | at most 28% of cells | 2.1% of 68,545 cells | 2.0% of 69,068 cells | met |
-| Power with the bench's workload | reported | 65.2 mW | 65.13 mW | met |
-| Static IR drop | 3% per rail | 1.01% (6.37 mV) | 1.01% (6.37 mV), macro power estimated | met |
-| Starting utilization | 54% as rounded | 54.1% | 54.4% | met |
-| Planned size | about 50,000 cells | 66,343 synthesised | 66,491 synthesised | corrected in the specification |
+| Testbench on RTL | every run passes | 15 of 15 items | 15 of 15 items | met |
+| Coverage | 90% of lines and branches | 649 of 649 lines, 274 of 274 branches | 649 of 649 lines, 274 of 274 branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | met |
+| Gate-level bench, equivalence, structure | pass | pass (22 of 22 gate-level items, 6,920 of 6,920 registers equal to the synthesis) | pass (22 of 22 gate-level items, 6,930 of 6,930 register next states equal to the synthesis) | met |
+| Register next states against the RTL | every register | 7,127 of 7,235 proved, the rest equal over 64 random runs | 7,135 of 7,245 proved, the rest equal over 64 random runs | met |
+| Setup, SS with OCV | slack not negative | +104.1 ps | +107.2 ps | met |
+| Hold, SS, TT, FF, both modes | slack not negative | +5.0 ps at FF, +15.1 ps at TT, +25.2 ps at SS | +4.7 ps at FF, +14.3 ps at TT, +29.8 ps at SS | met |
+| Slew and ports | 320 ps, a buffer at every output | 0 pins over (worst 294.9 ps at SS) | 0 pins over (worst 278.5 ps at SS) | met |
+| Clock slew, TT | 60 ps | 27.2 ps | 42.3 ps | met |
+| Insertion delay, SS | 350 ps clk_fs, 420 ps divided | 306.3, 312.8, 319.2 ps (worst sink) | 293.4, 326.7, 314.4 ps | met |
+| Skew within and between clocks, SS | 80 ps | 66.2, 71.4, 74.0 ps within; 44.1 to 71.6 ps between | 60.6, 64.5, 71.8 ps within; 57.4 to 85.8 ps between | **missed**: clk_div2 to clk_fs 85.8 ps |
+| Routing, LVS | clean | pass (0 violations, 0 of 68,991 nets open, 0 shorts; LVS traced) | pass (0 violations, 0 of 64,380 nets open, 0 shorts; LVS traced) | met |
+| DRC | clean | pass (0 markers in the judged rules) | pass (0 markers in the judged rules) | met |
+| Cross-ratio table | six groups, SS and FF | every group positive (clk_fs to clk_div4 hold +5.2 ps at FF; SRAM paths estimated) | every group positive (clk_fs to clk_div4 hold +4.7 ps at FF; SRAM paths estimated) | met |
+| SLVT share | at most 28% of cells | 2.0% of 69,068 cells | 1.0% of 63,798 cells | met |
+| Power with the bench's workload, func at SS | 1.2: at most 61.0 mW | 65.13 mW | 57.60 mW | met |
+| Cell area | 1.2: at most 9,050 um2 | 9,528.5 um2 | 8,965.3 um2 | met |
+| Setup floor after recovery | 1.2: at least +25 ps | | +107.2 ps | met |
+| Static IR drop | 3% per rail | 1.01% (6.37 mV), macro power estimated | 0.93% (5.86 mV), macro power estimated | met |
+| Starting utilization | outline frozen at 54%; a start at or below it | 54.4% | 52.6% | met |
+| Planned size | about 50,000 cells | 66,491 synthesised | 62,296 synthesised | corrected in the specification |
 | Scan shift | every chain shifts | 8 of 8 chains, 6,915 flip-flops | 8 of 8 chains, 6,915 flip-flops | met |
-| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | 10 of 10 on the RTL and the final netlist | pass on the RTL and the final netlist | met |
-| Hand-off views | each read back, every comparison judged | 21 of 21 steps (tolerance 20 ps, OCV and output hold not judged) | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 23.4 ps at FF), 10 of 10 bad-input cases rejected | met |
-| Sign-off record | runs/signoff.csv | written on run 29 | 19 of 19 figures within their bands of the record written on run 33 | met |
+| Divider, ten div_sync pulses in traffic | every pulse aligned, no short period | pass on the RTL and the final netlist | pass on the RTL and the final netlist | met |
+| Hand-off views | each read back, every comparison judged | 23 of 23 steps, models within 0.002 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 23.4 ps at FF), 10 of 10 bad-input cases rejected | 23 of 23 steps, models within 0.003 ps of flat timing (tolerance 0.012 ps, smallest port hold slack 26.2 ps at FF), 10 of 10 bad-input cases rejected | met |
+| Sign-off record | runs/signoff.csv | 19 of 19 figures within their bands of the record written on run 33 | 15 of 19 within the bands of 1.1's record (power, cell area, synthesised cells and wire length moved by design); renewed from run 37 | renewed |
 
 Open items and known weaknesses:
 
+* Release 1.2 is not signed off. Run 37 misses the clock report's
+  clk_div2-to-clk_fs skew (85.8 ps against 80 at SS): each alignment
+  macro is now clocked through its wrapper's gate, which the tree stage
+  hangs on the tap's gate branch, so the macro is clocked later against
+  the Farrow engine's capture registers. The two SRAM gates of a tap had
+  a tree of their own, the latest branch of clk_div2, which set the
+  clock's padding target 20 ps later. The head's tree stage drives a
+  tap's four bank gates or fewer straight; on run 37's placement this
+  gave 70.6 ps for the group at the tree stage against 80.7 ps (run 38,
+  runs/run38.rst), but no routed build has judged it. The release needs a
+  clean clone of the head, with the renewed record, that passes the
+  clock report too.
+* The alignment and capture macros now keep their last read data while
+  not enabled, where the kit's model drives unknown values; no unit reads
+  them in those cycles (bench, four-state and gate-level runs pass).
 * Release 1.1's routes keep most wires (run 34: 66,407 of 66,910 and
   68,529 of 68,864 routed nets), but the detailed router laid 142 and 116
   clock nets again where new wires met them, although no repair touched
@@ -128,16 +160,19 @@ Open items and known weaknesses:
   wires that it may take up; the closing round mends what that leaves on
   the routed wires, at the cost of a third route, rather than the ECO
   judging those nets without such coupling.
-* The worst hold of the block, +5.0 ps at FF in both modes, sits at the
-  ECO's 5 ps target. The clk_fs-to-clk_div4 coincident-edge transfers
-  (DR-9) hold +5.2 ps and more at FF: their capture leaf arrives about
-  45 ps after the launch leaf, and hold repair holds them at its target.
-  `make physical` writes the group's worst path, figure by figure, to
-  dr9_path.rst in its out folder (run 34's database: +5.2 ps, capture
-  leaf 44.8 ps after the launch leaf).
-* Skew within clk_div4 is 74.0 ps at SS against 80, from the ingress port
-  registers at tap 6 to the reply queue entries under the tap 0 gate
-  cluster; the tap padding does not reach it.
+* The worst hold of the block, +4.7 ps at FF in both modes in run 37
+  (release 1.1: +5.0 ps), sits at the ECO's 5 ps target. It is one of the
+  clk_fs-to-clk_div4 coincident-edge transfers (DR-9), from
+  ``u_egress.staging[2][29]`` to ``u_egress.egr_iq[93]``: their capture
+  leaf arrives about 45 ps after the launch leaf, and hold repair holds
+  them at its target. `make physical` writes the group's worst path,
+  figure by figure, to dr9_path.rst in its out folder (run 34's
+  database: +5.2 ps, capture leaf 44.8 ps after the launch leaf).
+* Skew within clk_div4 is 71.8 ps at SS against 80 in run 37 (release
+  1.1: 74.0 ps), from the reset synchroniser's output register to the
+  configuration update counters; the tap padding does not reach it.
+* Clock slew at TT rose from 27.2 to 42.3 ps (limit 60) with leaf
+  clusters of up to 30 sinks.
 * The trunk's double spacing lies on M4 and M5, while the tree's
   estimate assumes M5; the rule's own effect on insertion and skew is
   not isolated.
@@ -149,9 +184,9 @@ Open items and known weaknesses:
   load; with another, the top sees each port net as a plain capacitance.
   The sign-off bench does not carry the seed_write check (a sign-off
   bench may not reach inside the design); `make bench` does.
-* The rtl check proves most compare points and settles 108 of 7,235
-  registers over 64 random runs of 20,000 cycles (correlator partial
-  products among them).
+* The rtl check proves most compare points and settles 110 of 7,245
+  registers over 64 random runs of 20,000 cycles in run 37 (release 1.1:
+  108 of 7,235), correlator partial products among them.
 * The clk_div4 phase contract (clk_div4 rises one clk_fs edge after the
   edge that samples div_sync) is stated by this block and must be
   confirmed by the top's divider distribution.
@@ -227,7 +262,9 @@ to GDS, 101 minutes of them in the three detailed routes (the flow's, the
 ECO's and the closing round's), the sign-off command 17 minutes, the
 project's own checks and their cases 16 minutes and the hand-off with its
 cases 17 minutes; the whole `make signoff` took 3 hours 7 minutes
-(runs/release_run34.rst).
+(runs/release_run34.rst). In run 37, release 1.2's first build, the flow
+took 2 hours 27 minutes to GDS (one DRT-1231 retry in the ECO's route)
+and the whole `make signoff` 3 hours 10 minutes (runs/run37.rst).
 
 `make handoff` writes the hand-off views of the final database to
 build/handoff/ and reads each one back with the tool that uses it. The GDS
@@ -246,18 +283,18 @@ below the smallest port hold slack (doc/integration.rst, section 9).
 
 ## Source of the figures
 
-Run 34 is release 1.1 (runs/release_run34.rst): a clean clone of commit
-4585c6a and one `make signoff`. Its bench, coverage, mutant, rtl, timing,
-power, IR and layout figures come from the sign-off command's report in
-that run, and the clock, cross-ratio, SLVT, scan, divider and hand-off
-figures from the own steps of `scripts/signoff.sh` in the same run. The
-commits from 4585c6a to 9c6e3c4 change documents, runs/ and an optional
-window of flow/render_final.py, a picture tool that no build target runs.
-Those after 9c6e3c4 change the ECO's move of new cells off the macro band
-and the own checks, so the table gives release 1.1's figures, not this
-head's. Run 35 (runs/run35.rst) is a development build of a
-route change that was not adopted; its figures are given there, not in
-the table above. Run 29 is release
-1.0 (runs/release.rst), run 32 is 1.1's first build
-(runs/release_1_1.rst), run 33 the development build of the changes after
-it (runs/run33.rst), and runs/runs.rst lists every run.
+Run 37 is release 1.2's first build (runs/run37.rst): a clean clone of
+commit bd404c5 and one `make signoff`. Its bench, coverage, mutant, rtl,
+timing, power, IR and layout figures come from the sign-off command's
+report in that run, and the clock, cross-ratio, SLVT, scan, divider and
+hand-off figures from the own steps of `scripts/signoff.sh` in the same
+run. Run 34 is release 1.1 (runs/release_run34.rst), a clean clone of
+4585c6a with one `make signoff`, and gives the 1.1 column. The power
+breakdowns are `make power-breakdown` on each run's results folder
+(runs/power_breakdown_run34.rst and runs/run37.rst). The commits after
+bd404c5 change the ECO's move of new cells off the macro band, the own
+checks, the sign-off record and documents, so no build of the head
+exists. Run 36 (runs/run36.rst) is the set of tree-stage trials that
+chose release 1.2's changes, run 35 (runs/run35.rst) a development build
+of a route change that was not adopted, run 29 release 1.0
+(runs/release.rst), and runs/runs.rst lists every run.
