@@ -65,12 +65,16 @@ The power came from four changes, judged at the tree stage in run 36
 (runs/power_breakdown_run34.rst): the macros' clocks stop while a macro
 is not enabled (-3.65 mW of macro power), the local trees take clusters
 of up to 30 sinks and no dummy loads (673 tree cells and gates for
-1,722; clock power -3.03 mW), the scan flip-flops are RVT (-0.62 mW) and the units
-with 400 ps of setup slack are mapped for area (-434 um2 at synthesis).
+1,722; clock power -3.03 mW), the scan flip-flops are RVT (-0.62 mW) and
+the units with 400 ps of setup slack are mapped for area (-434 um2 at
+synthesis).
 Of run 37's 57.60 mW, 28.0 mW is the macro power stated for IR analysis,
 10.73 mW the macros' Liberty power and 18.88 mW the standard cells, 6.68
 mW of it the clock network's. Power recovery by resizing after setup
-repair was tried and gave nothing measurable (run 36).
+repair was tried and gave nothing measurable (run 36). The hold drift of
+run 37's routes (at most -3.8 ps in the 5 ps class and -12.2 ps in the
+15 ps class at FF) stays inside the ECO's margins, which are kept
+(runs/run37.rst, section 7).
 
 The head after bd404c5 changes the flow in two places. The tree stage
 carries run 38's fix. The ECO moves its new cells off the macro band by
