@@ -89,9 +89,9 @@ band where run 37's moved 55 and 295, and left 717 and 802 nets to route
 again where run 37's left 723 and 731. Its route step was not run to the
 end, so no route with the shared rule is measured. No clean clone of the
 head has been built, so the head builds neither release 1.1 nor run 37
-exactly. The head also adds the power breakdown (`make power-
-breakdown`), the DR-9 path report in `make physical`, extraction cases
-that name their failure, and the renewed sign-off record.
+exactly. The head also adds the power breakdown (`make
+power-breakdown`), the DR-9 path report in `make physical`, extraction
+cases that name their failure, and the renewed sign-off record.
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17) and
