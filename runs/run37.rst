@@ -272,6 +272,10 @@ The RVT flop's slower clock-to-output (39.7 ps against 29.8 ps) took the
 place of the ECO's hold buffer on this path. The five worst endpoints of
 the group hold +4.7 to +5.2 ps.
 
+The head's physical cases (``scripts/physical_checks.sh --cases``) on run
+37's final database rejected 12 of 12 bad inputs, the two DR-9 cases
+among them.
+
 9 Own steps
 ===========
 
