@@ -244,6 +244,34 @@ The largest drift of an endpoint in the 5 ps class was -3.8 ps, and the
 15 ps class lost at most 12.2 ps, as in runs 27 (-11.8 ps) and 30. The
 margins stay as they are.
 
+The drift was then split between the two routes, with the same script at
+FF on four databases of run 37: the ECO's last repair step against the
+ECO's route (``5_9_eco_route.odb``, timed on the SPEF that the closing
+round extracted from it), and the closing round's last repair step
+(``5_11_closing_shift.odb``) against the final database:
+
+.. code-block:: none
+
+   func,  ECO route:     5105 endpoints; change min -5.1, 1st percentile -1.9;
+                         1 lost more than 5 ps (u_sram_odd wd_in[26] of
+                         g_buffer[2], 16.5 -> 11.4)
+   func,  closing route: 5112 endpoints; change min -2.6, 1st percentile -0.8; none
+   shift, ECO route:     5165 endpoints; change min -17.6, 1st percentile -2.8;
+                         17 lost more than 5 ps, 14 of them ingress port
+                         registers (port_iq[125] 22.4 -> 4.8, port_iq[124]
+                         27.0 -> 10.4, port_iq[28] 27.9 -> 12.5)
+   shift, closing route: 5180 endpoints; change min -2.7, 1st percentile -0.8; none
+
+The ECO's route alone moved shift-mode endpoints by up to 17.6 ps, more
+than the 15 ps class's margin, but each of them had started above that
+margin and none fell below zero (the lowest endpoint after the ECO's
+route held +2.1 ps, shift mode, ``u_config_regs.u_reply_queue.count[1]``
+SE; +5.3 ps in the functional mode); the closing round repaired them again on
+the extracted routes, and its own route moved no endpoint by more than
+2.7 ps. The margins therefore rest on the closing round as well as on the
+classes: the classes keep the first route's misses few, and the closing
+round's 5 ps covers what its own route moves.
+
 8 DR-9 path
 ===========
 
@@ -337,5 +365,3 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults".
   stated macro power, as in release 1.1; glitch power is left out.
 - The detailed router laid 145 clock nets again in the ECO's route, where
   new wires met them (CR-19, as in release 1.1).
-- The route drift of section 7 spans the ECO's route and the closing
-  round together; it was not split between the two routes.
