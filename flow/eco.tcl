@@ -302,8 +302,55 @@ if {$step eq "ports"} {
         [$buffer findITerm Y] connect $port_net
         incr port_buffers
     }
+
+    # Input ports whose net runs straight to its loads over more than
+    # ECO_MAX_WIRE um of span get a buffer at the port, clock ports aside.
+    # The flow's port buffering skips an input under case analysis
+    # (scan_mode) and comes before the scan inputs are stitched, and no
+    # repair buffers a net that a port drives. Run 39's first route laid
+    # scan_mode, 168 um of span, over about 420 um round congestion, and
+    # the clock mux's select pins read 384 ps of slew at SS against 320.
+    # With the buffer in place the repair steps' repair_design can split
+    # the net.
+    set input_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [$bterm getBBox]
+        set x0 [$pin xMin]; set x1 [$pin xMax]; set y0 [$pin yMin]; set y1 [$pin yMax]
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffered 1
+            }
+            set box [[$iterm getInst] getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+        if {$buffered || [llength [$net getITerms]] == 0 || $span <= $::env(ECO_MAX_WIRE)} {
+            continue
+        }
+        set name eco_input_buffer_$input_buffers
+        set buffer [odb::dbInst_create $block $port_buffer $name]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block ${name}_net]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        puts [format "eco: input port [$bterm getName] spans %.1f um, buffered" $span]
+        incr input_buffers
+    }
     global_connect
-    puts "eco: $port_buffers output port buffers"
+    puts "eco: $port_buffers output port buffers, $input_buffers input port buffers"
 } elseif {$step eq "setup"} {
     repair_design {*}$design_args
     repair_timing -setup -repair_tns 100 -verbose
