@@ -193,6 +193,18 @@ remove_fillers
 set design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) \
     -max_wire_length $::env(ECO_MAX_WIRE)]
 
+# repair_design leaves a net alone while case analysis holds its driver
+# at a constant, and each mode holds scan_mode so. Run 40's setup step
+# left the select pins of the clock mux at 329 ps of slew on the
+# estimate behind scan_mode's new port buffer while it mended 59 other
+# pins. The design repair therefore runs with scan_mode free, and the
+# mode's value is set again after it.
+proc repair_design_all {mode_value args} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design {*}$args
+    set_case_analysis $mode_value [get_ports scan_mode]
+}
+
 # Hold endpoints whose new wires move furthest keep a larger margin: the
 # SRAM macros' inputs, the registers behind the data and scan input ports,
 # and scan inputs whose launching flop hangs on another leaf clock net
@@ -352,13 +364,13 @@ if {$step eq "ports"} {
     global_connect
     puts "eco: $port_buffers output port buffers, $input_buffers input port buffers"
 } elseif {$step eq "setup"} {
-    repair_design {*}$design_args
+    repair_design_all [expr {$step in {shift shift_ff} ? 1 : 0}] {*}$design_args
     repair_timing -setup -repair_tns 100 -verbose
 
     # Sign-off judges hold at SS as well
     repair_hold_all
 } else {
-    repair_design {*}$design_args
+    repair_design_all [expr {$step in {shift shift_ff} ? 1 : 0}] {*}$design_args
     repair_hold_all
 }
 
