@@ -338,6 +338,48 @@ foreach clock $clocks {
         }
     }
 }
+# A gate whose every sink is a macro's clock pin is put at that pin, on
+# the macro's channel side. The channel itself is blocked to cells, so the
+# macro-band move below takes the gate to the nearest free place: the
+# channel's mouth under the macro pair, or beside the pair at the top.
+# Global placement had left the SRAM wrappers' gates 12 to 73 um from
+# their pins across the macros, and the router laid one such net round
+# congestion on M3 and M5 in run 39 (38.9 ps of wire at SS, against 18.8
+# ps on the tree stage's estimate): the clk_div2-to-clk_fs skew read
+# 87.4 ps on the first route against 70.6 ps at the tree stage. With the
+# gates so placed, run 41 read 59.9 ps at the tree stage and 57.7 ps on
+# its first route.
+set pin_gates 0
+foreach gate $bank_gates {
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set at_macros 1
+    foreach iterm $loads {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set at_macros 0
+        }
+    }
+    if {!$at_macros} {
+        continue
+    }
+    set iterm [lindex $loads 0]
+    set macro [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set cell [$gate getBBox]
+    if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+        set x [expr {[$macro xMin] - [$cell getDX]}]
+    } else {
+        set x [$macro xMax]
+    }
+    set core [$block getCoreArea]
+    set y [expr {min($pin_y - [$cell getDY] / 2, [$core yMax] - [$cell getDY])}]
+    place_at $gate $x $y
+    incr pin_gates
+}
+puts "clock_tree: $pin_gates gates put at their macros' clock pins"
+
 # Two clones never share a point: run 13 lost the clock pins of exactly
 # those clones that stood on another clone's place
 set places [dict create]

@@ -37,7 +37,11 @@ power and area changes; its row gives the adopted trial F. Run 37 is
 release 1.2's first build, a clean clone of bd404c5 with one ``make
 signoff``, whose sign-off failed its record alone (release 1.1's figures)
 and whose clock report missed the clk_div2-to-clk_fs skew by 5.8 ps. Run
-38 is a tree-stage trial of the fix from run 37's placement.
+38 is a tree-stage trial of the fix from run 37's placement. Run 39 is
+release 1.2's second build, a clean clone of 5889f5e with one ``make
+signoff``, whose sign-off failed electrical alone (slew on scan_mode's
+net, 384.2 ps at SS) and whose clock report missed the clk_div2-to-clk_fs
+skew by 9.8 ps.
 
 .. table:: Runs
 
@@ -82,4 +86,5 @@ and whose clock report missed the clk_div2-to-clk_fs skew by 5.8 ps. Run
    36   clock tree  3     62,791  +108.6    0         -2.7                     8,868        run36.rst
    37   GDS         3     63,798  +107.2    0         +4.7   0         0     8,965        run37.rst
    38   clock tree  3             +102.9    0         -4.9                     8,861        run38.rst
+   39   GDS         3     63,885  +101.1    0         +5.1   0         0     8,972        run39.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
