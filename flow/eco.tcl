@@ -353,11 +353,18 @@ if {$step eq "ports"} {
         set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block ${name}_net]
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
+        # The port keeps its net, whose name is the port's: a netlist
+        # names a port's net after the port, so a buffer that drove the old
+        # net would drive the port itself (run 40's sign-off structure
+        # check: scan_mode and four scan inputs with two drivers, the
+        # buffers' inputs undriven). The loads move to a new net.
+        set load_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $load_net
         puts [format "eco: input port [$bterm getName] spans %.1f um, buffered" $span]
         incr input_buffers
     }
