@@ -584,3 +584,44 @@ Run 37, release 1.2's first build (runs/run37.rst), judged the rows.
 * CR-30 is closed: skew within the clocks is 60.6, 64.5 and 71.8 ps at
   SS, insertion 293.4 to 326.7 ps, and clock slew at TT 42.3 ps against
   60.
+
+9 Review of run 39's misses and their fixes
+===========================================
+
+Run 39, release 1.2's second build (runs/run39.rst), missed two limits
+that no row above foresaw: 384.2 ps of slew at SS on the clock mux's
+select pins, the net of the scan_mode port, and the clk_div2-to-clk_fs
+skew at SS (89.8 ps against 80) once more. The fixes change the ECO's
+ports and design repair and the tree stage's placement of the SRAM
+wrappers' gates.
+
+.. table:: Fixes after run 39
+
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   ID     Failing case                              Severity  Fix                                         Covered by                           Status
+   =====  ========================================  ========  ==========================================  ===================================  ========
+   CR-31  An input port that the flow leaves        serious   The ECO's ports step buffers an input port  sign-off electrical (slew at SS in   open
+          unbuffered (scan_mode, under case                   whose net spans over ECO_MAX_WIRE um        both modes), scan shift of the
+          analysis, and the scan inputs, stitched             straight to its loads, clock ports aside,   final netlist, hand-off read-back
+          after the port buffering) runs straight             and the design repair runs with scan_mode
+          to its loads; routed round congestion,              free of case analysis, with the mode's
+          its slew breaks the limit, and no repair            value set again after it
+          mends a net that a port drives or that
+          case analysis holds constant
+   CR-32  Put at its macro's clock pin, a wrapper   moderate  The macro-band move takes the gate to the   the clock report's skew at SS,       open
+          gate lands in the channel, which is                 nearest free place, the channel's mouth     sign-off routing, DRC and hold at
+          blocked to cells; at the channel's mouth            or beside the pair; the tree stage's        the macro pins
+          its net runs 44 um up the channel among             padding times the new net
+          the SRAM pin routes, and the gate's
+          enable and clock nets grow
+   =====  ========================================  ========  ==========================================  ===================================  ========
+
+* CR-27 stays open. Run 38's fix (a tap gate drives four bank gates or
+  fewer straight) took the group to 70.6 ps at the tree stage, but run
+  39's first route read 87.4 ps and the final block 89.8 ps: the router
+  laid the net from ``g_buffer[1]``'s even SRAM gate to its macro round
+  congestion, with 38.9 ps of wire delay at SS against 18.8 ps on the
+  estimate, while global placement had left the wrappers' gates 12 to
+  73 um from their pins. With CR-32, run 41 read 59.9 ps at the tree stage
+  and 57.7 ps on its first route, from run 39's placement; no build has
+  yet carried it through the ECO and sign-off (runs/run40.rst).
