@@ -481,6 +481,8 @@ uses is its own measured drop against 3%.
 Run 37, the first build of release 1.2, draws 57.60 mW with the same
 workload and drops 5.86 mV (0.93%), because the macro clocks stop while a
 macro is not enabled and the clock trees are smaller (runs/run37.rst).
+Run 39, its second build, draws 57.55 mW and drops 5.86 mV (0.93%)
+(runs/run39.rst).
 The block uses about a third of the chip's 3% budget, which leaves about
 2% to the top's grid. The macros' power comes from their Liberty and the
 stated figures alone, so the power and the drop are estimates.

@@ -119,13 +119,19 @@ Distance from each alignment macro's clock pin to its gate, first route:
 A net from the channel's mouth runs straight up the channel to the pin at
 its top, which the estimate sees as it is routed.
 
-RESULT41
+Run 41 was then continued from its first route with the ECO of run
+40's first form (06:30). Its ECO route stopped once on DRT-1231 at a scan
+flip-flop's SI pin in the Farrow engine, took up that net's wires and ran
+again; it had not finished when these records were written, so no figure
+of run 41 after its first route is given.
 
 3 Not run, not judged, open
 ===========================
 
 - Neither run is a release. Release 1.2 needs a clean clone of the head,
   which carries both changes, built with one ``make signoff``.
-- Run 41's fix was judged on the clock report alone at its first route
-  before the ECO continued it; its hold at the macro pins, setup and the
-  other sign-off figures come from its continuation, if finished (above).
+- Run 41's fix was judged on the clock report alone, at its first route;
+  its hold at the macro pins, setup and the other sign-off figures are
+  not measured.
+- The corrected connection of the input port buffers was checked on the
+  netlist of the ports step alone; no sign-off run has read it.

@@ -41,7 +41,10 @@ and whose clock report missed the clk_div2-to-clk_fs skew by 5.8 ps. Run
 release 1.2's second build, a clean clone of 5889f5e with one ``make
 signoff``, whose sign-off failed electrical alone (slew on scan_mode's
 net, 384.2 ps at SS) and whose clock report missed the clk_div2-to-clk_fs
-skew by 9.8 ps.
+skew by 9.8 ps. Runs 40 and 41 are development runs on copies of run 39's build
+folder: run 40 reran it from the ECO with the input port buffers, and run
+41 from the tree stage through the first route with the wrapper gates at
+their pins (runs/run40.rst).
 
 .. table:: Runs
 
@@ -87,4 +90,6 @@ skew by 9.8 ps.
    37   GDS         3     63,798  +107.2    0         +4.7   0         0     8,965        run37.rst
    38   clock tree  3             +102.9    0         -4.9                     8,861        run38.rst
    39   GDS         3     63,885  +101.1    0         +5.1   0         0     8,972        run39.rst
+   40   GDS         3     63,865  +100.9    0         +5.1   0         0     8,970        run40.rst
+   41   routing     3                                         0                            run40.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================

@@ -253,7 +253,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit ee6d63b, with an empty HOME, it passed 8 of 8 steps in 10.9 minutes; the commits after ee6d63b change only the README, doc/integration.rst and runs/run37.rst.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit e43fb59, with an empty HOME, it passed 8 of 8 steps in 15.0 minutes (beside a flow run on the same machine); the commits after e43fb59 change only the README, doc/integration.rst and run records.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
