@@ -254,16 +254,22 @@ ECO's route and the closing round's:
    shift, ECO route:     5138 endpoints; change min -16.9, 1st percentile -3.3;
                          29 lost more than 5 ps
    shift, closing route: 5164 endpoints; change min -6.0; 1 over 5 ps
-   func,  both:          5048 endpoints; change min -6.4; 4 over 5 ps, all
-                         in the 15 ps class
-   shift, both:          5130 endpoints; change min -9.4; 15 over 5 ps, all
-                         in the 15 ps class
+   func,  both:          5048 endpoints; change min -6.4; 4 over 5 ps (three
+                         SRAM address pins, one scan input)
+   shift, both:          5130 endpoints; change min -9.4; 15 over 5 ps (ingress
+                         port registers, SRAM address pins, scan inputs and
+                         the reply queue's scan enables)
 
 No endpoint fell below zero after the ECO's route (lowest +1.6 ps, an
-SRAM address pin in the 15 ps class); the closing round repaired it, and
-the largest drift of the 5 ps class over both routes was -2.8 ps. As in
-run 37 the 15 ps class lost more than its margin in the ECO's route alone
-(16.9 ps) and stayed positive; the classes and the closing round are kept.
+SRAM address pin, which the ECO holds at 15 ps); the closing round
+repaired it. Its own route moved one scan input
+(``u_channel_q.u0_stage6[8]`` SI, 24.6 to 18.6 ps in shift mode) by 6.0
+ps and no other endpoint by more than 2.8 ps. Over both routes the
+endpoints that lost more than 5 ps are SRAM address pins, ingress port
+registers, scan inputs and scan enables; which margin class each scan
+input falls in was not listed. As in run 37 the ECO's route alone moved
+some endpoints by more than the 15 ps margin (16.9 ps) and left them
+positive; the classes and the closing round are kept.
 
 8 Own steps
 ===========

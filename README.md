@@ -107,11 +107,12 @@ Of run 39's 57.55 mW, 28.0 mW is the macro power stated for IR analysis,
 10.73 mW the macros' Liberty power and 18.82 mW the standard cells, 6.62
 mW of it the clock network's (runs/run39.rst, section 6). Power recovery by resizing after setup
 repair was tried and gave nothing measurable (run 36). The hold drift of
-run 39's routes at FF (at most -2.8 ps in the 5 ps class over both
-routes; the 15 ps class lost up to 16.9 ps in the ECO's route and was
-repaired by the closing round, none below zero) keeps the ECO's margins
-and its closing round as they are (runs/run39.rst, section 7; run 37's
-in runs/run37.rst).
+run 39's routes at FF (the ECO's route moved SRAM address pins by up to
+16.9 ps and left every endpoint positive, lowest +1.6 ps; the closing
+round repaired them, and its own route moved one endpoint by 6.0 ps and
+no other by more than 2.8 ps) keeps the ECO's margins and its closing
+round as they are (runs/run39.rst, section 7; run 37's in
+runs/run37.rst).
 
 The RTL is frozen but for the removal of the unreachable seed branch of
 `flush_pending` in rtl/align_buffer.sv (doc/design_review.rst, CR-17) and
