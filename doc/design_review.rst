@@ -622,6 +622,7 @@ wrappers' gates.
   laid the net from ``g_buffer[1]``'s even SRAM gate to its macro round
   congestion, with 38.9 ps of wire delay at SS against 18.8 ps on the
   estimate, while global placement had left the wrappers' gates 12 to
-  73 um from their pins. With CR-32, run 41 read 59.9 ps at the tree stage
-  and 57.7 ps on its first route, from run 39's placement; no build has
-  yet carried it through the ECO and sign-off (runs/run40.rst).
+  73 um from their pins. With CR-32, run 41 read 59.9 ps at the tree stage,
+  57.7 ps on its first route and 60.1 ps after the ECO's route, from run
+  39's placement; no build has yet carried it through sign-off
+  (runs/run40.rst).

@@ -121,17 +121,43 @@ its top, which the estimate sees as it is routed.
 
 Run 41 was then continued from its first route with the ECO of run
 40's first form (06:30). Its ECO route stopped once on DRT-1231 at a scan
-flip-flop's SI pin in the Farrow engine, took up that net's wires and ran
-again; it had not finished when these records were written, so no figure
-of run 41 after its first route is given.
+flip-flop's SI pin in the Farrow engine, took up that net's wires, ran
+again and ended at 07:42 (61,784 of 62,245 routed signal nets kept, 141
+of 641 clock nets laid again). The clock report at SS on the ECO's routed
+database, with the extraction that the closing round made of it:
+
+.. table:: Clock report at SS after the ECO's route (5_9_eco_route.odb), ps
+
+   ========================  ==========  ==========  =====
+   Figure                    run 39      run 41      Limit
+   ========================  ==========  ==========  =====
+   insertion, clk_fs         294.8       292.5       350
+   insertion, clk_div2       334.6       293.5       420
+   insertion, clk_div4       311.9       311.0       420
+   skew within clk_fs        66.0        67.0        80
+   skew within clk_div2      72.8        60.1        80
+   skew within clk_div4      65.2        66.5        80
+   clk_fs to clk_div2        57.3        40.2        80
+   clk_fs to clk_div4        62.4        62.5        80
+   clk_div2 to clk_fs        89.8        60.1        80
+   clk_div4 to clk_fs        65.0        63.2        80
+   clk_div4 to clk_div2      75.7        68.6        80
+   ========================  ==========  ==========  =====
+
+Every figure passes, the clk_div2-to-clk_fs group by 19.9 ps. The closing
+round's hold step read +4.65 ps at FF on that database before its repair
+(run 39: +1.61 ps). The closing round was still running when these
+records were written; no sign-off figure of run 41 is given, and its
+netlist carries the first form of the input port buffers, which fails
+sign-off's structure check (section 1).
 
 3 Not run, not judged, open
 ===========================
 
 - Neither run is a release. Release 1.2 needs a clean clone of the head,
   which carries both changes, built with one ``make signoff``.
-- Run 41's fix was judged on the clock report alone, at its first route;
-  its hold at the macro pins, setup and the other sign-off figures are
-  not measured.
+- Run 41's fix was judged by the clock report on its first route and
+  after the ECO's route; its closing round, final database and sign-off
+  figures are not measured.
 - The corrected connection of the input port buffers was checked on the
   netlist of the ports step alone; no sign-off run has read it.

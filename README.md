@@ -89,8 +89,9 @@ a fix for each, judged on copies of run 39's build folder
   under the macro pair or beside the pair (CR-32). Rerun from run 39's
   placement, run 41 read the clk_div2-to-clk_fs skew at 59.9 ps at the
   tree stage and 57.7 ps on its first route, where run 39's first route
-  read 87.4 ps; every skew and insertion figure of the clock report
-  passes there.
+  read 87.4 ps. After the ECO's route it read 60.1 ps (run 39: 89.8 ps),
+  with every skew and insertion figure of the clock report passing; its
+  closing round and sign-off were not finished.
 
 Release 1.2 needs one clean clone of the head built with one `make
 signoff`, about three hours on 12 threads.
@@ -163,9 +164,9 @@ Open items and known weaknesses:
   ps at SS against 80; run 37: 85.8 ps). The head's fixes (CR-31, CR-32)
   were judged on copies of run 39's build folder (runs/run40.rst); a
   clean clone of the head has not been built.
-* Run 41's skew figure comes from its first route; the ECO and the
-  closing round move clock arrivals by a few picoseconds (run 39: 87.4
-  ps on the first route, 89.8 ps at the end).
+* Run 41's skew figure comes from the ECO's routed database; the
+  closing round moves clock arrivals by a picosecond or so (run 39: 89.8
+  ps after the ECO's route and at the end).
 * The alignment and capture macros now keep their last read data while
   not enabled, where the kit's model drives unknown values; no unit reads
   them in those cycles (bench, four-state and gate-level runs pass).
