@@ -605,9 +605,9 @@ wrappers' gates.
           analysis, and the scan inputs, stitched             straight to its loads, clock ports aside,   final netlist, hand-off read-back
           after the port buffering) runs straight             and the design repair runs with scan_mode
           to its loads; routed round congestion,              free of case analysis, with the mode's
-          its slew breaks the limit, and no repair            value set again after it
-          mends a net that a port drives or that
-          case analysis holds constant
+          its slew breaks the limit, and                      value set again after it
+          repair_design leaves a net that case
+          analysis holds constant
    CR-32  Put at its macro's clock pin, a wrapper   moderate  The macro-band move takes the gate to the   the clock report's skew at SS,       open
           gate lands in the channel, which is                 nearest free place, the channel's mouth     sign-off routing, DRC and hold at
           blocked to cells; at the channel's mouth            or beside the pair; the tree stage's        the macro pins

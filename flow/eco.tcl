@@ -199,6 +199,7 @@ set design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) \
 # estimate behind scan_mode's new port buffer while it mended 59 other
 # pins. The design repair therefore runs with scan_mode free, and the
 # mode's value is set again after it.
+# mode_value: scan_mode's value in the step's mode, 0 in func, 1 in shift
 proc repair_design_all {mode_value args} {
     unset_case_analysis [get_ports scan_mode]
     repair_design {*}$args
@@ -280,11 +281,23 @@ set_placement_padding -global \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if {$step eq "ports"} {
 
+    # A port buffer inside the core at its port's pin
+    proc port_buffer_at {name bterm} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+        set pin [$bterm getBBox]
+        $buffer setLocation \
+            [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}] \
+            [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+        $buffer setPlacementStatus PLACED
+        return $buffer
+    }
+
     # Output ports driven straight by a register get a buffer. The scan
     # chains are stitched onto scan_out after the flow's port buffering.
     set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set port_buffers 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -301,12 +314,7 @@ if {$step eq "ports"} {
             continue
         }
         set name eco_port_buffer_$port_buffers
-        set buffer [odb::dbInst_create $block $port_buffer $name]
-        set pin [$bterm getBBox]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [port_buffer_at $name $bterm]
         set port_net [odb::dbNet_create $block ${name}_net]
         $bterm disconnect
         $bterm connect $port_net
@@ -318,12 +326,12 @@ if {$step eq "ports"} {
     # Input ports whose net runs straight to its loads over more than
     # ECO_MAX_WIRE um of span get a buffer at the port, clock ports aside.
     # The flow's port buffering skips an input under case analysis
-    # (scan_mode) and comes before the scan inputs are stitched, and no
-    # repair buffers a net that a port drives. Run 39's first route laid
-    # scan_mode, 168 um of span, over about 420 um round congestion, and
-    # the clock mux's select pins read 384 ps of slew at SS against 320.
-    # With the buffer in place the repair steps' repair_design can split
-    # the net.
+    # (scan_mode) and comes before the scan inputs are stitched. Run 39's
+    # first route laid scan_mode, 168 um of span, over about 420 um round
+    # congestion, and the clock mux's select pins read 384 ps of slew at SS
+    # against 320, which the ECO's repair_design left. With the buffer in
+    # place, and scan_mode free of case analysis (repair_design_all), the
+    # repair steps split the buffer's net.
     set input_buffers 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -348,11 +356,7 @@ if {$step eq "ports"} {
             continue
         }
         set name eco_input_buffer_$input_buffers
-        set buffer [odb::dbInst_create $block $port_buffer $name]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [port_buffer_at $name $bterm]
         # The port keeps its net, whose name is the port's: a netlist
         # names a port's net after the port, so a buffer that drove the old
         # net would drive the port itself (run 40's sign-off structure
@@ -371,13 +375,13 @@ if {$step eq "ports"} {
     global_connect
     puts "eco: $port_buffers output port buffers, $input_buffers input port buffers"
 } elseif {$step eq "setup"} {
-    repair_design_all [expr {$step in {shift shift_ff} ? 1 : 0}] {*}$design_args
+    repair_design_all [expr {$mode eq "shift"}] {*}$design_args
     repair_timing -setup -repair_tns 100 -verbose
 
     # Sign-off judges hold at SS as well
     repair_hold_all
 } else {
-    repair_design_all [expr {$step in {shift shift_ff} ? 1 : 0}] {*}$design_args
+    repair_design_all [expr {$mode eq "shift"}] {*}$design_args
     repair_hold_all
 }
 
