@@ -58,6 +58,8 @@ command, which ended
   42.5 ps, IR drop 0.93%.
 
 Run 40 carries run 39's tree, so the clock report misses the same skew.
+``runs/run40_layout.png`` is run 40's GDS (``flow/render_final.py``).
+Run 41 reached no GDS, so it has no picture.
 
 2 Run 41: the SRAM wrappers' gates at their macros' pins
 ========================================================
