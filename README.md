@@ -255,7 +255,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit e43fb59, with an empty HOME, it passed 8 of 8 steps in 15.0 minutes (beside a flow run on the same machine); the commits after e43fb59 change only the README, doc/integration.rst, doc/design_review.rst, run records and the text of one row of signoff/pending.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit 31c3136, with an empty HOME, it passed 8 of 8 steps in 12.1 minutes; the commits after 31c3136 change only the README and run records.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
