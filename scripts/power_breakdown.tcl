@@ -234,7 +234,7 @@ set physical_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_
 set repair_prefix  {^(rebuffer|split|place|wire|load_slew|max_cap|max_length)[0-9_]}
 set hold_prefix    {^hold[0-9]}
 set tree_prefix    {^(clkbuf|clkload|clock_)}
-set port_prefix    {^(input|output|eco_port_buffer)[0-9_]}
+set port_prefix    {^(input|output|eco_port_buffer|eco_input_buffer)[0-9_]}
 
 set registers [dict create]
 set register_cells {}
