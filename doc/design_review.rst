@@ -537,7 +537,7 @@ could break and what judges them.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   CR-27  A macro's clock now passes a gate, so     serious   The gate stands in the macro wrapper, with  bench, coverage and mutants on the   open
+   CR-27  A macro's clock now passes a gate, so     serious   The gate stands in the macro wrapper, with  bench, coverage and mutants on the   closed
           the macro is clocked about one gate                 scan_en on its test enable; the tree        RTL; the clock report's skew at
           delay later than the registers that                 stage hangs it on the tap's gate branch     SS; sign-off slack (hold at FF at
           drive its pins. Hold at the macro pins              and pads that branch to its clock's         the macro pins), gatesim, equiv
@@ -600,7 +600,7 @@ wrappers' gates.
    =====  ========================================  ========  ==========================================  ===================================  ========
    ID     Failing case                              Severity  Fix                                         Covered by                           Status
    =====  ========================================  ========  ==========================================  ===================================  ========
-   CR-31  An input port that the flow leaves        serious   The ECO's ports step buffers an input port  sign-off electrical (slew at SS in   open
+   CR-31  An input port that the flow leaves        serious   The ECO's ports step buffers an input port  sign-off electrical (slew at SS in   closed
           unbuffered (scan_mode, under case                   whose net spans over ECO_MAX_WIRE um        both modes), scan shift of the
           analysis, and the scan inputs, stitched             straight to its loads, clock ports aside,   final netlist, hand-off read-back
           after the port buffering) runs straight             and the design repair runs with scan_mode
@@ -608,7 +608,7 @@ wrappers' gates.
           its slew breaks the limit, and                      value set again after it
           repair_design leaves a net that case
           analysis holds constant
-   CR-32  Put at its macro's clock pin, a wrapper   moderate  The macro-band move takes the gate to the   the clock report's skew at SS,       open
+   CR-32  Put at its macro's clock pin, a wrapper   moderate  The macro-band move takes the gate to the   the clock report's skew at SS,       closed
           gate lands in the channel, which is                 nearest free place, the channel's mouth     sign-off routing, DRC and hold at
           blocked to cells; at the channel's mouth            or beside the pair; the tree stage's        the macro pins
           its net runs 44 um up the channel among             padding times the new net
@@ -626,3 +626,23 @@ wrappers' gates.
   57.7 ps on its first route and 60.1 ps after the ECO's route, from run
   39's placement; no build has yet carried it through sign-off
   (runs/run40.rst).
+
+Run 42, release 1.2 (a clean clone of 266ef85, ``runs/release_run42.rst``),
+judged the rows of this section and CR-27.
+
+* CR-27 is closed, at the second fix (CR-32): the clk_div2-to-clk_fs skew
+  read 59.9 ps at the tree stage, 65.5 ps on the ECO's routed database and
+  65.7 ps on the final block at SS, against 80 (run 39: 89.8 ps); every
+  figure of the clock report passes at SS and FF, hold at the macro pins
+  closes at FF in both modes, and the bench, coverage, mutants,
+  gate-level runs, equiv and rtl pass.
+* CR-31 is closed: the ports step buffered scan_mode and scan_in 0, 1, 2
+  and 5, sign-off's electrical check passed at every corner in both
+  modes (worst slew 256.0 ps at SS), its structure and LVS checks passed
+  with each port on one driver, and the scan shift and the hand-off
+  read-back passed on the final netlist.
+* CR-32 is closed: the skew figures above, with sign-off's routing, DRC
+  and hold checks passing. Three gates beside their pair at the top
+  stand 11 to 14 um from their pins (run 41's tree stage, which run 42
+  repeats); run 42's routes laid no detour there, and no check bounds
+  that distance.

@@ -44,7 +44,9 @@ net, 384.2 ps at SS) and whose clock report missed the clk_div2-to-clk_fs
 skew by 9.8 ps. Runs 40 and 41 are development runs on copies of run 39's build
 folder: run 40 reran it from the ECO with the input port buffers, and run
 41 from the tree stage through the first route with the wrapper gates at
-their pins (runs/run40.rst).
+their pins (runs/run40.rst). Run 42 is release 1.2, a clean clone of
+266ef85 with one ``make signoff``, which passed sign-off and every step
+of the project's own.
 
 .. table:: Runs
 
@@ -92,4 +94,5 @@ their pins (runs/run40.rst).
    39   GDS         3     63,885  +101.1    0         +5.1   0         0     8,972        run39.rst
    40   GDS         3     63,865  +100.9    0         +5.1   0         0     8,970        run40.rst
    41   routing     3                                         0                            run40.rst
+   42   GDS         3     63,697  +98.6     0         +5.0   0         0     8,959        release_run42.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
