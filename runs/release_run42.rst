@@ -224,11 +224,11 @@ known kind, the ECO's input port buffers, which the breakdown now counts
 as port buffers): 57.542 mW at SS, 0.001 mW over sign-off's 57.541 mW.
 A bad-input case for that check came with the fix
 (``tests/cases/power_unknown_kind.tcl``: one synthesised cell renamed out
-of every kind), and on run 42's results the instances check rejects it
-(``scripts/power_breakdown.sh --cases``, that case alone; the three
-earlier cases were rejected in a run of the four in which the first form
-of the new case, an added cell, stopped at the activity check instead and
-was replaced).
+of every kind). ``scripts/power_breakdown.sh --cases`` on run 42's
+results, at commit 433810d, rejected 4 of 4 cases, the new one by its
+instances check. The case's first form, an added cell, stopped at the
+activity check (the cell count differs from the workload's netlist)
+instead, and was rewritten before it was committed.
 
 .. table:: Power by group, mW
 

@@ -233,7 +233,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit a9c4529, with an empty HOME, it passed 8 of 8 steps in 10.5 minutes; the commits after a9c4529 change the README, the release record and the power breakdown's bad-input cases, none of which `make ci` runs.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit b6e9e47, with an empty HOME, it passed 8 of 8 steps in 10.8 minutes; the commits after b6e9e47 change only the README and the release record.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
