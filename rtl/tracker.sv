@@ -165,7 +165,10 @@ module tracker (
     assign saturated = integrator_clamped | target_clamped;
 
     // A seed write of the test panel in the compute or the apply cycle takes
-    // the update's place, so nothing of the update is seen.
+    // the update's place, so nothing of the update is seen. So does a reset
+    // that holds the apply cycle: apply_due was loaded at the edge where rst
+    // rose, and the update is applied to no read, so no target, update,
+    // saturation or report leaves the tracker in a cycle with rst high.
     logic        seed_in_compute;
     logic        saturated_held;
     logic [20:0] integrator_held;
@@ -195,7 +198,7 @@ module tracker (
     end
 
     assign test_select = 4'b0001 << capture_test;
-    assign apply       = apply_due & ~seed_in_compute & ~seed_write[capture_test];
+    assign apply       = apply_due & ~rst & ~seed_in_compute & ~seed_write[capture_test];
 
     assign target_load      = apply ? test_select : 4'd0;
     assign target_value     = target_held;

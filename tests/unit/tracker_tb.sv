@@ -530,6 +530,44 @@ module tracker_tb;
         check("gain updates", directed_updates, 7);
     endtask
 
+    // A resynchronisation reset whose first cycle is the apply cycle: the
+    // data path reset rises at the edge that starts cycle n_s + 890, after
+    // apply_due was loaded, and the update is applied to no read. No target
+    // load, update, saturation or report leaves the tracker in that cycle
+    // (specification 3.2 and 5.6).
+    task automatic case_reset_in_apply();
+        ref_panel     = 2'd0;
+        gain_ki       = 4'd0;
+        gain_kp       = 4'd0;
+        report_enable = 1'b1;
+
+        // Seeded to 100 and pulled below 0, so the held update is clamped
+        plan_round(12, 4096, 1'b1, 100, -1, -1, 0, 1'b0);
+        while (pending || window_cycle < 0 || now < window_cycle + 889) begin
+            cycle();
+        end
+
+        cycle_finish();
+        @(negedge clk);
+        now++;
+        window_start = 1'b0;
+        error_valid  = 1'b0;
+        seed_write   = '0;
+        rst          = 1'b1;
+        #1;
+        check("reset in the apply cycle: update due", dut.apply_due, 1);
+        check("reset in the apply cycle: clamped update held", dut.saturated_held, 1);
+        check("reset in the apply cycle: target_load", target_load, 0);
+        check("reset in the apply cycle: update_event", update_event, 0);
+        check("reset in the apply cycle: saturation_event", saturation_event, 0);
+        check("reset in the apply cycle: report_push", report_push, 0);
+
+        repeat (15) cycle();
+        rst = 1'b0;
+        gain_ki = 4'd1;
+        gain_kp = 4'd15;
+    endtask
+
     task automatic case_random(input int count);
         vary_gains = 1;
         for (int index = 0; index < count; index++) begin
@@ -564,6 +602,7 @@ module tracker_tb;
 
         case_order();
         case_clamps();
+        case_reset_in_apply();
         report_enable = 1'b1;
         case_random(150);
 
