@@ -245,7 +245,8 @@ resource.
    div_sync in phase                                   no effect
    div_sync out of phase                               divider holds 1 to 3 clk_fs cycles, PHASE_SLIP is
                                                        set, the data path is reset for 16 cycles, and
-                                                       configuration, seeds, status and queue are kept
+                                                       configuration, seeds, update counts, status and
+                                                       queue are kept
    ==================================================  ==================================================
 
 7 Reset
@@ -265,5 +266,7 @@ A reset of one clock domain alone does not exist. No port or register resets
 a single domain, and the domain copies of the reset are released on one edge.
 
 A resynchronisation reset (specification, section 3.2) resets only the data
-path. During it, ingress words are ignored and egress lanes are invalid,
-while ``egr_status`` keeps draining the reply queue.
+path. During it, ingress words are ignored, and the egress lanes are invalid
+from cycle s + 1, since cycle s still carries the output that the egress
+registers loaded at the edge that starts it. ``egr_status`` keeps draining
+the reply queue.

@@ -191,4 +191,7 @@ holds the error, computes the update in cycle n_s + 889 with the gains
 and integrator of that cycle into registers, and in cycle n_s + 890 pulses
 target_load, update_event, saturation_event (if a clamp acted) and
 report_push (if REPORT_EN), unless seed_write of the test panel pulses in
-cycle n_s + 889 or n_s + 890. It arms the next round in cycle n_s + 896.
+cycle n_s + 889 or n_s + 890 or rst_div4 is high in cycle n_s + 890. No
+event of the tracker, or of any other unit under rst_div4, reaches
+config_regs in a cycle with rst_div4 high. It arms the next round in cycle
+n_s + 896.

@@ -363,10 +363,17 @@ words captured at the starts of cycles s to s + 16 are ignored, and the word
 captured at the start of cycle s + 17 is the first accepted. PHASE_SLIP is
 set at the end of cycle s. The reset clears the data path: ingress, buffer control and written-age
 counts, panel histories, Farrow pipeline, egress, capture, correlator and
-tracker rounds. Each panel's correction restarts from its stored seed. It
-keeps the configuration registers, the seeds, the sticky status bits and the
-reply queue. Until the first read after it, CORR(p) reads the stored seed. Ingress words, commands included, are ignored while it is
-active, because the ingress logic is in reset.
+tracker rounds. Each panel's correction, target and integrator ACC restart
+from its stored seed. It keeps the configuration registers, the seeds, the
+UPDATES counts, the sticky status bits and the reply queue. Until the first
+read after it, CORR(p) reads the stored seed. Ingress words, commands
+included, are ignored while it is active, because the ingress logic is in
+reset. An update whose apply cycle falls in cycles s to s + 15 is applied to
+no read and is dropped (section 5.6).
+
+``rst_n`` ends a resynchronisation reset in progress. A phase change whose
+cycle s falls while ``rst_n`` resets the block starts none and sets no
+PHASE_SLIP, and the block then leaves reset as interface section 7 gives.
 
 3.3 Modes
 ---------
@@ -426,11 +433,13 @@ written every cycle, valid or not, and the other macro is idle. In the read
 slot both macros are read, which returns the two consecutive samples at
 addresses a - 1 and a, where a = T - c modulo 512 and c is the panel's integer
 correction for this read. With c = 0 the read returns the sample written in
-the same cycle.
+the same cycle. A cycle whose word is not accepted writes and reads no buffer,
+so the first read after a reset or a resynchronisation reset is that of the
+first accepted word.
 
 Each buffer counts the consecutive writes since reset, since a
 resynchronisation reset, or since the last timestamp discontinuity (a
-timestamp other than the previous one plus 1), saturating at 512. The write
+timestamp other than the previous one plus 1, modulo 2^32), saturating at 512. The write
 of the current cycle is counted. A read of address x, at distance
 d = (T - x) modulo 512 behind the write, returns invalid unless d is less than
 the count. Words never written since reset, and words from before a reset or
@@ -459,15 +468,19 @@ target at once, from the read of the next cycle, and flushes the history.
 
 Each panel has a history of six samples, age 0 (newest) to 5. Each entry
 holds IQ, a valid bit and the start-of-symbol bit. After a flush by reset,
-resynchronisation or a seed write, every entry is invalid with IQ zero, and
-a fill count restarts at 0. The fill count counts the samples that entered
+resynchronisation or a seed write, every entry is invalid with IQ zero and
+sos bit 0, every pipeline stage that a reset clears carries sos 0, and a
+fill count restarts at 0. The fill count counts the samples that entered
 since the flush and saturates at 6. The first read after a flush enters one
 sample, the newer one (address a).
 
 A sample that enters invalid, because its stored valid bit was 0 or because
 its address was too old, enters with the IQ of the sample entered just before
-it, valid 0 and its own stored sos bit. With two entering samples the older enters first. An invalid
-slot thus disturbs the filter as little as possible.
+it, valid 0 and its own stored sos bit. The sos bit of a word never written
+since power-up is undefined, so a round whose reference lane reads such
+words may start its window in any of those cycles. With two entering
+samples the older enters first. An invalid slot thus disturbs the filter as
+little as possible.
 
 The window of read i is the history after read i. Its output carries the
 valid bit of the age-2 entry, and only when the fill count is 6. Its sos bit
@@ -669,8 +682,12 @@ zero, which keeps it out of the sums.
 
 The round's update is applied to the read of cycle n_s + 890, so its first
 output leaves in cycle n_s + 896. The next round is armed in cycle
-n_s + 896. A round starts when it is armed. It then waits for its window and
-completes even if TRACK_EN falls meanwhile.
+n_s + 896 when TRACK_EN reads 1 in cycle n_s + 895, and takes REF_PANEL as
+it reads in that cycle. A round starts when it is armed. It then waits for
+its window and completes even if TRACK_EN falls meanwhile. When TRACK_EN
+falls and rises again during a round, the round completes and the next one,
+armed in cycle n_s + 896, is a first round (lowest-numbered non-reference
+panel).
 
 5.3 Capture
 -----------
@@ -749,8 +766,10 @@ The reference panel is never tracked and keeps its seed. A seed write sets
 ACC and D of its panel. If a seed write of the test panel takes effect in
 cycle n_s + 889 or n_s + 890 (its command captured one cycle earlier), the
 seed is applied and the update is dropped: no target is loaded, and the
-update gives no report word, no UPDATES count and no SAT bit. A GAINS write that takes effect in cycle n_s + 890 is used from
-the next round on.
+update gives no report word, no UPDATES count and no SAT bit. An update
+whose apply cycle falls in a resynchronisation reset is dropped in the same
+way (section 3.2). A GAINS write that takes effect in cycle n_s + 890 is
+used from the next round on.
 
 The update is computed one cycle ahead of its use because the path from the
 integrator through both clamps to the buffers' read address, from clk_div4
@@ -758,7 +777,10 @@ to clk_div2, does not fit in one clk_div2 period (run 7 of the placement
 records, -19.4 ps).
 
 With KI = 1 and no proportional term (KP = 15 is close to none) the fine loop
-halves the residual offset in every round of its panel.
+about halves the residual offset in every round of its panel, where P is a
+parabola about its peak. For band-limited signals the parabolic estimate is
+biased toward the integer lag: with tones up to 0.35 pi, up to 0.6 of the
+residual is left after a round, and the loop still converges.
 
 5.7 Refresh interval
 --------------------
@@ -766,7 +788,10 @@ halves the residual offset in every round of its panel.
 Rounds follow one another every 896 cycles plus the wait for an sos bit,
 which is at most 255 cycles because SOS_MASK has 8 bits. Each non-reference
 panel is measured in every third round, so its correction refreshes at least
-every 3 x (896 + 255) = 3,453 cycles, against the limit of 3,500.
+every 3 x (896 + 255) = 3,453 cycles, against the limit of 3,500. The bound
+of 255 cycles of wait, and so 3,453 cycles, holds while the timestamp rises
+by one per cycle; after a discontinuity a round waits until a timestamp
+meets the sos condition.
 
 5.8 Report words
 ----------------
@@ -907,8 +932,8 @@ at LAGS = 3.
 The outline was first derived from a synthesised area of 12,798 um2. The
 frozen RTL adds 21 um2 (the tracker's update registers), which moves the
 starting utilization by 0.1 point, so the outline stands. The outline is
-frozen, so the floorplan check holds the starting utilization to 54% as
-rounded (53.5% to 54.5%) and allows at most 70% with the placed cells,
+frozen, so the floorplan check holds the die and core to their frozen size,
+passes any start below 54.5%, and allows at most 70% with the placed cells,
 taps and macros. Release 1.1's synthesis (run 30) gives 12,887.8 um2, or
 54.4%.
 

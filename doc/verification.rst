@@ -276,11 +276,13 @@ them.
 14. The full-scale case with opposite signs gives -45,520 before saturation
     (specification 4.5.1).
 
-Two cases are still left open, and the model flags a run that reaches
-either. A history entry read from a word never written since power-up has
-no defined sos bit, so no round may wait on one. The panel of the next round
-is not given when TRACK_EN rises again before a round armed earlier has
-ended, so no run raises TRACK_EN while a round is running.
+One case is left open, and the model flags a run that reaches it. The sos
+bit of a word never written since power-up is undefined, so a round whose
+reference lane reads such words may start its window in any of those cycles
+(specification 4.4), and no run lets a round wait on such a word. The model
+also flags a run that raises TRACK_EN again while a round is running, which
+specification 5.2 settles (the next round is a first round); no run does
+so.
 
 6 Results and limits
 ====================
@@ -320,9 +322,10 @@ one error, ``seed_write 1 with write_enable 0 out of reset``.
 The testbench does not check the following:
 
 * outputs in the four cycles after ``rst_n`` is first sampled low
-* the egress lanes in the first cycle of a resynchronisation reset, which
-  carry the output loaded at the edge that starts the reset, while
-  interface 7 calls the lanes invalid during that reset
+* an update whose apply cycle n_s + 890 is the first cycle of a
+  resynchronisation reset, which the tracker's unit testbench checks
+  (``tests/unit/tracker_tb.sv``, case_reset_in_apply: no target load,
+  update, saturation or report in that cycle)
 * scan mode, the four-state behaviour after reset and the divider's
   minimum periods, which other simulations cover
 * the sos bit of a history entry read from a word never written since
