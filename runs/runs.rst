@@ -46,7 +46,13 @@ folder: run 40 reran it from the ECO with the input port buffers, and run
 41 from the tree stage through the first route with the wrapper gates at
 their pins (runs/run40.rst). Run 42 is release 1.2, a clean clone of
 266ef85 with one ``make signoff``, which passed sign-off and every step
-of the project's own.
+of the project's own. Run 43 is release 1.2.1's first build, a clean clone
+of afd17da (the tracker's reset fix) with one ``make signoff``, whose
+sign-off failed its record alone (setup outside run 37's band) and which
+was stopped in its hand-off step once run 44 had started. Run 44 is
+release 1.2.1, a clean clone of b430613 (the record renewed from run 43)
+with one ``make signoff``; its databases equal run 43's up to the
+ECO's setup step and differ by a few hold buffers after it.
 
 .. table:: Runs
 
@@ -95,4 +101,6 @@ of the project's own.
    40   GDS         3     63,865  +100.9    0         +5.1   0         0     8,970        run40.rst
    41   routing     3                                         0                            run40.rst
    42   GDS         3     63,697  +98.6     0         +5.0   0         0     8,959        release_run42.rst
+   43   GDS         3     63,632  +44.4     0         +5.1   0         0     8,958        release_run44.rst
+   44   GDS         3     63,631  +44.1     0         +5.1   0         0     8,958        release_run44.rst
    ===  ==========  ====  ======  ========  ========  =====  ========  ====  ===========  =====================
