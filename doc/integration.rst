@@ -16,14 +16,16 @@ from 1.08 to 77.22 um in y. Signals use M2 to M7 inside the block, and M8
 and M9 carry the supplies only. The block is placed between the fronthaul
 deframer to the north and the digital front end to the south.
 
-Release 1.2 (commit 266ef85, run 42) is signed off: its clean-checkout
+Release 1.2.1 (commit b430613, run 44) is signed off: its clean-checkout
 ``make signoff`` ended with SIGNOFF PASS and passed every step of the
 project's own checks, the hand-off views among them
-(runs/release_run42.rst). Releases 1.1 (run 34, runs/release_run34.rst)
-and 1.0 (run 29) were signed off before it; 1.2 keeps their pins, ports,
-outline and grid. Most tables below were written from release 1.1's
-database (run 34); every figure in this document names the run that it
-comes from, and runs/release_run42.rst gives release 1.2's.
+(runs/release_run44.rst). It is release 1.2 with one fix in the tracker's
+logic. Releases 1.2 (run 42, runs/release_run42.rst), 1.1 (run 34,
+runs/release_run34.rst) and 1.0 (run 29) were signed off before it; 1.2.1
+keeps their pins, ports, outline and grid. Most tables below were written
+from release 1.1's database (run 34); every figure in this document names
+the run that it comes from, and runs/release_run44.rst gives release
+1.2.1's.
 
 2 Pins
 ======
@@ -485,8 +487,9 @@ Run 37, the first build of release 1.2, draws 57.60 mW with the same
 workload and drops 5.86 mV (0.93%), because the macro clocks stop while a
 macro is not enabled and the clock trees are smaller (runs/run37.rst).
 Run 39, its second build, draws 57.55 mW and drops 5.86 mV (0.93%)
-(runs/run39.rst), and run 42, release 1.2, 57.54 mW and 5.86 mV (0.93%)
-(runs/release_run42.rst).
+(runs/run39.rst), run 42, release 1.2, 57.54 mW and 5.86 mV (0.93%)
+(runs/release_run42.rst), and run 44, release 1.2.1, 57.54 mW and 5.86 mV
+(0.93%) (runs/release_run44.rst).
 The block uses about a third of the chip's 3% budget, which leaves about
 2% to the top's grid. The macros' power comes from their Liberty and the
 stated figures alone, so the power and the drop are estimates.
@@ -675,7 +678,9 @@ Release 1.0 (run 29, runs/release.rst) passed the same before it, and
 release 1.2 (run 42, runs/release_run42.rst), a clean checkout of
 266ef85, passed the same after it, with no row in ``signoff/pending``;
 its earlier builds, runs 37 and 39, were not signed off
-(runs/run37.rst, runs/run39.rst). 1.1's
+(runs/run37.rst, runs/run39.rst). Release 1.2.1 (run 44,
+runs/release_run44.rst), a clean checkout of b430613, passed the same;
+its first build, run 43, failed the record check alone. 1.1's
 first build (run 32, runs/release_1_1.rst) missed skew within clk_fs by
 2.0 ps and was not signed off. What the block cannot confirm by itself stays with the top: the clk_div4 phase contract of section 3.3 and the
 clock balancing of section 3.2. The figures that rest on the SRAM
