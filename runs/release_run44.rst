@@ -55,7 +55,7 @@ of 18.8 ps, and the other 18 figures lay within their bands. The
 project's steps that ran passed (scan shift, four-state, divider on RTL
 and netlist, physical checks and their 12 cases, extraction cases); the
 run was stopped in its hand-off step at 01:36, once run 44 was started,
-since run 44 repeats it.
+since run 44 runs every step again.
 
 The record was renewed from run 43's results folder by ``signoff run
 --record -D results=...`` on 652ae88, whose flow and sign-off inputs are

@@ -59,20 +59,13 @@ release's own targets: 57.54 mW of power with the workload at SS (at most
 ECO's 5 ps target), and the record check passes 19 of 19 figures against
 the record renewed from run 43.
 
-Setup at SS fell from +98.6 to +44.1 ps with the changed netlist: the
-worst path now runs from the divider's `u_clock_root.count[1]` to the
-Farrow history clock gate's enable, through three placement buffers in
-series (fan-outs 71, 60 and 66; 0.33 ns at SS). The fix's own paths,
-from `rst_div4` through the tracker's apply term to the buffers' read
-control, lie in the clk_div4-to-clk_div2 group, whose worst slack is
-+191.5 ps. Run 43, the first build of the fix (afd17da), failed only the
-record check, whose setup band (18.8 ps about run 37's +107.2 ps) its
-+44.4 ps lies outside; the record was renewed from run 43, and run 44,
-a clean clone of the commit with the renewed record, lies within it.
-Runs 43 and 44 wrote the same databases up to the ECO's setup step; from
-the ECO's hold step on they differ by a few hold buffers (setup within
-0.4 ps, power within 0.001 mW), because that step repairs its long
-endpoints in an order that is not fixed (see the open items).
+Setup at SS fell from +98.6 to +44.1 ps, on a path that is not the
+fix's (see the open items); the fix's own paths, from `rst_div4` through
+the tracker's apply term to the buffers' read control, keep +191.5 ps.
+Run 43, the first build of the fix (afd17da), failed only the record
+check, whose setup band (18.8 ps about run 37's +107.2 ps) its +44.4 ps
+lies outside; the record was renewed from run 43, and run 44, a clean
+clone of the commit with the renewed record, lies within it.
 
 Release 1.2 (commit 266ef85, run 42, runs/release_run42.rst) and release
 1.1 (commit 4585c6a, run 34, runs/release_run34.rst) stay buildable from
