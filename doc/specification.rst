@@ -776,11 +776,12 @@ integrator through both clamps to the buffers' read address, from clk_div4
 to clk_div2, does not fit in one clk_div2 period (run 7 of the placement
 records, -19.4 ps).
 
-With KI = 1 and no proportional term (KP = 15 is close to none) the fine loop
-about halves the residual offset in every round of its panel, where P is a
-parabola about its peak. For band-limited signals the parabolic estimate is
-biased toward the integer lag: with tones up to 0.35 pi, up to 0.6 of the
-residual is left after a round, and the loop still converges.
+With KI = 1 and no proportional term (KP = 15 is close to none), a fine
+round whose window holds only valid outputs leaves between about one half
+and 1 - (W cot W)/2 of its panel's residual offset, for a signal
+band-limited to W radians per sample (0.72 at W = 0.35 pi), because the
+parabolic estimate is biased toward the integer lag. A window with invalid
+outputs is not bound by this.
 
 5.7 Refresh interval
 --------------------

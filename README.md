@@ -266,7 +266,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit b430613, with an empty HOME, it passed 8 of 8 steps in 11.8 minutes; the commits after b430613 change only the README, the run records and the integration notes.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit b430613, with an empty HOME, it passed 8 of 8 steps in 11.8 minutes; the commits after b430613 change only the README, the run records, the integration notes and the specification's text.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
@@ -338,8 +338,8 @@ hand-off figures from the own steps of `scripts/signoff.sh` in the same
 run; its power breakdown is `make power-breakdown` on its results folder.
 Run 43, a clean clone of afd17da, is release 1.2.1's first build and
 the source of the renewed sign-off record. The commits after b430613
-change the records, the integration notes and this README; no flow, RTL
-or sign-off input. Run 42 (runs/release_run42.rst) is release 1.2 from
+change the records, the integration notes, this README and the text of
+the specification; no flow, RTL or sign-off input. Run 42 (runs/release_run42.rst) is release 1.2 from
 266ef85, and its figures in the table and the route drift of its ECO
 come from that run.
 Run 34 (runs/release_run34.rst), release 1.1 from 4585c6a,
