@@ -266,7 +266,7 @@ the coefficient check, the divider simulation, the unit testbenches, the
 flow through detailed placement on 8 threads, `signoff run --early` on the
 globally placed database, the floorplan check and the four-state simulation
 of the synthesised netlist, and ends with a pass and fail count. The function
-checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit b430613, with an empty HOME, it passed 8 of 8 steps in 11.8 minutes; the commits after b430613 change only the README, the run records, the integration notes and the specification's text.
+checks run beside the flow in two lanes (14 threads at most). On a clean clone of commit 7d7c363, with an empty HOME, it passed 8 of 8 steps in 13.2 minutes, and on one of b430613, the release commit, 8 of 8 in 11.8 minutes; the commits after b430613 change only the README, the run records, the integration notes and the specification's text.
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
